@@ -655,10 +655,10 @@ The measured figures are listed below.
 ======================  ==============  ========  ============================
 Figure                  Run             Measured  Conditions
 ======================  ==============  ========  ============================
-``read_to_cmd_cycles``  test=latency    8         ``NUM_TAGS`` 64, bench run
+``read_to_cmd_cycles``  test=latency    9         ``NUM_TAGS`` 48, bench run
                                                   under the sign-off tool
-``egress_payload_pct``  test=workload   86.13     ``NUM_TAGS`` 48, top-level
-                                                  testbench
-``egress_payload_pct``  test=aligned64  85.95     ``NUM_TAGS`` 48, top-level
-                                                  testbench
+``egress_payload_pct``  test=workload   85.85     ``NUM_TAGS`` 48, bench run
+                                                  under the sign-off tool
+``egress_payload_pct``  test=aligned64  85.87     ``NUM_TAGS`` 48, bench run
+                                                  under the sign-off tool
 ======================  ==============  ========  ============================

@@ -157,13 +157,14 @@ Edge  Place          Work
 3     top, hub       ECRC and key verdicts, tag allocation, split
 4     top, hub       Request broadcast register, with the ``alloc_*`` and
                      ``verdict_*`` registers toward the egress half
-5     slice          Spine input register
-6     slice          Context write, command queue entry
-7     slice          ``mc_cmd_*`` output register
+5     top, spine     Request stage of the west or east half (Section 5.3)
+6     slice          Spine input register
+7     slice          Context write, command queue entry
+8     slice          ``mc_cmd_*`` output register
 ====  =============  =========================================================
 
-The ``mc_cmd`` register of an idle channel is therefore loaded at edge 7, and
-the testbench sees ``mcK_cmd_valid`` high at edge 8. The limit is 10 (Section
+The ``mc_cmd`` register of an idle channel is therefore loaded at edge 8, and
+the testbench sees ``mcK_cmd_valid`` high at edge 9. The limit is 10 (Section
 10.5). The fabric port reserves a tag for each header it accepts, and an
 accepted header does not wait for a tag in the hub. The key table is read in
 cycle 1 and registered, so the compare in cycle 2 uses the table as it stood
@@ -517,9 +518,14 @@ hub never issues either case.
 5.3 Transport Stages
 --------------------
 
-The request and write-data broadcasts go from the splitter's registers
-straight to the slice's input register. Readout and replay commands pass one
-spine stage between the egress unit's output flop and the slice. Done reports,
+The request and write-data broadcasts pass one spine stage between the
+splitter's registers and the slice's input register. The stage is built twice,
+``u_request_stage_west`` for slices 0, 1, 4 and 5 and ``u_request_stage_east``
+for slices 2, 3, 6 and 7, and each is placed between the hub and its half of
+the spine. Both buses share the stage, so write data keeps its cycle against
+the request, commit and abort that it belongs to, and every slice sees a
+broadcast in the same cycle. Readout and replay commands pass one spine stage
+between the egress unit's output flop and the slice. Done reports,
 return words and write-data credits pass one hub input stage for each slice.
 The spine stages have no reset, and their valid bits are flushed during the
 512-cycle minimum reset. Each spine bus is a pipe, and a stage can be added or
@@ -853,12 +859,12 @@ read response is 18 words in 9 beats, so its ceiling is 8/9 = 88.9% against
 the goal of 85%. A one-word header is what keeps it there, since a second
 header word would cap the share at 8/10 = 80%.
 
-A 256-byte read holds its tag for about 442 cycles (planned) at a media
-latency of 400 cycles: 3 for the tag reservation at the fabric port, 7 to the
+A 256-byte read holds its tag for about 443 cycles (planned) at a media
+latency of 400 cycles: 3 for the tag reservation at the fabric port, 8 to the
 media command, 400 of latency, 8 beats of the piece on the channel, about 15
 from the last beat to the pick and 9 beats of response. The goal needs one
-response every 8 / 0.85 = 9.4 cycles, so 442 / 9.4 = 47 tags must be
-outstanding, and 48 tags give 8 x 48 / 442 = 86.9% (planned). Tags are freed
+response every 8 / 0.85 = 9.4 cycles, so 443 / 9.4 = 47 tags must be
+outstanding, and 48 tags give 8 x 48 / 443 = 86.7% (planned). Tags are freed
 when the response leaves, because the replay data is kept apart from the tag.
 
 The measured shares (``egress_payload_pct``) are listed below. The workload
@@ -869,9 +875,9 @@ addresses.
 ==========  =============  ==============  ==================================
 NUM_TAGS    test=workload  test=aligned64  Run
 ==========  =============  ==============  ==================================
-40          71.25%         71.18%          Top-level testbench
-48          86.13%         85.95%          Top-level testbench
-64          87.72%         87.35%          Bench run under the sign-off tool
+40          70.92%         70.98%          Top-level testbench
+48          85.85%         85.87%          Bench run under the sign-off tool
+64          88.28%         87.15%          Top-level testbench
 ==========  =============  ==============  ==================================
 
 ``NUM_TAGS`` is 48. Of the counts run, it is the smallest that keeps the
@@ -898,7 +904,8 @@ Return buffer        8 words    Held in the hub for each slice. A slice gives a
                                 current one drains.
 Input buffer         16 words   The credit loop, from acceptance to the
                                 returned credit seen by ``fab_req_ready``, is
-                                about 11 cycles (22 words). A stream of
+                                about 12 cycles (24 words) with the request
+                                stage of Section 5.3. A stream of
                                 256-byte writes sends one slice at most two
                                 pieces (8 words) in that time, and the ready
                                 rule of Section 10.5 holds back up to 6 more.
@@ -919,11 +926,12 @@ Completion, staging  256 words  The macro's size, 64 tags x 4 words, of which
 -----------------
 
 The read path of Section 3.2 loads the ``mc_cmd`` register of an idle channel
-at edge 7, and the testbench sees ``mcK_cmd_valid`` high one edge later. The
-measured ``read_to_cmd_cycles`` is 8 (test=latency, bench run under the
-sign-off tool at ``NUM_TAGS`` 64), also for reads behind writes to the same
-channel, against the limit of 10. That leaves two cycles for extra spine
-stages.
+at edge 8, and the testbench sees ``mcK_cmd_valid`` high one edge later. The
+measured ``read_to_cmd_cycles`` is 9 (test=latency, bench run under the
+sign-off tool at ``NUM_TAGS`` 48), also for reads behind writes to the same
+channel, against the limit of 10. One of the spine stages allowed by the limit
+is taken by the request stage of Section 5.3, which leaves one cycle for
+further stages.
 
 Accepted beats never stall on the way, because a tag is reserved for every
 header at the port and ``fab_req_ready`` holds back beats that the slices

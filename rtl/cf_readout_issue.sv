@@ -208,7 +208,17 @@ module cf_readout_issue
   // Assertions
   // ==========================================================================
 
-  a_one_issue : assert property (@(posedge clk_core) disable iff (!rst_n)
+  // Checks start after the first reset, because the reset stages come up
+  // random in simulation. Synthesis removes the flag, which only they read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_one_issue : assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     !(issue_valid && rp_grant));
 
 endmodule

@@ -323,10 +323,20 @@ module cf_replay
   // Assertions
   // ==========================================================================
 
-  a_issue_room : assert property (@(posedge clk_core) disable iff (!rst_n)
+  // Checks start after the first reset, because the reset stages come up
+  // random in simulation. Synthesis removes the flag, which only they read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_issue_room : assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     issue_valid |-> !seq_full && !hold);
 
-  a_held_limit : assert property (@(posedge clk_core) disable iff (!rst_n)
+  a_held_limit : assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     in_use <= 7'd64);
 
 endmodule

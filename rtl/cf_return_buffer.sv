@@ -99,10 +99,20 @@ module cf_return_buffer (
   // Assertions
   // ==========================================================================
 
-  a_no_underflow : assert property (@(posedge clk_core) disable iff (!rst_n)
+  // Checks start after the first reset, because the reset stages come up
+  // random in simulation. Synthesis removes the flag, which only they read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_underflow : assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     4'(pop_count) <= available);
 
-  a_no_overflow : assert property (@(posedge clk_core) disable iff (!rst_n)
+  a_no_overflow : assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     count + 4'(push_valid) - 4'(pop_count) <= 4'd8);
 
 endmodule

@@ -253,7 +253,18 @@ module cf_splitter
   // Assertions
   // ==========================================================================
 
+  // Checks start after the first reset, because the reset stages come up
+  // random in simulation. Synthesis removes the flag, which only they read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The fabric port reserves a tag for every header, so one is always ready
-  a_tag_ready : assert property (@(posedge clk_core) disable iff (!rst_n) head_valid |-> next_valid_q);
+  a_tag_ready : assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
+    head_valid |-> next_valid_q);
 
 endmodule

@@ -199,14 +199,24 @@ module cf_tracker
   // Assertions
   // ==========================================================================
 
+  // Checks start after the first reset, because the reset stages come up
+  // random in simulation. Synthesis removes the flag, which only they read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checked on the encoded tag that enters the picked-tag register
-  a_pick_complete : assert property (@(posedge clk_core) disable iff (!rst_n)
+  a_pick_complete : assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     pick_load && pick_found |-> complete[pick_index]);
 
-  a_pick_oldest : assert property (@(posedge clk_core) disable iff (!rst_n)
+  a_pick_oldest : assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     pick_load && pick_found |-> (complete & older_than[pick_index]) == '0);
 
-  a_pick_unique : assert property (@(posedge clk_core) disable iff (!rst_n)
+  a_pick_unique : assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     $onehot0(pick_onehot));
 
 endmodule
