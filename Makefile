@@ -6,7 +6,7 @@ SHELL     := /bin/bash
 SIGNOFF   ?= signoff
 JOBS      ?= 4
 
-.PHONY: all ci function early floorplan-check model signoff clean
+.PHONY: all ci function early floorplan-check model signoff build-all clean
 
 all: top-place
 
@@ -31,6 +31,20 @@ early: slice-place top-place
 
 floorplan-check: slice-place top-place
 	openroad -exit -no_splash -threads 1 tests/check_floorplan.tcl
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels from synthesis to GDS, the slice first because the top reads
+# its views, then sign-off of each level and the own checks. Thread counts
+# are pinned in the flow, so a rebuild gives the same layout.
+build-all:
+	$(MAKE) --no-print-directory slice-abstract slice-image
+	$(MAKE) --no-print-directory top-final top-image
+
+signoff: build-all
+	bash tests/run_signoff.sh
 
 # ============================================================================
 # Protocol models (outside CI)

@@ -5,6 +5,7 @@
 FLOW_HOME           ?= /opt/orfs/flow
 RUN_STAGE           ?= flow/common/run_stage.sh
 OPENROAD            ?= openroad -exit -no_splash -threads 4
+OPENROAD_ROUTE      ?= openroad -exit -no_splash -threads 8
 
 # ============================================================================
 # Slice sources and settings
@@ -38,7 +39,7 @@ SLICE_ENV           := FLOW_HOME=$(FLOW_HOME) \
 SLICE_ORFS          := $(SLICE_BUILD)/orfs
 SLICE_ORFS_NETLIST  := $(SLICE_ORFS)/results/asap7/$(SLICE)/base/1_2_yosys.v
 
-.PHONY: slice-synth slice-floorplan slice-place slice-grt slice-abstract slice-image
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract slice-abstract-placed slice-image
 
 # ============================================================================
 # Synthesis
@@ -78,26 +79,53 @@ slice-place: slice-floorplan
 	  $(SLICE_BUILD)/2_floorplan.odb $(SLICE_SDC) $(SLICE_COMMON) flow/slice/place.tcl -- \
 	  env $(SLICE_ENV) $(OPENROAD) flow/slice/place.tcl
 
-# Picture of the placed slice
 SLICE_LEFS          := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                        $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                        $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
                        $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
-
-slice-image: slice-place
-	@$(RUN_STAGE) image $(SLICE_BUILD)/3_place.png $(SLICE_BUILD)/logs/3_place_image.log \
-	  $(SLICE_BUILD)/3_place.odb flow/common/layout_image.py -- \
-	  klayout -zz -r flow/common/layout_image.py -rd layout=$(SLICE_BUILD)/3_place.def \
-	    -rd lefs="$(SLICE_LEFS)" -rd png=$(SLICE_BUILD)/3_place.png
+SLICE_GDS           := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # ============================================================================
-# Global route
+# Clock tree
 # ============================================================================
 
-slice-grt: slice-place
-	@$(RUN_STAGE) grt $(SLICE_BUILD)/4_grt.odb $(SLICE_BUILD)/logs/4_grt.log \
-	  $(SLICE_BUILD)/3_place.odb $(SLICE_SDC) $(SLICE_COMMON) flow/slice/grt.tcl -- \
+slice-cts: slice-place
+	@$(RUN_STAGE) cts $(SLICE_BUILD)/4_cts.odb $(SLICE_BUILD)/logs/4_cts.log \
+	  $(SLICE_BUILD)/3_place.odb $(SLICE_SDC) $(SLICE_COMMON) flow/common/clock_tree.tcl flow/slice/cts.tcl -- \
+	  env $(SLICE_ENV) $(OPENROAD) flow/slice/cts.tcl
+
+# ============================================================================
+# Global route and repair
+# ============================================================================
+
+slice-grt: slice-cts
+	@$(RUN_STAGE) grt $(SLICE_BUILD)/5_grt.odb $(SLICE_BUILD)/logs/5_grt.log \
+	  $(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) $(SLICE_COMMON) flow/slice/grt.tcl -- \
 	  env $(SLICE_ENV) $(OPENROAD) flow/slice/grt.tcl
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+slice-route: slice-grt
+	@$(RUN_STAGE) route $(SLICE_BUILD)/5_route.odb $(SLICE_BUILD)/logs/5_route.log \
+	  $(SLICE_BUILD)/5_grt.odb flow/common/setup.tcl flow/common/route.tcl -- \
+	  env $(SLICE_ENV) TOP_ROUTING_LAYER=M6 $(OPENROAD_ROUTE) flow/common/route.tcl
+
+# ============================================================================
+# Fill, extraction, final views and GDS
+# ============================================================================
+
+slice-final: slice-route
+	@$(RUN_STAGE) final $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/logs/6_final.log \
+	  $(SLICE_BUILD)/5_route.odb $(SLICE_SDC) $(SLICE_COMMON) flow/common/final.tcl -- \
+	  env $(SLICE_ENV) $(OPENROAD) flow/common/final.tcl
+	@$(RUN_STAGE) sources $(SLICE_BUILD)/power_sources.toml $(SLICE_BUILD)/logs/6_sources.log \
+	  $(SLICE_BUILD)/6_final.odb flow/common/setup.tcl flow/common/power_sources.tcl flow/slice/power_sources.tcl -- \
+	  env $(SLICE_ENV) $(OPENROAD) flow/slice/power_sources.tcl
+	@$(RUN_STAGE) gds $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/logs/6_gds.log \
+	  $(SLICE_BUILD)/6_final.odb flow/common/stream_gds.sh -- \
+	  flow/common/stream_gds.sh $(SLICE) $(SLICE_BUILD) "$(SLICE_LEFS)" "$(SLICE_GDS)"
 
 # ============================================================================
 # Abstract for the top
@@ -105,14 +133,30 @@ slice-grt: slice-place
 
 # Each corner's timing view is written in a session of its own. With several
 # corners loaded, every view would get the slow corner's clock to output.
-SLICE_ABSTRACT_INPUTS= $(SLICE_BUILD)/3_place.odb $(SLICE_SDC) $(SLICE_COMMON) flow/slice/abstract.tcl
-
-slice-abstract: slice-place
-	@$(RUN_STAGE) abstract-lef $(SLICE_BUILD)/abstract/$(SLICE).lef $(SLICE_BUILD)/logs/5_abstract_lef.log \
-	  $(SLICE_ABSTRACT_INPUTS) -- \
-	  env $(SLICE_ENV) CORNER=SS VIEW=lef $(OPENROAD) flow/slice/abstract.tcl
+# Arguments: source stage, views folder, log prefix.
+define slice_views
+	@$(RUN_STAGE) abstract-lef $(2)/$(SLICE).lef $(SLICE_BUILD)/logs/$(3)_lef.log \
+	  $(SLICE_BUILD)/$(1).odb $(SLICE_SDC) $(SLICE_COMMON) flow/slice/abstract.tcl -- \
+	  env $(SLICE_ENV) CORNER=SS VIEW=lef ABSTRACT_SOURCE=$(1) ABSTRACT_DIR=$(2) \
+	    $(OPENROAD) flow/slice/abstract.tcl
 	@for corner in SS TT FF; do \
-	  $(RUN_STAGE) abstract-$$corner $(SLICE_BUILD)/abstract/$(SLICE)_$$corner.lib \
-	    $(SLICE_BUILD)/logs/5_abstract_$$corner.log $(SLICE_ABSTRACT_INPUTS) -- \
-	    env $(SLICE_ENV) CORNER=$$corner VIEW=lib $(OPENROAD) flow/slice/abstract.tcl || exit 1; \
+	  $(RUN_STAGE) abstract-$$corner $(2)/$(SLICE)_$$corner.lib $(SLICE_BUILD)/logs/$(3)_$$corner.log \
+	    $(SLICE_BUILD)/$(1).odb $(SLICE_SDC) $(SLICE_COMMON) flow/slice/abstract.tcl -- \
+	    env $(SLICE_ENV) CORNER=$$corner VIEW=lib ABSTRACT_SOURCE=$(1) ABSTRACT_DIR=$(2) \
+	      $(OPENROAD) flow/slice/abstract.tcl || exit 1; \
 	done
+endef
+
+slice-abstract: slice-final
+	$(call slice_views,6_final,$(SLICE_BUILD)/abstract,7_abstract)
+
+# Views of the placed slice, for a top built before the slice is routed
+slice-abstract-placed: slice-place
+	$(call slice_views,3_place,$(SLICE_BUILD)/abstract_placed,3_abstract)
+
+# Picture of the routed slice
+slice-image: slice-final
+	@$(RUN_STAGE) image $(SLICE_BUILD)/6_final.png $(SLICE_BUILD)/logs/6_final_image.log \
+	  $(SLICE_BUILD)/6_final.odb flow/common/layout_image.py -- \
+	  klayout -zz -r flow/common/layout_image.py -rd layout=$(SLICE_BUILD)/6_final.def \
+	    -rd lefs="$(SLICE_LEFS)" -rd png=$(SLICE_BUILD)/6_final.png

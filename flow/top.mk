@@ -5,6 +5,7 @@
 FLOW_HOME       ?= /opt/orfs/flow
 RUN_STAGE       ?= flow/common/run_stage.sh
 OPENROAD        ?= openroad -exit -no_splash -threads 4
+OPENROAD_ROUTE  ?= openroad -exit -no_splash -threads 8
 
 # ============================================================================
 # Top sources and settings
@@ -40,9 +41,11 @@ TOP_ABSTRACT    := build/crowfoot_slice/abstract
 TOP_PLACEHOLDER := $(TOP_BUILD)/placeholder
 TOP_SLICE_VIEWS  = if [ -f $(TOP_ABSTRACT)/crowfoot_slice.lef ] && [ -f $(TOP_ABSTRACT)/crowfoot_slice_SS.lib ]; then \
                      slice_lef=$(TOP_ABSTRACT)/crowfoot_slice.lef; slice_lib=$(TOP_ABSTRACT)/crowfoot_slice_SS.lib; \
+                     slice_lib_ff=$(TOP_ABSTRACT)/crowfoot_slice_FF.lib; \
                    else \
                      slice_lef=$(TOP_PLACEHOLDER)/crowfoot_slice.lef; slice_lib=$(TOP_PLACEHOLDER)/crowfoot_slice.lib; \
-                   fi; echo "slice views: $$slice_lef $$slice_lib"
+                     slice_lib_ff=$$slice_lib; \
+                   fi; echo "slice views: $$slice_lef $$slice_lib $$slice_lib_ff"
 
 TOP_ENV          = FLOW_HOME=$(FLOW_HOME) \
                    LEVEL=$(TOP) \
@@ -51,9 +54,10 @@ TOP_ENV          = FLOW_HOME=$(FLOW_HOME) \
                    FUNC_SDC=$(TOP_SDC_FUNC) \
                    SHIFT_SDC=$(TOP_SDC_SHIFT) \
                    SLICE_LEF=$$slice_lef \
-                   SLICE_LIB_SS=$$slice_lib
+                   SLICE_LIB_SS=$$slice_lib \
+                   SLICE_LIB_FF=$$slice_lib_ff
 
-.PHONY: top-synth top-placeholder top-floorplan top-place top-grt
+.PHONY: top-synth top-placeholder top-floorplan top-place top-cts top-grt top-route top-final top-image
 
 # ============================================================================
 # Synthesis
@@ -95,11 +99,11 @@ top-placeholder:
 # Floorplan, scan flops and power grid
 # ============================================================================
 
-top-floorplan: top-synth top-placeholder slice-abstract
+top-floorplan: top-synth top-placeholder
 	@$(TOP_SLICE_VIEWS); \
 	$(RUN_STAGE) floorplan $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/logs/2_floorplan.log \
 	  $(TOP_BUILD)/1_synth.v $$slice_lef $$slice_lib $(TOP_COMMON) flow/common/scan_replace.tcl \
-	  flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/bumps.tcl -- \
+	  flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/bumps.tcl flow/common/power_sources.tcl -- \
 	  env $(TOP_ENV) $(OPENROAD) flow/top/floorplan.tcl
 
 # ============================================================================
@@ -113,11 +117,59 @@ top-place: top-floorplan
 	  env $(TOP_ENV) $(OPENROAD) flow/top/place.tcl
 
 # ============================================================================
-# Global route
+# Clock tree
 # ============================================================================
 
-top-grt: top-place
+top-cts: top-place
 	@$(TOP_SLICE_VIEWS); \
-	$(RUN_STAGE) grt $(TOP_BUILD)/4_grt.odb $(TOP_BUILD)/logs/4_grt.log \
-	  $(TOP_BUILD)/3_place.odb $$slice_lib $(TOP_SDC) $(TOP_COMMON) flow/top/grt.tcl flow/top/paths.tcl -- \
+	$(RUN_STAGE) cts $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/logs/4_cts.log \
+	  $(TOP_BUILD)/3_place.odb $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) \
+	  flow/common/clock_tree.tcl flow/top/cts.tcl flow/top/paths.tcl -- \
+	  env $(TOP_ENV) $(OPENROAD) flow/top/cts.tcl
+
+# ============================================================================
+# Global route and repair
+# ============================================================================
+
+top-grt: top-cts
+	@$(TOP_SLICE_VIEWS); \
+	$(RUN_STAGE) grt $(TOP_BUILD)/5_grt.odb $(TOP_BUILD)/logs/5_grt.log \
+	  $(TOP_BUILD)/4_cts.odb $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) flow/top/grt.tcl flow/top/paths.tcl -- \
 	  env $(TOP_ENV) $(OPENROAD) flow/top/grt.tcl
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+top-route: top-grt
+	@$(TOP_SLICE_VIEWS); \
+	$(RUN_STAGE) route $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/logs/5_route.log \
+	  $(TOP_BUILD)/5_grt.odb flow/common/setup.tcl flow/common/route.tcl -- \
+	  env $(TOP_ENV) TOP_ROUTING_LAYER=M7 $(OPENROAD_ROUTE) flow/common/route.tcl
+
+# ============================================================================
+# Fill, extraction, final views and GDS
+# ============================================================================
+
+TOP_LEFS         = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $$slice_lef
+TOP_GDS          = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                   build/crowfoot_slice/6_final.gds
+
+top-final: top-route
+	@$(TOP_SLICE_VIEWS); \
+	$(RUN_STAGE) final $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/logs/6_final.log \
+	  $(TOP_BUILD)/5_route.odb $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) flow/common/final.tcl -- \
+	  env $(TOP_ENV) $(OPENROAD) flow/common/final.tcl
+	@$(TOP_SLICE_VIEWS); \
+	$(RUN_STAGE) gds $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/logs/6_gds.log \
+	  $(TOP_BUILD)/6_final.odb build/crowfoot_slice/6_final.gds flow/common/stream_gds.sh -- \
+	  flow/common/stream_gds.sh $(TOP) $(TOP_BUILD) "$(TOP_LEFS)" "$(TOP_GDS)"
+
+# Picture of the routed top for the run records
+top-image: top-final
+	@$(RUN_STAGE) image $(TOP_BUILD)/6_final.png $(TOP_BUILD)/logs/6_final_image.log \
+	  $(TOP_BUILD)/6_final.odb flow/top/image.tcl -- \
+	  env IMAGE_DB=$(TOP_BUILD)/6_final.odb IMAGE_FILE=$(TOP_BUILD)/6_final.png IMAGE_WIDTH=1600 \
+	    xvfb-run -a openroad -exit -no_splash flow/top/image.tcl

@@ -50,6 +50,18 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains are stitched by the flow after global placement. The functional
+# comparison holds scan enable low; the scan shift simulation tests shift.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains stitched after global placement, scan_out rewired from ties to the chain ends"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

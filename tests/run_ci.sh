@@ -29,9 +29,12 @@ step() {
 make --no-print-directory function > build/ci/function.log 2>&1 &
 function_pid=$!
 
-step flow make --no-print-directory slice-place slice-abstract top-place
+# The top is placed against the placed slice's views, since CI stops short
+# of routing the slice.
+placed_views=build/crowfoot_slice/abstract_placed
+step flow make --no-print-directory slice-place slice-abstract-placed top-place TOP_ABSTRACT=$placed_views
 step early-slice signoff run signoff/crowfoot_slice.toml -j 4 --early build/crowfoot_slice/3_place.odb
-step early-top signoff run signoff/crowfoot.toml -j 4 --early build/crowfoot/3_place.odb
+step early-top signoff run signoff/crowfoot.toml -j 4 --early build/crowfoot/3_place.odb -D slice_views=$placed_views
 step floorplan-check openroad -exit -no_splash -threads 1 tests/check_floorplan.tcl
 
 echo "ci: function"

@@ -34,18 +34,33 @@ proc read_technology {} {
 # Corner is SS, TT or FF. Where the kit ships two dates of one library, the
 # older one is read, as in the stock flow. The SRAM macros ship one typical
 # view, which is read at every corner and derated in the SDC.
-proc read_corner {corner} {
+proc corner_libraries {corner} {
   global platform_dir vt_list macro_list
 
+  set files {}
   foreach vt $vt_list {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      set files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]]
-      read_liberty [lindex $files 0]
+      lappend files [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
     }
   }
   foreach macro $macro_list {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
+    lappend files $platform_dir/lib/NLDM/$macro.lib
   }
+  return $files
+}
+
+proc read_corner {corner} {
+  foreach file [corner_libraries $corner] { read_liberty $file }
+}
+
+# Slow and fast corners in one session, for repair after the clock tree.
+# Extra views (a hardened block's) are given per corner as {corner file}.
+proc read_corners {corners {extra {}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libraries $corner] { read_liberty -corner $corner $file }
+  }
+  foreach {corner file} $extra { read_liberty -corner $corner $file }
 }
 
 # ============================================================================

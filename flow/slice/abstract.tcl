@@ -7,12 +7,14 @@ source flow/common/setup.tcl
 set build  $::env(BUILD_DIR)
 set level  $::env(LEVEL)
 set corner $::env(CORNER)
-file mkdir $build/abstract
+set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "6_final"}]
+set views  [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "$build/abstract"}]
+file mkdir $views
 
-read_db $build/3_place.odb
+read_db $build/$source.odb
 
 if {$::env(VIEW) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
   exit
 }
 
@@ -20,13 +22,19 @@ if {$::env(VIEW) eq "lef"} {
 # Timing view
 # ============================================================================
 
-# The view is read from a placed slice with estimated wires, so its arcs are
-# estimates until the slice is routed and extracted.
+# Views from the placed slice, for the top's trial runs, rest on estimated
+# wires. The final views read the extracted parasitics.
 set slice_ideal_drivers 1
+set ::clock_tree_built  [expr {$source ne "3_place"}]
 read_corner $corner
-read_sdc $::env(FUNC_SDC)
-set_parasitics
-estimate_parasitics -placement
+if {$source eq "6_final"} {
+  read_spef $build/6_final.spef
+  read_sdc $::env(FUNC_SDC)
+} else {
+  read_sdc $::env(FUNC_SDC)
+  set_parasitics
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner -cell_name $level \
-  $build/abstract/${level}_$corner.lib
+  $views/${level}_$corner.lib

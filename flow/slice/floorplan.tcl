@@ -91,10 +91,14 @@ set west_channel_width 16.0
 set column_x  [expr {$margin + [snap_up [expr {$ram_width + $west_channel_width}] $site_width]}]
 set context_x [expr {$margin + [snap_up [expr {$column_x - $margin + $ram_width}] $site_width]}]
 set staging_x [expr {$margin + $core_width - $ram_width}]
-place_fixed $replay     $margin     $margin MY
-place_fixed $completion $column_x   $margin R0
-place_fixed $context    $context_x  $margin MY
-place_fixed $staging    $staging_x  $margin R0
+# The macro pins sit 12 nm above a multiple of the M4 pitch, as do the M4
+# tracks. Off that grid no track meets a pin centre, and the detailed router
+# cannot reach the pins, so the macros stand on a multiple of 48 nm.
+set macro_y [snap_up $margin 0.048]
+place_fixed $replay     $margin     $macro_y MY
+place_fixed $completion $column_x   $macro_y R0
+place_fixed $context    $context_x  $macro_y MY
+place_fixed $staging    $staging_x  $macro_y R0
 
 # ============================================================================
 # Rows, halos and taps

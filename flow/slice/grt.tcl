@@ -1,5 +1,5 @@
 # ============================================================================
-# grt.tcl    Slice global route and congestion at the macro pin edges
+# grt.tcl    Slice global route, pin-edge congestion, repair
 # ============================================================================
 
 source flow/common/setup.tcl
@@ -7,10 +7,14 @@ source flow/common/report.tcl
 
 set build $::env(BUILD_DIR)
 
-read_db $build/3_place.odb
-read_corner SS
+read_db $build/4_cts.odb
+read_corners {SS FF}
+set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set_parasitics
+set_cell_limits
 
 # ============================================================================
 # Global route
@@ -22,7 +26,7 @@ set_global_routing_layer_adjustment M2-M6 0.25
 
 global_route \
   -congestion_iterations   50 \
-  -congestion_report_file  $build/reports/4_grt.congestion.rpt \
+  -congestion_report_file  $build/reports/5_grt.congestion.rpt \
   -verbose
 
 # ============================================================================
@@ -34,7 +38,7 @@ global_route \
 # tracks). The supply straps on M5 and M6 are not taken off, so those two
 # layers read a few points low.
 set block [ord::get_db_block]
-set segments_file $build/4_grt.segments
+set segments_file $build/5_grt.segments
 grt::write_segments $segments_file
 
 set bands {}
@@ -91,16 +95,32 @@ dict for {name band} $bands {
   lappend lines $row
 }
 
-set file [open [report_path 4_grt pin_edges] w]
+set file [open [report_path 5_grt pin_edges] w]
 puts $file [join $lines \n]
 close $file
-puts "== 4_grt usage in front of the macro pin edges\n[join $lines \n]"
+puts "== 5_grt usage in front of the macro pin edges\n[join $lines \n]"
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+
+estimate_parasitics -global_routing
+report_timing 5_grt_before_repair
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 72
+repair_timing -hold -hold_margin 10 -max_utilization 72
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/5_grt.incremental.rpt
 
 # ============================================================================
 # Reports and save
 # ============================================================================
 
+global_connect
+source flow/common/check_supplies.tcl
 estimate_parasitics -global_routing
-report_timing 4_grt
-write_guides $build/4_grt.guide
-write_db $build/4_grt.odb
+report_stage 5_grt
+write_db $build/5_grt.odb

@@ -21,6 +21,17 @@ global_placement -timing_driven -routability_driven -density 0.60 \
   -pad_left 1 -pad_right 1
 
 # ============================================================================
+# Scan chains
+# ============================================================================
+
+set scan_chains {
+  {clk_core scan_in[0] scan_out[0]}
+  {clk_core scan_in[1] scan_out[1]}
+}
+set scan_report $build/reports/3_place.scan_chains.rpt
+source flow/common/scan_stitch.tcl
+
+# ============================================================================
 # Port buffers and electrical repair
 # ============================================================================
 
@@ -52,3 +63,4 @@ estimate_parasitics -placement
 report_stage 3_place
 write_db $build/3_place.odb
 write_def $build/3_place.def
+write_verilog $build/3_place.v

@@ -1,5 +1,5 @@
 # ============================================================================
-# grt.tcl    Top global route and track usage across the spine
+# grt.tcl    Top global route, spine track usage, repair
 # ============================================================================
 
 source flow/common/setup.tcl
@@ -8,11 +8,14 @@ source flow/top/paths.tcl
 
 set build $::env(BUILD_DIR)
 
-read_db $build/3_place.odb
-read_corner SS
-read_liberty $::env(SLICE_LIB_SS)
+read_db $build/4_cts.odb
+read_corners {SS FF} [list SS $::env(SLICE_LIB_SS) FF $::env(SLICE_LIB_FF)]
+set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set_parasitics
+set_cell_limits
 
 # ============================================================================
 # Global route
@@ -22,14 +25,9 @@ set_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Overflow is allowed so that the usage below can still be read from a
-# congested run, and the repair rounds are cut to ten, since each one takes
-# over a minute at this size. The overflow is in the log and the congestion
-# report.
 global_route \
-  -congestion_iterations  10 \
-  -congestion_report_file $build/reports/4_grt.congestion.rpt \
-  -allow_congestion \
+  -congestion_iterations  30 \
+  -congestion_report_file $build/reports/5_grt.congestion.rpt \
   -verbose
 
 # ============================================================================
@@ -147,11 +145,11 @@ for {set cut 1} {$cut <= $cuts} {incr cut} {
   }
 }
 
-set file [open [report_path 4_grt spine_cuts] w]
+set file [open [report_path 5_grt spine_cuts] w]
 puts $file [join $lines \n]
 close $file
 
-puts "== 4_grt busiest spine cut on each side of the hub"
+puts "== 5_grt busiest spine cut on each side of the hub"
 foreach side {west east} {
   set x [lindex [dict get $busiest $side] 0]
   foreach line $lines {
@@ -162,11 +160,27 @@ foreach side {west east} {
 }
 
 # ============================================================================
-# Reports and save
+# Repair on global-route parasitics
 # ============================================================================
 
 estimate_parasitics -global_routing
-report_timing 4_grt
-report_worst_paths 4_grt 20
-write_guides $build/4_grt.guide
-write_db $build/4_grt.odb
+report_timing 5_grt_before_repair
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/5_grt.incremental.rpt
+
+# ============================================================================
+# Reports and save
+# ============================================================================
+
+global_connect
+source flow/common/check_supplies.tcl
+estimate_parasitics -global_routing
+report_stage 5_grt
+report_worst_paths 5_grt 20
+write_db $build/5_grt.odb

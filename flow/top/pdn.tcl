@@ -53,6 +53,7 @@ set die [[ord::get_db_block] getDieArea]
 set die_width  [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 source flow/top/bumps.tcl
+source flow/common/power_sources.tcl
 
 set straps {}
 foreach net_name {VDD VSS} {
@@ -87,31 +88,14 @@ foreach bump $bumps {
   }
 }
 
-# The list is written in the form that the sign-off configuration includes.
 # The committed copy under flow/top/ must follow a change of the die.
-set rule [string repeat = 76]
-set text "# $rule\n# power_sources.toml    Bump feed points of the top supply grid\n# $rule\n\n"
-append text "# Written by flow/top/pdn.tcl for a die of [format %.3f $die_width] x [format %.3f $die_height] um.\n\n"
-append text "\[power\]\n"
-foreach net {VDD VSS} {
-  append text "sources.$net = \[\n  [join [dict get $sources $net] ",\n  "]\n\]\n"
-}
-set file [open $::env(BUILD_DIR)/power_sources.toml w]
-puts -nonewline $file $text
-close $file
+write_power_sources $::env(BUILD_DIR)/power_sources.toml flow/top/power_sources.toml \
+  "Bump feed points of the top supply grid" \
+  "Written by flow/top/pdn.tcl for a die of [format %.3f $die_width] x [format %.3f $die_height] um." \
+  $sources
 puts [format "pdn: %d bumps, %d VDD and %d VSS feed points in %s" [llength $bumps] \
   [llength [dict get $sources VDD]] [llength [dict get $sources VSS]] \
   $::env(BUILD_DIR)/power_sources.toml]
-
-set committed ""
-if {[file exists flow/top/power_sources.toml]} {
-  set file [open flow/top/power_sources.toml]
-  set committed [read $file]
-  close $file
-}
-if {$committed ne $text} {
-  puts "pdn: flow/top/power_sources.toml differs from this die's feed points"
-}
 
 # ============================================================================
 # Slice supply vias

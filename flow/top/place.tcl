@@ -26,11 +26,26 @@ global_placement -routability_driven -density 0.60 \
   -pad_left 1 -pad_right 1
 
 # ============================================================================
+# Scan chains
+# ============================================================================
+
+# The slices' chains pass straight through on scan[15:0]. The top's own
+# flops make four core chains and one ring chain.
+set scan_chains {
+  {clk_core scan_in[16] scan_out[16]}
+  {clk_core scan_in[17] scan_out[17]}
+  {clk_core scan_in[18] scan_out[18]}
+  {clk_core scan_in[19] scan_out[19]}
+  {clk_ring scan_in[20] scan_out[20]}
+}
+set scan_report $build/reports/3_place.scan_chains.rpt
+source flow/common/scan_stitch.tcl
+
+# ============================================================================
 # Tie cells, port buffers and electrical repair
 # ============================================================================
 
-# Synthesis leaves one tie cell for many loads, for example the five scan_out
-# bits that stay low until the chains are stitched.
+# Synthesis leaves one tie cell for many loads.
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 
@@ -82,3 +97,4 @@ estimate_parasitics -placement
 report_stage 3_place
 report_worst_paths 3_place 40
 write_db $build/3_place.odb
+write_verilog $build/3_place.v

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_signoff.sh    Sign-off runs of both levels and the own checks
+# ============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff-checks
+jobs=${SIGNOFF_JOBS:-8}
+record=${RECORD:+--record}
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "signoff: $name"
+  if "$@" > "build/signoff-checks/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed"
+  else
+    failed=$((failed + 1))
+    echo "signoff: $name FAILED, last lines of build/signoff-checks/$name.log:"
+    tail -15 "build/signoff-checks/$name.log"
+  fi
+  grep -E "^SIGNOFF |^(PASS|FAIL) " "build/signoff-checks/$name.log" | tail -12
+}
+
+# ============================================================================
+# Sign-off of each level
+# ============================================================================
+
+# The slice first, since the top's levels check reads the slice's run.
+step slice signoff run signoff/crowfoot_slice.toml -j "$jobs" $record
+step top   signoff run signoff/crowfoot.toml -j "$jobs" $record
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+step outline          openroad -exit -no_splash -threads 2 flow/common/check_outline.tcl
+step slvt-share       openroad -exit -no_splash -threads 2 flow/common/check_vt_share.tcl
+step floorplan        openroad -exit -no_splash -threads 1 tests/check_floorplan.tcl
+step x-after-reset-slice python3 tests/x_after_reset/x_after_reset.py --design designs/crowfoot_slice.json \
+  build/crowfoot_slice/6_final.v
+step x-after-reset-top   python3 tests/x_after_reset/x_after_reset.py --design designs/crowfoot.json \
+  build/crowfoot/6_final.v build/crowfoot_slice/6_final.v
+
+step scan-shift-slice  tests/scan_shift/run.sh crowfoot_slice build/crowfoot_slice/6_final.v \
+  build/crowfoot_slice/reports/3_place.scan_chains.rpt --out build/scan_shift/crowfoot_slice
+step scan-shift-top    tests/scan_shift/run.sh crowfoot build/crowfoot/6_final.v \
+  build/crowfoot/reports/3_place.scan_chains.rpt build/crowfoot_slice/6_final.v \
+  build/crowfoot_slice/reports/3_place.scan_chains.rpt --out build/scan_shift/crowfoot
+
+# Flat timing and the clock tree across both levels read the sign-off runs'
+# netlists and parasitics.
+step flat-timing       env FLAT_JOBS=2 sta -no_splash -exit flow/common/flat_timing.tcl
+step clock-insertion   env FLAT_JOBS=2 sta -no_splash -exit flow/common/clock_insertion.tcl
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
