@@ -16,6 +16,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The slices' timing views carry no transition limit on their pins, so the
+# kit's own limit is set on the whole design to keep the spine's long nets
+# into the slices repaired.
+set_max_transition 320 [current_design]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

@@ -55,7 +55,16 @@
     "data": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=basic",
+      "+test=errors",
+      "+test=replay",
+      "+test=ring",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=latency",
+      "+test=workload",
+      "+test=aligned64",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

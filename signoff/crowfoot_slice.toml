@@ -2,7 +2,7 @@
 # crowfoot_slice.toml    Slice partition sign-off configuration
 # ============================================================================
 
-include = "signoff/crowfoot_slice.limits.toml"
+include = ["signoff/crowfoot_slice.limits.toml", "flow/slice/power_sources.toml"]
 design  = "designs/crowfoot_slice.json"
 
 [files]
@@ -21,6 +21,13 @@ sdc  = ["constraints/crowfoot_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/crowfoot_slice.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Workload for power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
 
 # ----------------------------------------------------------------------------
 # Slice port budgets (Crowfoot-RSP Specification, timing budgets)

@@ -34,6 +34,12 @@ source flow/common/check_supplies.tcl
 # Extraction and reports
 # ============================================================================
 
+# Extraction drops the router's patch wires, so the database and the DEF that
+# the GDS is streamed from are written ahead of it.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
 foreach corner {SS FF} {
@@ -41,11 +47,3 @@ foreach corner {SS FF} {
 }
 report_stage 6_final
 report_clock_skew -digits 1 > [report_path 6_final skew]
-
-# ============================================================================
-# Save
-# ============================================================================
-
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v

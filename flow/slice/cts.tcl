@@ -46,9 +46,11 @@ estimate_parasitics -placement
 # Repair
 # ============================================================================
 
-repair_design
+# A tenth of margin on slew and load keeps the routed nets under the
+# kit's 320 ps after extraction.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70
+repair_timing -hold -hold_margin 15 -max_utilization 70
 detailed_placement
 check_placement -verbose
 

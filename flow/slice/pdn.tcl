@@ -26,10 +26,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macros
 # ============================================================================
 
-# The macros' supply pins are M4 bars across their full width. The core
-# grid's M5 straps pass over them and take them with M4 to M5 vias.
+# The macros' supply pins are M4 bars across their full width. At the core
+# grid's pitch the register file met only one M5 strap of each net, and its
+# current came through one via stack (1.9% drop). Straps every 1.08 um over
+# the macros spread it along the bars.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

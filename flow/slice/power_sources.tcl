@@ -8,12 +8,12 @@ source flow/common/power_sources.tcl
 set build $::env(BUILD_DIR)
 read_db $build/6_final.odb
 
-# The top feeds each slice from its M7 straps, 0.544 um wide at a 10.8 um
-# pitch, VDD 2.0 um and VSS 7.4 um into each period. Every M6 strap of a net
+# The top feeds each slice from its M7 straps, 0.544 um wide at a 5.4 um
+# pitch, VDD 2.0 um and VSS 4.7 um into each period. Every M6 strap of a net
 # is fed where an M7 strap of that net crosses it. The slice is taken with
 # its origin on a strap period, since the copies sit at other offsets.
-set pitch   10.8
-set offsets {VDD 2.272 VSS 7.672}
+set pitch   5.4
+set offsets {VDD 2.272 VSS 4.972}
 
 set sources [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {

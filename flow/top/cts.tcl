@@ -18,8 +18,8 @@ set_cell_limits
 # Clock tree
 # ============================================================================
 
-# The slices' timing views carry their internal clock latency, and the tree
-# builder balances the top's registers against the slices' flops with it.
+# The tree builder's own balance of the slices' latency put thousands of
+# delay buffers on the free flops, so it is left out.
 set clock_tree_options {
   -root_buf BUFx12f_ASAP7_75t_L
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -27,8 +27,28 @@ set clock_tree_options {
   -sink_clustering_size 20
   -sink_clustering_max_diameter 40
   -dont_use_dummy_load
+  -no_insertion_delay
 }
+# The slices' clock pins are joined again by clock_balance.tcl, each with
+# the internal latency from its timing view.
+set file [open $::env(SLICE_LIB_SS)]
+set view [read $file]
+close $file
+if {![regexp {max_clock_tree_path;.*?values\("([-0-9.]+)"\)} $view -> slice_latency]} {
+  error "cts: no max_clock_tree_path in $::env(SLICE_LIB_SS)"
+}
+set slice_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "crowfoot_slice"} continue
+  set iterm [$inst findITerm clk_core]
+  $iterm disconnect
+  lappend slice_pins [list $iterm $slice_latency]
+}
+puts "cts: [llength $slice_pins] slice clock pins off the tree, internal latency $slice_latency ps"
+
 source flow/common/clock_tree.tcl
+estimate_parasitics -placement
+source flow/top/clock_balance.tcl
 detailed_placement
 
 # ============================================================================
@@ -45,9 +65,11 @@ estimate_parasitics -placement
 # Repair
 # ============================================================================
 
-repair_design
+# A tenth of margin on slew and load keeps the routed nets under the
+# kit's 320 ps after extraction.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 

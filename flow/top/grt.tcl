@@ -167,9 +167,11 @@ estimate_parasitics -global_routing
 report_timing 5_grt_before_repair
 
 global_route -start_incremental
-repair_design
+# A tenth of margin on slew and load keeps the routed nets under the
+# kit's 320 ps after extraction.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/5_grt.incremental.rpt

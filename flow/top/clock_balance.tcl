@@ -1,0 +1,256 @@
+# ============================================================================
+# clock_balance.tcl    Clock gates and slice branches balanced
+# ============================================================================
+
+# The tree builder puts the clock gates at the leaves, beside the free flops,
+# so the gated flops come a gate and a subtree (about 140 ps) later. Each gate
+# is fed instead by a buffer of its own from the tree net higher up its branch
+# whose arrival brings its flops nearest the free flops' mean. The buffer
+# stands by that net's driver, so the upper net only takes one more input.
+#
+# The slices' clock pins are taken off the tree before it is built. They are
+# fed by a trunk of their own from the clock pin, with a buffer every 100 um,
+# and delay buffers at the slice end bring each pin to the top flops' mean
+# arrival less the slice's internal latency.
+# Needs clocks propagated, parasitics estimated, and slice_pins.
+set block [ord::get_db_block]
+
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq ""} { error "clock_balance: no clock arrival at [get_full_name $pin]" }
+  return $value
+}
+
+# Flop clock pins below a net, through the tree's buffers
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend sinks [get_pins [$inst getName]/CLK]
+    } elseif {[string match BUF* $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $sinks
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# ============================================================================
+# Top flops
+# ============================================================================
+
+set gated_pins {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach pin [clock_sinks [[$inst findITerm GCLK] getNet]] { dict set gated_pins [get_full_name $pin] 1 }
+  }
+}
+set free  {}
+set gated {}
+foreach pin [clock_sinks [[$block findBTerm clk_core] getNet]] {
+  lappend free [arrival $pin]
+}
+foreach name [dict keys $gated_pins] {
+  lappend gated [arrival [get_pins $name]]
+}
+set flops  [concat $free $gated]
+set target [mean $flops]
+puts [format "clock_balance: %d free flops at %.1f ps, %d gated flops at %.1f ps, mean %.1f ps" \
+  [llength $free] [mean $free] [llength $gated] [mean $gated] $target]
+
+# ============================================================================
+# Buffers
+# ============================================================================
+
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set delay_master  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set step          [ord::microns_to_dbu 100.0]
+set count         0
+
+proc add_buffer {master name input x y} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+set free_mean   [mean $free]
+set gate_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set moves {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sinks {}
+  foreach pin [clock_sinks [[$inst findITerm GCLK] getNet]] { lappend sinks [arrival $pin] }
+  if {![llength $sinks]} continue
+  set clock_pin [get_pins [$inst getName]/CLK]
+  set wanted    [expr {[arrival $clock_pin] - ([mean $sinks] - $free_mean)}]
+  lassign [$inst getLocation] x y
+
+  # The buffer and its wire to the gate are taken as 35 ps and 0.25 ps/um
+  set best ""
+  set net [[$inst findITerm CLK] getNet]
+  for {set driver [driver_of $net]} {$driver ne "NULL" && [string match clkbuf* [$driver getName]]} \
+      {set driver [driver_of $net]} {
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    set time  [arrival [get_pins [$driver getName]/Y]]
+    set error [expr {abs($time + 35.0 + 0.25 * $distance - $wanted)}]
+    if {$best eq "" || $error < $best_error} {
+      set best [list $net $driver_x $driver_y]
+      set best_error $error
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$best ne ""} { lappend moves [list $inst {*}$best] }
+}
+foreach move $moves {
+  lassign $move inst net x y
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect [add_buffer $gate_master clkbuf_gate_[incr count] $net $x $y]
+}
+estimate_parasitics -placement
+
+set gated {}
+foreach name [dict keys $gated_pins] { lappend gated [arrival [get_pins $name]] }
+set flops  [concat $free $gated]
+set target [mean $flops]
+puts [format "clock_balance: %d clock gates on buffers of their own, gated flops now at %.1f ps, mean %.1f ps" \
+  [llength $moves] [mean $gated] $target]
+
+# ============================================================================
+# Slice clock pins
+# ============================================================================
+
+# Buffers every step along an L-shaped run, upward first, the last at the end
+proc add_run {prefix input x0 y0 x1 y1} {
+  global step buffer_master count
+  set upward [expr {abs($y1 - $y0)}]
+  set length [expr {$upward + abs($x1 - $x0)}]
+  set pieces [expr {max(1, int(ceil(double($length) / $step)))}]
+  set net $input
+  for {set piece 1} {$piece <= $pieces} {incr piece} {
+    set along [expr {double($length) * $piece / $pieces}]
+    if {$along <= $upward} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $upward)}]
+      set y $y1
+    }
+    set net [add_buffer $buffer_master ${prefix}_[incr count] $net $x $y]
+  }
+  return $net
+}
+
+# The trunk runs from the clock pin north through the channel between slices
+# 1 and 2 to the lowest slice pin, and each slice's branch leaves it there.
+set pins_y {}
+foreach entry $slice_pins { lappend pins_y [lindex [[lindex $entry 0] getAvgXY] 2] }
+set port     [$block findBTerm clk_core]
+set port_box [$port getBBox]
+set trunk_x  [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set trunk_y  [tcl::mathfunc::min {*}$pins_y]
+set trunk    [add_run clkbuf_trunk [$port getNet] $trunk_x [$port_box yMax] $trunk_x $trunk_y]
+
+set ends {}
+foreach entry $slice_pins {
+  lassign $entry iterm internal
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set branch [add_run clkbuf_[$inst getName] $trunk $trunk_x $trunk_y $x $y]
+  $iterm connect $branch
+  lappend ends [list $iterm $internal $branch $x $y]
+}
+estimate_parasitics -placement
+
+# The farthest slices cannot be reached as early as the wanted arrival. The
+# top's own tree is then delayed at its root by the difference of the means,
+# and the nearer slices are delayed at their ends to match.
+proc top_mean {} {
+  global block gated_pins
+  set flops {}
+  foreach pin [clock_sinks [[$block findBTerm clk_core] getNet]] { lappend flops [arrival $pin] }
+  foreach name [dict keys $gated_pins] { lappend flops [arrival [get_pins $name]] }
+  return [mean $flops]
+}
+
+set slice_flops {}
+foreach end $ends {
+  lassign $end iterm internal
+  lappend slice_flops [expr {[arrival [get_pins [[$iterm getInst] getName]/clk_core]] + $internal}]
+}
+set late  [expr {[mean $slice_flops] - $target}]
+set extra [expr {int(round($late / 27.0))}]
+if {$extra > 0} {
+  set root_net [$port getNet]
+  set root_pins {}
+  foreach iterm [$root_net getITerms] {
+    if {![string match clkbuf_trunk* [[$iterm getInst] getName]]} { lappend root_pins $iterm }
+  }
+  lassign [[lindex $root_pins 0] getAvgXY] found x y
+  set net $root_net
+  for {set index 0} {$index < $extra} {incr index} {
+    set net [add_buffer $delay_master clkdly_root_[incr count] $net $x $y]
+  }
+  foreach iterm $root_pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  set target [top_mean]
+  puts [format "clock_balance: slices %.1f ps late, %d delay buffers at the root, top flops now at %.1f ps" \
+    $late $extra $target]
+}
+
+# Delay buffers at the slice end, two rounds, about 20 ps each
+for {set round 0} {$round < 2} {incr round} {
+  set next {}
+  foreach end $ends {
+    lassign $end iterm internal net x y
+    set inst   [$iterm getInst]
+    set pin    [get_pins [$inst getName]/clk_core]
+    set wanted [expr {$target - $internal}]
+    set short  [expr {$wanted - [arrival $pin]}]
+    set extra  [expr {int(floor($short / 20.0))}]
+    for {set index 0} {$index < $extra} {incr index} {
+      $iterm disconnect
+      set net [add_buffer $delay_master clkdly_[$inst getName]_[incr count] $net $x $y]
+      $iterm connect $net
+    }
+    lappend next [list $iterm $internal $net $x $y]
+  }
+  set ends $next
+  estimate_parasitics -placement
+}
+
+set target [top_mean]
+foreach end $ends {
+  lassign $end iterm internal
+  set name [[$iterm getInst] getName]
+  set time [arrival [get_pins $name/clk_core]]
+  puts [format "clock_balance: %s pin at %.1f ps, its flops at about %.1f ps against %.1f ps" \
+    $name $time [expr {$time + $internal}] $target]
+}
