@@ -124,7 +124,7 @@ top-cts: top-place
 	@$(TOP_SLICE_VIEWS); \
 	$(RUN_STAGE) cts $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/logs/4_cts.log \
 	  $(TOP_BUILD)/3_place.odb $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) \
-	  flow/common/clock_tree.tcl flow/top/clock_balance.tcl flow/top/cts.tcl flow/top/paths.tcl -- \
+	  flow/common/clock_tree.tcl flow/top/clock_balance.tcl flow/common/scan_restitch.tcl flow/top/cts.tcl flow/top/paths.tcl -- \
 	  env $(TOP_ENV) $(OPENROAD) flow/top/cts.tcl
 
 # ============================================================================

@@ -37,6 +37,12 @@ step early-slice signoff run signoff/crowfoot_slice.toml -j 4 --early build/crow
 step early-top signoff run signoff/crowfoot.toml -j 4 --early build/crowfoot/3_place.odb -D slice_views=$placed_views
 step floorplan-check openroad -exit -no_splash -threads 1 tests/check_floorplan.tcl
 
+# The own sign-off checks on the placed slice, each with its bad input
+step scan-shift tests/scan_shift/run.sh crowfoot_slice build/crowfoot_slice/3_place.v \
+  build/crowfoot_slice/reports/3_place.scan_chains.rpt --out build/scan_shift/ci --self-test
+step x-after-reset python3 tests/x_after_reset/x_after_reset.py --design designs/crowfoot_slice.json \
+  build/crowfoot_slice/1_synth.v --out build/x_after_reset/ci --self-test
+
 echo "ci: function"
 if wait "$function_pid"; then
   passed=$((passed + 1))

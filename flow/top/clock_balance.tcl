@@ -173,7 +173,8 @@ set port     [$block findBTerm clk_core]
 set port_box [$port getBBox]
 set trunk_x  [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set trunk_y  [tcl::mathfunc::min {*}$pins_y]
-set trunk    [add_run clkbuf_trunk [$port getNet] $trunk_x [$port_box yMax] $trunk_x $trunk_y]
+set trunk    [add_buffer $buffer_master clkbuf_trunk_[incr count] [$port getNet] $trunk_x [$port_box yMax]]
+set trunk    [add_run clkbuf_trunk $trunk $trunk_x [$port_box yMax] $trunk_x $trunk_y]
 
 set ends {}
 foreach entry $slice_pins {
@@ -210,7 +211,9 @@ if {$extra > 0} {
   foreach iterm [$root_net getITerms] {
     if {![string match clkbuf_trunk* [[$iterm getInst] getName]]} { lappend root_pins $iterm }
   }
-  lassign [[lindex $root_pins 0] getAvgXY] found x y
+  # The delay buffers stand at the clock pin, so the pin drives a short net
+  set x $trunk_x
+  set y [$port_box yMax]
   set net $root_net
   for {set index 0} {$index < $extra} {incr index} {
     set net [add_buffer $delay_master clkdly_root_[incr count] $net $x $y]

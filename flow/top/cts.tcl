@@ -51,6 +51,11 @@ estimate_parasitics -placement
 source flow/top/clock_balance.tcl
 detailed_placement
 
+# Chains visit their flops leaf by leaf, so that SI paths rarely cross leaves
+set scan_report_in $build/reports/3_place.scan_chains.rpt
+set scan_report    $build/reports/4_cts.scan_chains.rpt
+source flow/common/scan_restitch.tcl
+
 # ============================================================================
 # Constraints on the built tree
 # ============================================================================

@@ -1,0 +1,97 @@
+Slice to GDS and whole sign-off
+===============================
+
+1. Runs
+-------
+
+The slice was built from synthesis to GDS with ``make slice-abstract
+slice-image`` and then judged with ``signoff run signoff/crowfoot_slice.toml
+-j 6 --record``, in both modes (``func``, ``shift``) and at SS, TT and FF.
+Chains are stitched after global placement, the clock tree is built with the
+SRAM clock pins on buffers of their own one level above the leaves, and
+global route, detailed route, fill, extraction and GDS follow. The timing
+views for the top are written from the routed slice, one corner to a session,
+from the constraints without driving cells. Two whole runs were made, S5
+before the fixes below and S6 after them.
+
+The stage times of S6 are listed below, with 4 threads and 8 for the detailed
+route.
+
+==============  ========
+Stage           Time
+==============  ========
+Floorplan       14 s
+Placement       97 s
+Clock tree      94 s
+Global route    95 s
+Detailed route  1,269 s
+Final, GDS      63 s
+==============  ========
+
+2. Misses of S5 and their fixes
+-------------------------------
+
+The first whole run failed on four items besides the open rows.
+
+The register file was fed from one M5 strap of each net, so its current came
+through one via stack and the drop reached 1.86% on VDD and 2.14% on VSS
+against the 0.5% of the slice (``drop/VDD: 1.859 % (at most 0.5), 13 mV at
+u_context.u_macro``). The macro grid now has its own M5 straps every 1.08 um
+over the macros, and the top's M7 straps, which feed the slice, moved from a
+10.8 um to a 5.4 um pitch. The sign-off configuration feeds the slice at
+the crossings of those M7 straps with its M6 straps (912 points, written by
+``flow/slice/power_sources.tcl``).
+
+Routing showed 8,392 ``Min_Area`` markers on M2 and the GDS lacked four wires
+of the database (``gds/wires: 4 wires, vias or pins of the database are
+missing from the GDS``). Extraction drops the router's patch wires, and the
+final stage had written the database after it. The database and the DEF are
+now written ahead of extraction.
+
+Seven pins were 4 ps over the kit's 320 ps slew at SS (``worst _22088_/B
+0.3243 ns``). Repair now keeps a tenth of margin on slew and load, and hold
+repair keeps 15 ps.
+
+The slice was tested in place only by the workload run, which left coverage
+at 80.9% of lines and mutants at 15 of 30. All ten bench runs now test it.
+
+3. Results of S6
+----------------
+
+The figures below are from the sign-off reports of S5 and S6, except the S5
+slacks, which are from the flow's own final report of that layout
+(``reports/6_final.timing.rpt``).
+
+=========================  ============  ============  =====================
+Figure                     S5            S6            Limit or target
+=========================  ============  ============  =====================
+Setup slack, SS            +70.1 ps      +45.3 ps      at least 0
+Hold slack, FF             +1.2 ps       +3.2 ps       at least 0
+Router violations          0             0             0
+Routing markers (checker)  8,392 Min     0             0
+                           Area and more
+IR drop                    2.14%         0.47%         at most 0.5%
+Clock latency, SS          n/a           203 ps        250 ps (plan)
+Clock skew                 n/a           27 ps         within 100 ps
+Clock slew                 n/a           34.8 ps       at most 60 ps
+Utilization                n/a           56.1%         54%
+Cells placed               n/a           20,141
+Power                      n/a           41.5 mW       none
+Line, branch coverage      80.9%, 81.6%  100%, 100%    90%
+Mutants, all / control     15 / 9        25 / 19       26 / 14 of 30 / 20
+=========================  ============  ============  =====================
+
+S6 passed every check but mutants, the record (which compares nothing on a
+recording run) and the open rows that no longer fail. The utilization of
+56.1% is 2.1 points over the target, mostly from 2,943 hold buffers at the
+SRAM inputs, which need 50 ps of hold. Hold at FF is only 3.2 ps, and flat
+timing can read a block's hold a few picoseconds worse than the block alone.
+
+4. Not run or not judged
+------------------------
+
+The SRAMs are black boxes without layout, so DRC and LVS see only their LEF
+pins, and ASAP7 has no LVS deck (the tool traces metal and vias to the pins).
+The DRC deck ran on 36 of the die's 154 windows. The power and IR figures rest
+on the macros' stated power (6 mW and 2 mW), not on a model of their
+activity.
