@@ -194,6 +194,7 @@ package cf_bench_pkg;
   int ack_mode         = 1;       // 0 withheld, 1 prompt, 2 random
   int replay_pct_x10   = 0;       // chance per response, in tenths of a percent, of a replay request
   int stale_ack_pct    = 0;
+  bit [7:0] cmd_hold   = '0;       // channels whose controller keeps cmd_ready low
 
   // ==========================================================================
   // Reference model state

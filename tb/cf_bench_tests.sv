@@ -1446,6 +1446,21 @@ package cf_bench_tests;
       drain();
       tags_expect_all(1);
 
+      // Every tag queued on one held-off channel, each channel in turn
+      for (int channel = 0; channel < 8; channel++) begin
+        cmd_hold = 8'(1) << channel;
+        for (int i = 0; i < NUM_TAGS; i++) begin
+          int first = rand_below(4);
+          send(make_read(36'h0_0550_0000 + 36'(i * 32 + channel * 4 + first), rand_range(1, 4 - first), i % 4));
+        end
+        while (tx_queue.size() > 0 || !link_idle) begin
+          @(core_edge);
+        end
+        wait_cycles(40);
+        cmd_hold = '0;
+        drain();
+      end
+
       note($sformatf("read_to_cmd_cycles over %0d reads", latency_count));
       $display("FIGURE read_to_cmd_cycles %0d", latency_max);
     endtask

@@ -220,7 +220,7 @@ module cf_media_model #(
   // ==========================================================================
 
   always @(negedge clk_core) begin
-    ready_cmd   = cf_ref::chance(cmd_ready_pct);
+    ready_cmd   = cf_ref::chance(cmd_ready_pct) && !cmd_hold[CHANNEL];
     ready_wdata = cf_ref::chance(wdata_ready_pct);
 
     if (!rst_core_n) begin
