@@ -2,11 +2,12 @@ Run Table
 =========
 
 Every run that decided something is listed below, oldest first, with the
-stage it reached. Timing is at the SS corner in mode ``func`` with ideal
-clocks, 30 ps setup uncertainty and 5% derates (10% on the fake macros).
-Area is the standard-cell area without taps and macros. No run has reached
-detailed routing, so no DRC count exists yet. The record named in the last
-column holds the tool's lines, the diagnosis and the fix.
+stage it reached. Timing is at the SS corner in mode ``func`` with 30 ps setup
+uncertainty and 5% derates (10% on the fake macros), with ideal clocks up to
+placement and propagated clocks from the clock tree on. Hold is at FF from
+the clock tree on, and at SS before. Area is the standard-cell area without
+taps and macros. The record named in the last column holds the tool's lines,
+the diagnosis and the fix.
 
 ====  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 Run   Level   Change                                      Stage         WNS ps      TNS ps        Hold ps   Overflow  Area um2    Record
@@ -21,6 +22,11 @@ T3    top     Slice abstract of S3, 558 x 278 um die      placement     -15.4   
 T4    top     Slice of S4, 597 x 298 um die, 64 tags      global route  -313.5      -18,760.5     12.4      0         15,680.4    top_spine_route
 T5    top     48 tags, two repair rounds                  global route  -146.8      -994.5        12.4      0         n/a         top_trial_place
 T6    top     SLVT cells with 150 ps slack moved to LVT   placement     +4.9        0             11.9      n/a       n/a         runs (this table)
+S5    slice   Scan chains, clock tree, route, GDS         final         +70.1       0             1.2       0         n/a         slice_signoff
+S6    slice   Macro M5 straps, patches kept, margins      sign-off      +45.3       0             3.2       0         2,890.0     slice_signoff
+S7    slice   Bench test for a queue-count mutant         sign-off      +45.3       0             3.2       0         2,890.0     slice_signoff
+T7    top     Spine stages, chains, tool's own tree       clock tree    -130.6      -381.0        -50.9     n/a       n/a         top_route
+T8    top     Gates and slices balanced, chains by leaf   clock tree    -115.8      -385.1        0.2       n/a       n/a         top_route
 ====  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 T6 moved 2,125 of 21,844 SLVT cells with at least 150 ps of slack to the LVT

@@ -11,8 +11,11 @@ Chains are stitched after global placement, the clock tree is built with the
 SRAM clock pins on buffers of their own one level above the leaves, and
 global route, detailed route, fill, extraction and GDS follow. The timing
 views for the top are written from the routed slice, one corner to a session,
-from the constraints without driving cells. Two whole runs were made, S5
-before the fixes below and S6 after them.
+from the constraints without driving cells. Three whole runs were made: S5
+before the fixes below, S6 after them, and S7 after a bench test was added
+for a mutant survivor. S7 gave ``SIGNOFF PASS crowfoot_slice: 27 passed`` and
+was recorded in ``runs/signoff.csv``; its verdict lines are in
+``runs/slice_signoff.reports.txt``.
 
 The stage times of S6 are listed below, with 4 threads and 8 for the detailed
 route.
@@ -63,7 +66,7 @@ slacks, which are from the flow's own final report of that layout
 (``reports/6_final.timing.rpt``).
 
 =========================  ============  ============  =====================
-Figure                     S5            S6            Limit or target
+Figure                     S5            S6, S7        Limit or target
 =========================  ============  ============  =====================
 Setup slack, SS            +70.1 ps      +45.3 ps      at least 0
 Hold slack, FF             +1.2 ps       +3.2 ps       at least 0
@@ -78,14 +81,34 @@ Utilization                n/a           56.1%         54%
 Cells placed               n/a           20,141
 Power                      n/a           41.5 mW       none
 Line, branch coverage      80.9%, 81.6%  100%, 100%    90%
-Mutants, all / control     15 / 9        25 / 19       26 / 14 of 30 / 20
+Mutants, all / control     15 / 9        25, 26 / 19   26 / 14 of 30 / 20
 =========================  ============  ============  =====================
 
-S6 passed every check but mutants, the record (which compares nothing on a
-recording run) and the open rows that no longer fail. The utilization of
+S6 passed every check but mutants and the open rows that no longer fail. S7,
+with the same layout, passed every check. The record compares nothing on a
+recording run. The utilization of
 56.1% is 2.1 points over the target, mostly from 2,943 hold buffers at the
 SRAM inputs, which need 50 ps of hold. Hold at FF is only 3.2 ps, and flat
 timing can read a block's hold a few picoseconds worse than the block alone.
+
+S6 left five mutants of the slice's main draw and one of its control draw
+alive. One (bit 5 of a channel's queue
+count stuck at 0) needed 32 or more commands queued on one channel, and the
+latency run now holds each channel's ``cmd_ready`` low in turn while 48 reads
+go to it, which catches it (26 of 30). The five left change no output under
+the interface specification, by the following reasoning, which was not
+proved by a tool:
+
+* Write data reloaded while ``mcK_wdata_valid`` is low (``high_valid`` stuck
+  at 1) shows only after a core reset cuts a low beat short, and data carries
+  no meaning while its valid is low.
+* The context fetch flag (``context_read`` stuck at 1) matters only with a
+  gap between the two beats of a media word, which the interface forbids.
+* Two reset values of the ``failed`` flags are cleared by the command push of
+  every tag before any read beat for it can arrive.
+* The readout queue's replay push (``push_replay`` stuck at 1) overwrites only
+  the tail slot of a full queue, and the hub reserves at most 8 words a slice,
+  so the queue does not fill. The queue depth was not measured.
 
 4. Not run or not judged
 ------------------------

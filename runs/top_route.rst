@@ -1,0 +1,69 @@
+Top clock tree, routing and GDS
+===============================
+
+1. Runs
+-------
+
+The top was built on the routed slice of S6 with ``make top-final
+top-image``: synthesis with the spine stages of the RTL freeze commit, the
+floorplan on the slice's LEF, placement with the scan chains stitched after
+global placement, the clock tree, global route with repair, detailed route,
+fill, extraction and GDS. Both slow and fast corners are loaded from the
+clock tree on, with the slices' SS and FF timing views.
+
+2. Clock tree
+-------------
+
+In T7 the tree builder's own balance of the slices' insertion delay was first
+left on. It inserted 3,719 delay buffers and never finished, so it was turned
+off (``-no_insertion_delay``). The tree builder then put the 176 clock gates at
+the leaves beside the free flops, and the gated flops came 136 ps after them
+(406 ps against 542 ps at SS, estimated wires). Hold repair found 23,053 and
+then 14,639 violating endpoints, most of them on SI, since chains stitched by
+location changed clock leaf at almost every flop (11,089 changes in the four
+core chains). It took 14,673 hold buffers in 30 minutes and still ended at
+-50.9 ps.
+
+``flow/top/clock_balance.tcl`` and ``flow/common/scan_restitch.tcl`` were
+written for T8. Each clock gate gets a buffer of its own from the net higher
+up its branch whose arrival brings its flops nearest the free flops' mean.
+The slices' clock pins are kept off the tree and fed by a trunk from the
+clock pin north through the channel between slices 1 and 2, with a branch
+for each slice and a buffer every 100 um. The top's root is then delayed to
+the slices' arrival and the nearer slices at their branch ends. The chains
+keep their flops and ports but visit them leaf by leaf. The lines below are
+from the T8 clock tree log.
+
+::
+
+  clock_balance: 8330 free flops at 410.6 ps, 11696 gated flops at 551.0 ps, mean 492.6 ps
+  clock_balance: 176 clock gates on buffers of their own, gated flops now at 441.6 ps, mean 428.7 ps
+  clock_balance: slices 63.9 ps late, 2 delay buffers at the root, top flops now at 494.4 ps
+  clock_balance: u_slice4 pin at 274.1 ps, its flops at about 479.5 ps against 494.4 ps
+  clock_balance: u_slice2 pin at 322.8 ps, its flops at about 528.2 ps against 494.4 ps
+  scan_restitch: leaf changes along the chains from 16173 to 2066
+
+The effect on repair after the tree is listed below.
+
+==========================  ============  ============
+Figure after the tree       T7            T8
+==========================  ============  ============
+Hold endpoints to repair    14,639        3,004
+Hold buffers                14,673        4,377
+Hold slack, FF              -50.9 ps      +0.2 ps
+Setup slack, SS             -130.6 ps     -115.8 ps
+==========================  ============  ============
+
+3. Setup misses at the scan ports
+---------------------------------
+
+The worst setup paths after the tree of T8 run from the slices' ``scan_out``
+pins to the top's ``scan_out`` ports on the east end of the spine, in mode
+``func``, where the scan ports keep the budget of 50% of the period
+(``-115.8  u_slice0/scan_out[1] -> scan_out[1]``, ``-91.9 u_slice4/scan_out[1]
+-> scan_out[9]``). The slice's own arc from its clock pin to ``scan_out[1]``
+is 449 ps, because the chain's last flop lies far from the slice's scan pins,
+and the wire from the west slices to the east end takes about 350 ps more.
+The remedy is to end each slice chain beside its scan pins and to put the
+slices' scan ports on the die edge nearest each slice. Neither was done in
+this pass.
