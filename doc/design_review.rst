@@ -49,17 +49,24 @@ DR-9   high      A 102 um side edge holds one upright 84 um    Staging and repla
                  macro, so only two of the four macros can     completion and context facing a logic     0 overflow. The busiest layer is M3 at
                  stand against the side edges.                 channel of at least 10 um, room for hold  57% in front of the replay memory, and
                                                                buffers.                                  M4, where the macro pins sit, stays
-                                                                                                         under 17%.
-DR-10  high      A 64 um spine gives about 1,645 usable        80 um spine, 130.3 x 103.1 um slices,     Top global route, usage by layer at both
-                 tracks against about 1,500 signals at the     596 x 298 um die, about 2,050 usable      cuts beside the hub. Not run yet.
-                 cut beside the hub.                           tracks.
+                                                                                                         under 17%. Routed slice (run S7): M3
+                                                                                                         at 46.2% in front of the completion
+                                                                                                         memory, M4 under 15%, 0 overflow and
+                                                                                                         0 routing violations.
+DR-10  high      A 64 um spine gives about 1,645 usable        80 um spine, 130.3 x 103.1 um slices,     Top global route after the clock tree
+                 tracks against about 1,500 signals at the     596 x 298 um die, about 2,050 usable      (run T9): the busiest cut, west of the
+                 cut beside the hub.                           tracks.                                   hub at x = 244 um, holds 3,089 nets on
+                                                                                                         3,393 usable tracks (91%; M4 93.5%, M6
+                                                                                                         94.3%), and 710 overflows remain, 506
+                                                                                                         on M4. Open.
 DR-11  medium    The top's planned structures need about       The first synthesis counts every unit.    First synthesis of both levels, cells
                  28,000 cells at 64 tags against 17,000        NUM_TAGS is 48, the smallest count that   per unit (Section 11 of the
                  planned.                                      meets the throughput goal.                specification). The top is over its
                                                                                                          planned size, and this is open.
-DR-12  medium    With 1.45 W/mm2 of macros in each slice, a    0.5% in the slice and 2.5% at the top.    IR drop at each level. Not run yet.
-                 top fed at points drops more than 2.0%, a     Top supply on M8 and M9, fed at
-                 slice about 0.2%.                             pad-sized areas.
+DR-12  medium    With 1.45 W/mm2 of macros in each slice, a    0.5% in the slice and 2.5% at the top.    Slice fed under the top's M7 straps (run
+                 top fed at points drops more than 2.0%, a     Top supply on M8 and M9, fed at           S7): 0.47%, after M5 straps every 1.08
+                 slice about 0.2%.                             pad-sized areas.                          um over the macros (2.1% before). Top
+                                                                                                         at its bump feed points: not run yet.
 R2-1   high      A corrupted opcode or length moves the end    fab_req_last marks packet ends. A length  Fixed in the specification and the RTL.
                  of a packet. Good requests behind it are      that disagrees with it is status 1, with  test=errors, corrupted opcode and length
                  lost, or payload is decoded as requests.      one response.                             with good requests behind. Passes.

@@ -620,25 +620,31 @@ Ring   8 cycles    The node's synchronizer, the core side of the crossing
 
 The ``func`` mode holds ``scan_en`` at 0 and the ``shift`` mode holds it at 1,
 by case analysis in the constraints. Flops are replaced by scan flops after
-synthesis, and chains are stitched by location with one clock domain to a
-chain. No chain ends on the first stage of a synchronizer.
+synthesis (the ASAP7 scan flop has only a QN output, so every stage of a chain
+inverts), and chains are stitched by location after global placement with one
+clock domain to a chain. Each clock's flops are cut into equal strips by x,
+one for each chain, and each strip is walked in a serpentine of 5 um bands. No
+chain ends on the first stage of a synchronizer. Every clock gate takes
+``scan_en`` on its test enable, so the gated registers shift too.
 
-The chains and their ports are listed below. The flop counts are measured in
-the slice trial placement (``NUM_TAGS`` 48) and the top synthesis (``NUM_TAGS``
-64).
+The chains and their ports are listed below, with the lengths stitched in the
+placement stage of each level (``NUM_TAGS`` 48).
 
 ========  =======  =====  =====================================================
-Chain     Bits     Clock  Contents
+Chain     Bits     Clock  Length
 ========  =======  =====  =====================================================
-Slice k   2k+1:2k  core   The slice's 3,825 flops in two halves
-Top core  19:16    core   Hub and port flops, 21,062 with 8,272 in the return
-                          buffers, in four chains
-Top ring  20       ring   Ring node and the ring side of the crossing
+Slice k   2k+1:2k  core   1,913 and 1,912 flops, the slice's two halves
+Top core  19:16    core   5,007, 5,007, 5,007 and 5,005 flops of the hub and
+                          the fabric port
+Top ring  20       ring   170 flops of the ring node and the ring side of the
+                          crossing
 ========  =======  =====  =====================================================
 
 The bits are those of ``scan_in`` and ``scan_out``, and ``scan_en`` is shared.
-Slice k's ``scan_out`` drives ``scan_out[2k+1:2k]``. Until insertion,
-``scan_out[20:16]`` is tied low and ``scan_in[20:16]`` is unused.
+Slice k's ``scan_out`` drives ``scan_out[2k+1:2k]`` of the top directly. The
+reset synchronizers' flops have an asynchronous reset and no scan twin, so
+they are left out of the chains. A scan shift simulation flushes a
+pseudo-random pattern through every chain of each level's final netlist.
 
 7. Floorplan and Clocking
 =========================
@@ -745,6 +751,22 @@ hub's flops and the slice flops within the 100 ps skew. The insertion cap
 leaves no room for useful skew, and none is used. ``clk_ring`` has a small
 separate tree at the east end.
 
+The trees are built as follows. In the slice, the tree builder clocks the
+flops, and each SRAM's clock pins hang on a buffer of their own, fed from two
+levels above the nearest leaf buffer, so that the SRAMs are clocked about one
+buffer ahead of the flops and their inputs meet the macros' 50 ps hold time
+with fewer hold buffers. At the top, the tree builder clocks the flops and the
+clock gates, which it puts at the leaves beside the free flops, so a gated
+flop would come a gate and a subtree later (about 140 ps). Each clock gate is
+therefore fed by a buffer of its own from the tree net higher up its branch
+whose arrival brings its flops nearest the free flops' mean. The slices' clock
+pins are kept off that tree. A trunk of buffers every 100 um runs from the
+clock pin north through the channel between slices 1 and 2, and a branch
+leaves it for each slice. The top's tree is then delayed at its root, and the
+nearer slices at their branch ends, until every slice's flops arrive at the
+mean arrival of the top's flops, with the slice's internal latency taken from
+its timing view (``max_clock_tree_path``).
+
 8. Power
 ========
 
@@ -756,16 +778,23 @@ top. A slice fed over its M6 straps drops about 0.2%, while a top fed at
 points drops more than 2.0% (both first estimates, not yet run), which is why
 the top takes the larger share.
 
+The slice's own drop is judged with its supply fed where the top's M7 straps
+cross its M6 straps, 912 points for the two nets. At that feed the slice
+drops 0.47% (slice sign-off run S7). A first grid, with only the 5.4 um M5
+straps over the macros and M7 at 10.8 um, dropped 2.1% at the register file,
+whose current came through one via stack.
+
 The grid of each level is listed below.
 
 =====  ========================================================================
 Level  Grid
 =====  ========================================================================
-Slice  M1 and M2 rails along the rows, M5 and M6 straps. The M6 straps are the
-       slice's supply pins. The macros' M4 supply pins are reached from the M5
-       straps.
-Top    M1 and M2 rails with M5 and M6 straps in the spine, M7 straps over the
-       slices onto their M6 pins, and M8 and M9 straps that carry supply only,
+Slice  M1 and M2 rails along the rows, M5 and M6 straps at a 5.4 um pitch,
+       and M5 straps every 1.08 um over the macros, which take the macros' M4
+       supply bars. The M6 straps are the slice's supply pins.
+Top    M1 and M2 rails with M5 and M6 straps in the spine, M7 straps at a
+       5.4 um pitch over the slices onto their M6 pins, and M8 and M9 straps
+       that carry supply only,
        since signal routing stops at M7. The top is fed at a regular array of
        pad-sized areas on M9 that stands for the chip's bumps.
 =====  ========================================================================
@@ -833,6 +862,17 @@ um, and at least 10 um at each end. The rows would fill the width exactly only
 if 4w + 56 = 2(2h + 92), that is w = h + 32, and this slice is 130.3 - 103.1 =
 27.2 um wider than high. The height therefore sets the die at 596.4 x 298.2 um,
 and each row end gets (596.4 - 557.2) / 2 = 19.6 um.
+
+The routed slice (slice sign-off run S7) holds 2,890.0 um2 of standard cells
+and 54.4 um2 of taps, hold and clock buffers included, which puts it at 56.1%
+of the present core. At 54% it would need (2,890.0 + 54.4 + 4,447.5) / 0.54 =
+13,689 um2 of core, 134.1 x 102.06 um at the same height, and the slice would
+be 135.2 x 103.1 um. The height of the die is unchanged at 298.2 um. The rows
+then need 4 x 135.2 + 3 x 12 + 2 x 10 = 596.8 um, a little more than the 2:1
+width of 596.4 um, so the die would be 596.8 x 298.2 um, 0.178 mm2. The present
+die of 597.9 x 298.9 um (0.179 mm2) would still hold that slice, with 12.4 um
+channels. The slice keeps its present outline in this pass, and its
+utilization over the target is listed as a miss.
 
 10.2 Spine Tracks
 -----------------
@@ -1009,7 +1049,17 @@ top is estimated at about 80,000 cells. The design then comes to about 8 x
 18,500 + 80,000 = 228,000 placed cells, against the 193,000 of the
 specification.
 
-12. Open Items
+12. RTL Freeze
+==============
+
+The RTL is frozen at commit ``edc9be0`` (spine stages for the request and
+write-data broadcast). Both levels are routed to GDS from that RTL, with
+100% line and branch coverage at both levels. After freeze, an RTL change
+needs a reason from a report, a review or a failing test, and its commit
+gives that reason. Changes to the testbench, the constraints and the flow are
+not RTL changes.
+
+13. Open Items
 ==============
 
 The items below are not yet decided or measured.

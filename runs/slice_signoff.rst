@@ -71,8 +71,7 @@ Figure                     S5            S6, S7        Limit or target
 Setup slack, SS            +70.1 ps      +45.3 ps      at least 0
 Hold slack, FF             +1.2 ps       +3.2 ps       at least 0
 Router violations          0             0             0
-Routing markers (checker)  8,392 Min     0             0
-                           Area and more
+Min_Area markers, M2       8,392         0             0
 IR drop                    2.14%         0.47%         at most 0.5%
 Clock latency, SS          n/a           203 ps        250 ps (plan)
 Clock skew                 n/a           27 ps         within 100 ps
@@ -90,6 +89,13 @@ recording run. The utilization of
 56.1% is 2.1 points over the target, mostly from 2,943 hold buffers at the
 SRAM inputs, which need 50 ps of hold. Hold at FF is only 3.2 ps, and flat
 timing can read a block's hold a few picoseconds worse than the block alone.
+
+At 54% the routed slice's 2,890.0 um2 of cells and 54.4 um2 of taps, with
+the 4,447.5 um2 of macros, would need a 134.1 x 102.06 um core (13,689 um2),
+a 135.2 x 103.1 um slice. With 12 um channels, the 80 um spine, 6 um edge
+gaps and 10 um at each row end, the die would be 596.8 x 298.2 um
+(0.178 mm2), set by the rows rather than by the 2:1 ratio (596.4 um). The
+derivation is in the Crowfoot-RSP Specification, Section 10.1.
 
 S6 left five mutants of the slice's main draw and one of its control draw
 alive. One (bit 5 of a channel's queue

@@ -11,33 +11,40 @@ copies of the hardened slice `crowfoot_slice`, each with four SRAM macros. The
 base revision targets 962 MHz (1039.5 ps); a 1.0 GHz revision follows by timing
 ECO.
 
-![Placed top level](runs/top_placed.png)
-
-**Status.** Not signed off. Both levels are synthesized at full size and placed
-on the designed floorplan; the slice is also globally routed. No clock tree,
-detailed routing, GDS or whole sign-off run exists yet, so every layout,
-timing-closure and deck check is open (listed in `signoff/pending`). The
-figures below are from the commit that carries this README.
+**Status.** The slice `crowfoot_slice` is signed off: its whole sign-off run
+(S7) gives SIGNOFF PASS with all 27 checks. The top `crowfoot` is not signed
+off. It is built on the routed slice through the clock tree and global route;
+its detailed route, GDS and whole sign-off run are open, and its size and the
+scan ports' budget in the functional mode are missed (listed in
+`signoff/pending`). The RTL is frozen at commit `edc9be0` (Crowfoot-RSP
+Specification, Section 12). The figures below name the run that made them;
+runs are listed in `runs/runs.rst`.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Egress payload share, 256-byte reads, random 16-byte alignment | at least 85% | 86.13% | bench test=workload, NUM_TAGS 48 |
-| Same, 64-byte alignment | (recorded) | 85.95% | bench test=aligned64 |
-| Read request to first media command | at most 10 cycles | 8 | bench test=latency, incl. same-channel writes |
-| Bench runs | all pass | 10 of 10 | `signoff --only lock,design,bench` |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 27 / 20 | `signoff --only mutants` |
-| Line and branch coverage | 90% | passed | `signoff --only coverage` |
-| Slice setup slack at SS, placement / global route | at least -52 ps (trial bar) | +80.0 ps / +55.9 ps | runs/slice_trial_place.rst |
-| Top setup slack at SS, placement / global route | at least -52 ps (trial bar) | +4.9 ps (T6) / -146.8 ps (T5) | runs/runs.rst |
-| Top global-route overflow | 0 | 0 | runs/top_spine_route.rst |
-| Slice utilization | 54% | 54.1% | slice placement |
-| SLVT share, slice / top | at most 25% | 21.5% / 23.0% | placement cell reports (top after SLVT recovery) |
-| Slice global-route overflow | 0 | 0 | slice global route |
-| Top cells (sign-off size bar) | at most 51,000 | 79,069 at 64 tags; 79,856 cells with buffers at 48 | `signoff --only size`, top synthesis (open) |
-| Placed cells, whole design | about 193,000 | about 228,000 (estimate) | synthesis and placement counts |
-| Insertion delay, skew, IR drop, DRC, LVS | see specification | not run | open |
+| Egress payload share, 256-byte reads, random 16-byte alignment | at least 85% | 85.85% | bench test=workload, NUM_TAGS 48 (S7) |
+| Same, 64-byte alignment | (recorded) | 85.87% | bench test=aligned64 (S7) |
+| Read request to first media command | at most 10 cycles | 9 | bench test=latency, incl. same-channel writes (S7) |
+| Bench runs | all pass | 10 of 10 | sign-off bench check (S7) |
+| Mutants, top draw: all / control | 26 of 30 / 14 of 20 | 27 / 20 | `signoff --only mutants`, top |
+| Mutants, slice draw: all / control | 26 of 30 / 14 of 20 | 26 / 19 | S7 |
+| Line and branch coverage, both levels | 90% | 100% / 100% | S7, top function checks |
+| Slice setup / hold slack, extracted, all corners | at least 0 | +45.3 ps (SS) / +3.2 ps (FF) | S7 |
+| Slice IR drop, fed under the top's M7 straps | at most 0.5% | 0.47% | S7 |
+| Slice DRC and router violations | 0 | 0 / 0 | S7 |
+| Slice clock latency / skew | 250 ps / 100 ps | 203 ps / 27 ps | S7 (SS) |
+| Slice utilization | 54% | 56.1% | S7 (hold buffers at the SRAM inputs) |
+| SLVT share, slice / top | at most 25% | 19.0% / 21.2% | slice final report, top after the tree (T8) |
+| Top setup slack after the tree | at least 0 | -115.8 ps, at the scan ports in mode func | T8 |
+| Top hold slack after the tree | at least 0 | +0.2 ps | T8 |
+| Top clock: top flops / slice flops, mean arrival | within 100 ps | 494 ps / 480 to 528 ps | T8, estimated wires |
+| Top cells (sign-off size bar) | at most 51,000 | 79,069 at 64 tags; 80,556 with buffers at 48 | `signoff --only size`, top synthesis (open) |
+| Placed cells, whole design | about 193,000 | 8 x 20,141 slice + about 93,600 top = about 255,000 | S7 and T8 cell reports |
+| Top IR drop, DRC, LVS, flat timing | see specification | not run | open |
+
+![Placed top level](runs/top_placed.png)
 
 ## Layout of the repository
 
@@ -58,26 +65,46 @@ figures below are from the commit that carries this README.
 
 The project needs the installed `signoff` command (the sign-off tool; only
 its SIGNOFF PASS is sign-off), OpenROAD-flow-scripts with the ASAP7 platform in
-`$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, and rumur for the
+`$FLOW_HOME`, OpenROAD and OpenSTA (`sta`), Yosys with `read_slang`,
+Verilator 5, Icarus Verilog (the four-state check after reset), KLayout with
+its Python module (GDS), `xvfb-run` (layout pictures), and rumur for the
 protocol models (`apt-get install rumur`, outside CI).
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, both levels through global placement, early sign-off of both levels, the floorplan check |
-| `make slice-grt` | slice from synthesis to global route |
-| `make slice-abstract` | slice LEF and Liberty views for the top |
-| `make top-grt` | top from synthesis to global route |
+| `make ci` | the test command: bench, coverage, mutants, both levels through placement, early sign-off of both levels, the floorplan check, and the scan shift and X-after-reset checks with their bad inputs |
+| `make signoff` | both levels from synthesis to GDS, then `signoff run` of each level and the own checks (`tests/run_signoff.sh`) |
+| `make slice-abstract` | slice from synthesis to GDS and its LEF and Liberty views for the top |
+| `make top-final` | top from synthesis to GDS on the slice's views |
 | `make model` | protocol models |
 
 Every stage is rerun only when the content of its inputs changes; the build
-folder `build/` may be a link to a cache folder.
+folder `build/` may be a link to a cache folder. Thread counts are pinned in
+the flow (4, and 8 for detailed routing), so a rebuild repeats a layout.
+
+The own checks that `make signoff` runs beside the sign-off tool are listed
+below. Each was seen to fail on a bad input, kept as a self-test or under
+`tests/cases/`.
+
+| Check | Script |
+|---|---|
+| Scan shift through every chain of the final netlists | `tests/scan_shift/run.sh` |
+| No control output unknown after reset, four-state, Icarus | `tests/x_after_reset/x_after_reset.py` |
+| SLVT share of each level, at most 25% | `flow/common/check_vt_share.tcl` |
+| Die outlines and slice utilization | `flow/common/check_outline.tcl` |
+| Floorplan and scan structure | `tests/check_floorplan.tcl` |
+| Flat timing across the hierarchy, every corner and mode | `flow/common/flat_timing.tcl` |
+| Clock insertion and skew across both levels | `flow/common/clock_insertion.tcl` |
 
 ## Open items
 
-See `signoff/pending` and the Crowfoot-RSP Specification, Section 12.
-The top misses its planned size (79,069 cells against a sign-off bar of
-51,000), mainly because of the eight hub return buffers; the total of about
-228,000 placed cells is over the specified 193,000. `NUM_TAGS` is 48, the
-smallest count that keeps the payload target.
+See `signoff/pending` and the Crowfoot-RSP Specification, Section 13. The top
+misses its planned size (79,069 cells against a sign-off bar of 51,000),
+mainly because of the eight hub return buffers, and the whole design is about
+255,000 placed cells against the specified 193,000. `NUM_TAGS` is 48, the
+smallest count that keeps the payload target. The scan outputs of the west
+slices miss the functional-mode port budget by up to 116 ps after the tree,
+since each slice chain ends far from its scan pins and the scan ports stand on
+the east end.
