@@ -67,3 +67,48 @@ and the wire from the west slices to the east end takes about 350 ps more.
 The remedy is to end each slice chain beside its scan pins and to put the
 slices' scan ports on the die edge nearest each slice. Neither was done in
 this pass.
+
+4. Global route
+---------------
+
+In T9 the first global route after the tree spent 2.5 minutes a round on
+removing overflow, taking the double-spaced rules off the 2,634 clock nets
+one by one (``GRT-0273 Disabled NDR (to reduce congestion)``). The rules are
+now taken off ahead of the route, and eight rounds are allowed, with the
+detailed router left to clear what remains. The usage after those rounds is
+listed below, from the global route log.
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             1865912        555761           29.78%             3 /  0 / 59
+  M4             1884647        640334           33.98%             3 /  0 / 506
+  M6             1164482        374185           32.13%             3 /  0 / 125
+  Total         10227191       2579398           25.22%             9 /  3 / 710
+
+The overflow lies at the spine cuts beside the hub, which the stage counts
+on every horizontal layer (DR-10). The busiest cuts are listed below.
+
+=========  =====  =====  ======  ======  ===========
+Cut        M2     M4     M6      Nets    Usable, all
+=========  =====  =====  ======  ======  ===========
+West, 244  86.8%  93.5%  94.3%   3,089   3,393 (91%)
+East, 360  77.1%  85.7%  84.3%   2,782   3,393 (82%)
+=========  =====  =====  ======  ======  ===========
+
+The trial global route (T5) read 88% of M4 and M6 at the busiest cut. The
+clock tree, 4,377 hold buffers and the spine stages add to it, and the top's
+M7 straps at 5.4 um (for the slices' IR drop) take 32% of M7.
+
+With global-route parasitics and before repair, setup was -190.4 ps (TNS
+-12,864 ps) and hold -27.2 ps. The worst paths run from the replay state into
+the tracker's one-cycle pick (``u_replay/state[0] -> u_tracker/picked[0]``,
+-190.4 ps) and from the west slices to the scan ports (-159.3 ps). Repair on
+global-route parasitics was still running at the end of this pass, so the
+detailed route, GDS and the whole sign-off run of the top are not done.
+
+5. Not run
+----------
+
+No detailed route, extraction, GDS, IR drop, flat timing or whole sign-off
+run of the top exists yet. The clock figures above rest on estimated wires.
