@@ -54,11 +54,11 @@ DR-9   high      A 102 um side edge holds one upright 84 um    Staging and repla
                                                                                                          memory, M4 under 15%, 0 overflow and
                                                                                                          0 routing violations.
 DR-10  high      A 64 um spine gives about 1,645 usable        80 um spine, 130.3 x 103.1 um slices,     Top global route after the clock tree
-                 tracks against about 1,500 signals at the     596 x 298 um die, about 2,050 usable      (run T9): the busiest cut, west of the
-                 cut beside the hub.                           tracks.                                   hub at x = 244 um, holds 3,089 nets on
-                                                                                                         3,393 usable tracks (91%; M4 93.5%, M6
-                                                                                                         94.3%), and 710 overflows remain, 506
-                                                                                                         on M4. Open.
+                 tracks against about 1,500 signals at the     596 x 298 um die, about 2,050 usable      (run T10): the busiest cut, west of the
+                 cut beside the hub.                           tracks.                                   hub at x = 236 um, holds 3,022 nets on
+                                                                                                         3,393 usable tracks (89%; M4 100.1%,
+                                                                                                         M6 95.9%), and 231 overflows remain,
+                                                                                                         176 on M4. Open.
 DR-11  medium    The top's planned structures need about       The first synthesis counts every unit.    First synthesis of both levels, cells
                  28,000 cells at 64 tags against 17,000        NUM_TAGS is 48, the smallest count that   per unit (Section 11 of the
                  planned.                                      meets the throughput goal.                specification). The top is over its

@@ -28,6 +28,8 @@ S7    slice   Bench test for a queue-count mutant         sign-off      +45.3   
 T7    top     Spine stages, chains, tool's own tree       clock tree    -130.6      -381.0        -50.9     n/a       n/a         top_route
 T8    top     Gates and slices balanced, chains by leaf   clock tree    -115.8      -385.1        0.2       n/a       n/a         top_route
 T9    top     Clock rules off, eight congestion rounds    global route  -190.4      -12,864.3     -27.2     710       n/a         top_route
+T10   top     Spine tracks derated 15%, no electrical     global route  -178.0      -3,534.0      -27.6     231       n/a         top_route
+              repair at global route
 ====  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 T6 moved 2,125 of 21,844 SLVT cells with at least 150 ps of slack to the LVT

@@ -107,6 +107,31 @@ the tracker's one-cycle pick (``u_replay/state[0] -> u_tracker/picked[0]``,
 global-route parasitics was still running at the end of this pass, so the
 detailed route, GDS and the whole sign-off run of the top are not done.
 
+In T10 the spine's tracks are derated by 15% in place of 25%, since the
+router asked for less (``GRT-0704 Try reduce the layer adjustment from 25% to
+7%``), and electrical repair at global route is left out, because in T9 it
+made no progress in 35 minutes on the first of 96,471 nets. T9 and T10 are
+compared below, before repair on global-route parasitics.
+
+=============================  ====================  ====================
+Figure at global route         T9                    T10
+=============================  ====================  ====================
+Overflow, total                710                   231
+Overflow on M4 / M6            506 / 125             176 / 49
+West cut, M4 / M6 / all        93.5 / 94.3 / 91.0%   100.1 / 95.9 / 89.1%
+Setup slack, SS                -190.4 ps             -178.0 ps
+Setup TNS                      -12,864 ps            -3,534 ps
+Hold slack, FF                 -27.2 ps              -27.6 ps
+=============================  ====================  ====================
+
+The overflow is still in the spine's M4 and M6 west of the hub, where M4
+holds more nets than tracks. Detailed routing was not started, since the
+route still overflows and setup is far from met. The next steps are a taller
+spine or fewer hub wires across that cut (the fixed-time readout of the
+Crowfoot-RSP Specification, Section 11, removes the return buffers' wide read
+ports), scan chains that end beside each slice's scan pins, and scan ports on
+the die edge nearest each slice.
+
 5. Not run
 ----------
 

@@ -40,7 +40,7 @@ runs are listed in `runs/runs.rst`.
 | Top setup slack after the tree | at least 0 | -115.8 ps, at the scan ports in mode func | T8 |
 | Top hold slack after the tree | at least 0 | +0.2 ps | T8 |
 | Top clock: top flops / slice flops, mean arrival | within 100 ps | 494 ps / 480 to 528 ps | T8, estimated wires |
-| Top global-route overflow / busiest spine cut | 0 / 73% planned | 710 / 91% of usable tracks | T9 (runs/top_route.rst) |
+| Top global-route overflow / busiest spine cut | 0 / 73% planned | 231 / 89% of usable tracks | T10 (runs/top_route.rst) |
 | Top cells (sign-off size bar) | at most 51,000 | 79,069 at 64 tags; 80,556 with buffers at 48 | `signoff --only size`, top synthesis (open) |
 | Placed cells, whole design | about 193,000 | 8 x 20,141 slice + about 93,600 top = about 255,000 | S7 and T8 cell reports |
 | Top IR drop, DRC, LVS, flat timing | see specification | not run | open |
