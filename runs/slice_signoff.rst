@@ -61,6 +61,13 @@ at 80.9% of lines and mutants at 15 of 30. All ten bench runs now test it.
 3. Results of S6
 ----------------
 
+The routed slice of S6 and S7 is shown below, with its four SRAM macros and
+the filled rows between them (``flow/top/image.tcl`` on
+``build/crowfoot_slice/6_final.odb``).
+
+.. image:: slice_routed.png
+
+
 The figures below are from the sign-off reports of S5 and S6, except the S5
 slacks, which are from the flow's own final report of that layout
 (``reports/6_final.timing.rpt``).
