@@ -124,6 +124,12 @@ Setup TNS                      -12,864 ps            -3,534 ps
 Hold slack, FF                 -27.2 ps              -27.6 ps
 =============================  ====================  ====================
 
+Setup repair on global-route parasitics in T10 brought setup to -136.2 ps
+with 64 endpoints left (``final | ... | -136.171 | -167.5 | -1312.7 | 64 |
+scan_out[1]``), the worst at the west slices' scan outputs. Hold repair then
+started on 1,283 endpoints (-27.6 ps, ``u_slice7/mc_wdata_ready``) and had not
+finished when this pass ended, so the stage wrote no database.
+
 The overflow is still in the spine's M4 and M6 west of the hub, where M4
 holds more nets than tracks. Detailed routing was not started, since the
 route still overflows and setup is far from met. The next steps are a taller
