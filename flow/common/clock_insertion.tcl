@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] flat_session.tcl]
 
 set out [flat_path FLAT_OUT build/flat/clocks]
-set columns {sinks insert_ps earliest_ps skew_ps top_ps slices_ps slew_ps}
+set columns {sinks insert_ps earliest_ps skew_ps top_ps slices_ps slew_ps unclocked}
 
 if {![info exists ::env(FLAT_CORNER)]} {
   set status [run_flat_sessions [file normalize [info script]] $out]
@@ -194,7 +194,8 @@ if {[catch {
   close $handle
   puts [join $lines \n]
   write_flat_result $out $name [list [llength $latencies] [format %.1f $latest] [format %.1f $earliest] \
-    [format %.1f $skew] $top_latest $slices_latest [format %.1f $slew_worst]] $failures
+    [format %.1f $skew] $top_latest $slices_latest [format %.1f $slew_worst] \
+    [llength [dict get $inputs unclocked]]] $failures
 } message]} {
   puts "Error: $message\n$::errorInfo"
   write_flat_result $out $name [lrepeat [llength $columns] -] [list "cannot run: $message"]

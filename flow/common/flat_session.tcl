@@ -204,6 +204,18 @@ proc open_flat_session {corner mode} {
   cd $flat_root
   uplevel #0 [list source [dict get $inputs sdc]]
   cd $here
+
+  # The shift SDC holds scan_en at 1, and an ASAP7 clock gate with SE at 1
+  # passes only the falling edge of CLK in OpenSTA, which leaves every gated
+  # register without a clock. The case analysis is removed and scan_en is cut
+  # by a false path instead, so the gates pass the clock as in the flow. The
+  # scan and functional inputs of the flops are then both timed at the shift
+  # clock, which is a superset of the shift paths.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+  }
+
   if {!$ideal} {
     foreach clock [all_clocks] {
       if {![$clock is_virtual]} {
@@ -220,7 +232,46 @@ proc open_flat_session {corner mode} {
     dict set inputs annotation [check_flat_annotation]
   }
   dict set inputs ideal $ideal
+  dict set inputs register_pins [llength [all_registers -clock_pins]]
+  dict set inputs unclocked [flat_unclocked_registers]
   return $inputs
+}
+
+# Register clock pins without a clock on the edge that clocks the register.
+# A clock that arrives on the other edge only does not count.
+proc flat_unclocked_registers {} {
+  sta::worst_slack_cmd max
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set active {}
+    set iterator [$vertex out_edge_iterator]
+    while {[$iterator has_next]} {
+      set edge [$iterator next]
+      if {[$edge role] ni {"Reg Clk to Q" "Latch En to Q"}} continue
+      foreach arc [$edge timing_arcs] {
+        lappend active [$arc from_edge_name]
+      }
+    }
+    $iterator finish
+
+    set clocked [expr {[llength $active] ? 1 : [llength [get_property $pin clocks]]}]
+    foreach rise_fall [lsort -unique $active] {
+      set found 0
+      set paths [$vertex path_iterator $rise_fall max]
+      while {!$found && [$paths has_next]} {
+        set found [string match {* (clock *} [[$paths next] tag]]
+      }
+      $paths finish
+      if {!$found} {
+        set clocked 0
+      }
+    }
+    if {!$clocked} {
+      lappend unclocked [list [get_full_name $pin] [flat_owner $pin]]
+    }
+  }
+  return $unclocked
 }
 
 # Input lines of a report
@@ -242,6 +293,19 @@ proc flat_input_lines {inputs corner mode} {
     lappend lines [format "%-18s %s" parasitics "none read (pin loads only)"]
   }
   lappend lines [format "%-18s %s" clocks [expr {[dict get $inputs ideal] ? "ideal" : "propagated"}]]
+
+  set unclocked [dict get $inputs unclocked]
+  set top 0
+  foreach entry $unclocked {
+    if {[lindex $entry 1] eq "top"} {
+      incr top
+    }
+  }
+  lappend lines [format "%-18s %d of %d register clock pins, %d top, %d in slices" unclocked \
+    [llength $unclocked] [dict get $inputs register_pins] $top [expr {[llength $unclocked] - $top}]]
+  foreach entry [lrange $unclocked 0 4] {
+    lappend lines [format "%-18s %s" "" [lindex $entry 0]]
+  }
   return $lines
 }
 
@@ -261,6 +325,10 @@ proc flat_input_failures {inputs} {
   }
   if {[dict get $inputs ideal]} {
     lappend failures "clocks ideal"
+  }
+  set unclocked [dict get $inputs unclocked]
+  if {[llength $unclocked]} {
+    lappend failures "[llength $unclocked] registers without a clock, first [lindex $unclocked 0 0]"
   }
   return $failures
 }

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] flat_session.tcl]
 
 set out [flat_path FLAT_OUT build/flat/timing]
-set columns {setup_ps hold_ps top>slice_s top>slice_h slice>top_s slice>top_h slice_s slice_h}
+set columns {setup_ps hold_ps top>slice_s top>slice_h slice>top_s slice>top_h slice_s slice_h unclocked}
 
 if {![info exists ::env(FLAT_CORNER)]} {
   set status [run_flat_sessions [file normalize [info script]] $out]
@@ -99,6 +99,7 @@ if {[catch {
       lappend lines [format "%-30s %9s ps" "$label, $word" $slack]
     }
   }
+  lappend values [llength [dict get $inputs unclocked]]
 
   foreach {title ends} $sections {
     lappend lines "" "Worst paths, $title (slack ps, check, levels, startpoint > endpoint)"
