@@ -662,20 +662,20 @@ site and row grid.
 ================================  =============================================
 Item                              Planned
 ================================  =============================================
-Die                               596.4 x 298.2 um
+Die                               616.4 x 308.2 um
 Slice                             130.3 x 103.1 um, a 129.2 x 102.06 um core
                                   inside margins of 0.54 um
 South row                         Slices 0 to 3, west to east, R0, media pins
                                   facing south, y = 6 to 109.1
 North row                         Slices 4 to 7, west to east, MX, media pins
                                   facing north, slice 4 + k above slice k, y =
-                                  189.1 to 292.2
-Slice columns                     x = 19.6, 161.9, 304.2 and 446.5 um
+                                  199.1 to 302.2
+Slice columns                     x = 29.6, 171.9, 314.2 and 456.5 um
 Channels between slices           12 um
-Row ends                          19.6 um at the west and east edges (at
+Row ends                          29.6 um at the west and east edges (at
                                   least 10 um)
 Gap to the north and south edges  6 um
-Spine                             80 um band between the rows, full width
+Spine                             90 um band between the rows, full width
 ================================  =============================================
 
 The spine holds the fabric registers at the west end, the hub at the centre
@@ -691,11 +691,13 @@ Pins follow the data flow, as listed below.
 Edge   Pins
 =====  ========================================================================
 West   ``fab_*``, beside the spine
-South  ``mc0_*`` to ``mc3_*``, each below its slice, and ``clk_core`` and
-       ``rst_core_n`` at the die centre (x = 298 um) in the channel between
-       slices 1 and 2
-North  ``mc4_*`` to ``mc7_*``, each above its slice
-East   ``ring_*``, ``clk_ring``, ``rst_ring_n``, ``scan_*``
+South  ``mc0_*`` to ``mc3_*``, each below its slice with the slice's chain
+       ports (``scan_in`` and ``scan_out`` bits 2k and 2k + 1 for slice k),
+       and ``clk_core`` and ``rst_core_n`` at the die centre (x = 308 um) in
+       the channel between slices 1 and 2
+North  ``mc4_*`` to ``mc7_*`` and the chain ports, each above its slice
+East   ``ring_*``, ``clk_ring``, ``rst_ring_n``, ``scan_en`` and the top's own
+       chain ports (bits 16 to 20)
 Slice  ``mc_*`` on the outer edge (south in R0), and ``sp_*``, ``clk_core``,
        ``slice_id`` and ``scan_*`` on the inner edge facing the spine
 =====  ========================================================================
@@ -855,23 +857,24 @@ the site grid and flush with the east core edge. The core of 129.2 x 102.06 =
 103.1 um. The slice floorplan stage on this outline reports 53.8% with the
 synthesized cells and taps, before placement.
 
-The die's height is two slices, the 80 um spine and two 6 um edge gaps, H = 2 x
-103.1 + 80 + 2 x 6 = 298.2 um. A 2:1 die is then W = 2 x 298.2 = 596.4 um wide.
+The die's height is two slices, the 90 um spine (Section 10.2) and two 6 um
+edge gaps, H = 2 x 103.1 + 90 + 2 x 6 = 308.2 um. A 2:1 die is then W = 2 x
+308.2 = 616.4 um wide.
 The rows need four slices and three 12 um channels, 4 x 130.3 + 3 x 12 = 557.2
 um, and at least 10 um at each end. The rows would fill the width exactly only
-if 4w + 56 = 2(2h + 92), that is w = h + 32, and this slice is 130.3 - 103.1 =
-27.2 um wider than high. The height therefore sets the die at 596.4 x 298.2 um,
-and each row end gets (596.4 - 557.2) / 2 = 19.6 um.
+if 4w + 56 = 2(2h + 102), that is w = h + 37, and this slice is 130.3 - 103.1 =
+27.2 um wider than high. The height therefore sets the die at 616.4 x 308.2 um
+(0.190 mm2), and each row end gets (616.4 - 557.2) / 2 = 29.6 um.
 
 The routed slice (slice sign-off run S7) holds 2,890.0 um2 of standard cells
 and 54.4 um2 of taps, hold and clock buffers included, which puts it at 56.1%
 of the present core. At 54% it would need (2,890.0 + 54.4 + 4,447.5) / 0.54 =
 13,689 um2 of core, 134.1 x 102.06 um at the same height, and the slice would
-be 135.2 x 103.1 um. The height of the die is unchanged at 298.2 um. The rows
-then need 4 x 135.2 + 3 x 12 + 2 x 10 = 596.8 um, a little more than the 2:1
-width of 596.4 um, so the die would be 596.8 x 298.2 um, 0.178 mm2. The present
-die of 597.9 x 298.9 um (0.179 mm2) would still hold that slice, with 12.4 um
-channels. The slice keeps its present outline in this pass, and its
+be 135.2 x 103.1 um. The height of the die is unchanged at 308.2 um. The rows
+then need 4 x 135.2 + 3 x 12 + 2 x 10 = 596.8 um, less than the 2:1 width, so
+the die stays 616.4 x 308.2 um (0.190 mm2) with row ends of 19.8 um. The
+floorplan builds 617.8 x 308.9 um from the present slice after rounding to the
+row and slice grids. The slice keeps its present outline in this pass, and its
 utilization over the target is listed as a miss.
 
 10.2 Spine Tracks
@@ -882,6 +885,13 @@ Over 80 um that is 80 / 0.048 = 1,667 tracks on M4 and 80 / 0.064 = 1,250 on
 M6, of which the supply straps take about 175, leaving 1,075. With the
 router's 25% reduction the spine has (1,667 + 1,075) x 0.75 = 2,056 usable
 tracks.
+
+The first global route of the top after the clock tree (run T10) found the
+cut west of the hub fuller than this estimate, because the hub's own nets
+spread along the spine. The cut held 3,022 nets on M2, M4 and M6 against
+3,393 usable tracks (89%), M4 alone at 100%, and 231 overflows remained with
+the tracks derated by 15%. The spine is therefore 90 um high, which gives the
+cut 12% more tracks (1,875 on M4 and 1,406 on M6 before the straps).
 
 The busiest cut is beside the hub on the west side. It carries the broadcast
 buses (``sp_req`` 49, ``sp_wd`` 274, ``sp_rd`` 16, ``sp_rp`` 14 and the reset,

@@ -6,6 +6,7 @@ FLOW_HOME       ?= /opt/orfs/flow
 RUN_STAGE       ?= flow/common/run_stage.sh
 OPENROAD        ?= openroad -exit -no_splash -threads 4
 OPENROAD_ROUTE  ?= openroad -exit -no_splash -threads 8
+OPENROAD_TOP_ROUTE ?= openroad -exit -no_splash -threads 12
 
 # ============================================================================
 # Top sources and settings
@@ -145,7 +146,7 @@ top-route: top-grt
 	@$(TOP_SLICE_VIEWS); \
 	$(RUN_STAGE) route $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/logs/5_route.log \
 	  $(TOP_BUILD)/5_grt.odb flow/common/setup.tcl flow/common/route.tcl -- \
-	  env $(TOP_ENV) TOP_ROUTING_LAYER=M7 $(OPENROAD_ROUTE) flow/common/route.tcl
+	  env $(TOP_ENV) TOP_ROUTING_LAYER=M7 $(OPENROAD_TOP_ROUTE) flow/common/route.tcl
 
 # ============================================================================
 # Fill, extraction, final views and GDS

@@ -35,7 +35,7 @@ the current flow, the check printed the lines below and exited with 0::
     PASS  crowfoot       keep-outs              8 macros, 0 intrusions within 0.5 um
     PASS  crowfoot       slice-orientation      8 slices, 0 misplaced
     PASS  crowfoot       pin-sides              2073 ports, 0 misplaced
-    PASS  crowfoot       scan-flops             19550 scan flops, 8 reset synchronizer flops, 0 others
+    PASS  crowfoot       scan-flops             20196 scan flops, 8 reset synchronizer flops, 0 others
     PASS  crowfoot       routing-layers         limit M7, flow M7, 0 ports or nets above
     13 passed, 0 failed
 
@@ -56,6 +56,15 @@ edge (``build/crowfoot/cases/turned_macro.odb``). The check on that copy
 (``SLICE_DB=build/crowfoot/cases/turned_macro.odb``) failed with exit 1::
 
     FAIL  crowfoot_slice macro-orientation      4 macros, 1 with pins not facing a channel (u_staging.u_macro MY pins right)
+    12 passed, 1 failed
+
+The slices' chain ports moved from the east end of the spine to the outer
+edge beside each slice (Specification, Section 7.2), and the pin side check
+follows them. ``tests/cases/move_scan_pin.tcl`` copies the placed top with
+``scan_out[1]`` put back on the east edge (``build/crowfoot/cases/moved_scan_pin.odb``).
+The check on that copy failed with exit 1::
+
+    FAIL  crowfoot       pin-sides              2073 ports, 1 misplaced (scan_out[1] right)
     12 passed, 1 failed
 
 A run before the top had been placed, with no top database, failed on the

@@ -102,7 +102,9 @@ the 4,447.5 um2 of macros, would need a 134.1 x 102.06 um core (13,689 um2),
 a 135.2 x 103.1 um slice. With 12 um channels, the 80 um spine, 6 um edge
 gaps and 10 um at each row end, the die would be 596.8 x 298.2 um
 (0.178 mm2), set by the rows rather than by the 2:1 ratio (596.4 um). The
-derivation is in the Crowfoot-RSP Specification, Section 10.1.
+spine was later raised to 90 um for the top's routing (run T11), and the 2:1
+ratio then sets the die at 616.4 x 308.2 um (0.190 mm2) with either slice.
+The derivation is in the Crowfoot-RSP Specification, Section 10.1.
 
 S6 left five mutants of the slice's main draw and one of its control draw
 alive. One (bit 5 of a channel's queue

@@ -333,6 +333,18 @@ proc check_top {block} {
       set ok [expr {$side eq ($index < 4 ? "bottom" : "top") && $x >= [$box xMin] && $x <= [$box xMax]}]
     } elseif {[string match fab_* $name]} {
       set ok [expr {$side eq "left" && $in_spine}]
+    } elseif {[regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> bit] && $bit < 16} {
+      set index  [expr {$bit / 2}]
+      set column [expr {$index % 4}]
+      set box    [[dict get $slices $index] getBBox]
+      if {$column < 2} {
+        set gap_x0 [expr {$column ? [[[dict get $slices [expr {$index - 1}]] getBBox] xMax] : [$die xMin]}]
+        set gap_x1 [$box xMin]
+      } else {
+        set gap_x0 [$box xMax]
+        set gap_x1 [expr {$column < 3 ? [[[dict get $slices [expr {$index + 1}]] getBBox] xMin] : [$die xMax]}]
+      }
+      set ok [expr {$side eq ($index < 4 ? "bottom" : "top") && $x > $gap_x0 && $x < $gap_x1}]
     } elseif {[regexp {^(ring_|scan_|clk_ring|rst_ring_n)} $name]} {
       set ok [expr {$side eq "right" && $in_spine}]
     } elseif {$name in {clk_core rst_core_n}} {

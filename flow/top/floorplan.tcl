@@ -67,7 +67,10 @@ set slice_grid   0.432
 set channel      12.0
 set edge_gap     6.0
 set side_margin  10.0
-set spine_height 80.0
+# The spine was 80 um until the first global route after the tree left 231
+# overflows at the cut west of the hub (M4 at 100% of its usable tracks);
+# 90 um gives that cut 12% more tracks.
+set spine_height 90.0
 
 proc snap_down {value pitch} {
   expr {floor($value / $pitch + 1e-9) * $pitch}
@@ -182,15 +185,42 @@ set_io_pin_constraint -region left:$spine_range -group -order -pin_names \
          fab_ack_valid fab_ack_seq* fab_replay_valid \
          fab_rsp_valid fab_rsp_ready fab_rsp_last fab_rsp_data*]
 
-# Ring, ring clock and scan on the east end of the spine
+# Ring, ring clock, scan enable and the top's own chains on the east end of
+# the spine
 set_io_pin_constraint -region right:$spine_range -pin_names \
-  [ports clk_ring rst_ring_n ring_* scan_*]
+  [ports clk_ring rst_ring_n ring_* scan_en {scan_in\[1[6-9]\]} {scan_in\[20\]} \
+         {scan_out\[1[6-9]\]} {scan_out\[20\]}]
 
 # Each media channel on the outer edge of its slice
 for {set index 0} {$index < 8} {incr index} {
   set side  [expr {$index < 4 ? "bottom" : "top"}]
   set range [format "%.3f-%.3f" $slice_x($index) [expr {$slice_x($index) + $slice_width}]]
   set_io_pin_constraint -region $side:$range -pin_names [ports mc${index}_*]
+}
+
+# Slice k's two chains run straight from scan_in[2k+1:2k] to
+# scan_out[2k+1:2k]. From the east end, the west slices' chain outputs
+# crossed 500 um of spine and missed the scan port budget, so the ports sit
+# on the outer edge beside the slice. Global routing found no vertical
+# capacity over a slice for ports below it, so they are kept off the slice's
+# own span, and off the centre channel, which holds the clock. Slices 0 and 1
+# use the gap to their west, slices 2 and 3 the gap to their east.
+for {set index 0} {$index < 8} {incr index} {
+  set column [expr {$index % 4}]
+  set side   [expr {$index < 4 ? "bottom" : "top"}]
+  if {$column < 2} {
+    set gap_x0 [expr {$column == 0 ? 0.0 : $slice_x([expr {$index - 1}]) + $slice_width}]
+    set gap_x1 $slice_x($index)
+  } else {
+    set gap_x0 [expr {$slice_x($index) + $slice_width}]
+    set gap_x1 [expr {$column == 3 ? $die_width : $slice_x([expr {$index + 1}])}]
+  }
+  set range [format "%.3f-%.3f" [expr {$gap_x0 + 1.0}] [expr {$gap_x1 - 1.0}]]
+  set scan_ports {}
+  foreach bit [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
+    lappend scan_ports [format {scan_in\[%d\]} $bit] [format {scan_out\[%d\]} $bit]
+  }
+  set_io_pin_constraint -region $side:$range -pin_names [ports {*}$scan_ports]
 }
 
 # Core clock and reset on the south edge in the centre channel, where the

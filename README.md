@@ -83,7 +83,8 @@ protocol models (`apt-get install rumur`, outside CI).
 
 Every stage is rerun only when the content of its inputs changes; the build
 folder `build/` may be a link to a cache folder. Thread counts are pinned in
-the flow (4, and 8 for detailed routing), so a rebuild repeats a layout.
+the flow (4, and for detailed routing 8 in the slice and 12 at the top), so a
+rebuild repeats a layout.
 
 The own checks that `make signoff` runs beside the sign-off tool are listed
 below. Each was seen to fail on a bad input, kept as a self-test or under
