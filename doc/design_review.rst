@@ -53,12 +53,14 @@ DR-9   high      A 102 um side edge holds one upright 84 um    Staging and repla
                                                                                                          at 46.2% in front of the completion
                                                                                                          memory, M4 under 15%, 0 overflow and
                                                                                                          0 routing violations.
-DR-10  high      A 64 um spine gives about 1,645 usable        80 um spine, 130.3 x 103.1 um slices,     Top global route after the clock tree
-                 tracks against about 1,500 signals at the     596 x 298 um die, about 2,050 usable      (run T10): the busiest cut, west of the
-                 cut beside the hub.                           tracks.                                   hub at x = 236 um, holds 3,022 nets on
-                                                                                                         3,393 usable tracks (89%; M4 100.1%,
-                                                                                                         M6 95.9%), and 231 overflows remain,
-                                                                                                         176 on M4. Open.
+DR-10  high      A 64 um spine gives about 1,645 usable        90 um spine, 130.3 x 103.1 um slices,     Top global route after the clock tree
+                 tracks against about 1,500 signals at the     617.8 x 308.9 um die, about 2,300 usable  (run T11): the busiest cut, west of the
+                 cut beside the hub.                           tracks on M4 and M6 at a cut (80 um       hub at x = 264 um, holds 2,910 nets on
+                                                               until run T10).                           3,815 usable tracks of M2, M4 and M6
+                                                                                                         (76%; M4 81.7%, M6 79.1%), and no
+                                                                                                         overflow remains. At 80 um (run T10) the
+                                                                                                         same cut held 89%, M4 100.1%, with 231
+                                                                                                         overflows.
 DR-11  medium    The top's planned structures need about       The first synthesis counts every unit.    First synthesis of both levels, cells
                  28,000 cells at 64 tags against 17,000        NUM_TAGS is 48, the smallest count that   per unit (Section 11 of the
                  planned.                                      meets the throughput goal.                specification). The top is over its

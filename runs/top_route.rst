@@ -138,8 +138,78 @@ Crowfoot-RSP Specification, Section 11, removes the return buffers' wide read
 ports), scan chains that end beside each slice's scan pins, and scan ports on
 the die edge nearest each slice.
 
-5. Not run
+5. Taller spine and chain ports beside the slices (T11)
+-------------------------------------------------------
+
+For T11 the spine is 90 um high in place of 80 um, which makes the die 617.8
+x 308.9 um and gives each spine cut 12% more tracks (Crowfoot-RSP
+Specification, Section 10.2). Each slice's two chain ports are on the outer
+edge beside the slice (Section 7.2). A first try put them under the slice's
+own span, and global route then left 5,794 overflows on M3 and M5 on the 32
+scan nets, which it ran over the slices where it found no vertical capacity.
+In the gaps beside the slices they route around.
+
+The global route after the tree then had no overflow, and the busiest cuts
+fell as listed below (from ``reports/5_grt.spine_cuts.rpt``).
+
+=========  =====  =====  ======  ======  ===========
+Cut        M2     M4     M6      Nets    Usable, all
+=========  =====  =====  ======  ======  ===========
+West, 264  69.5%  81.7%  79.1%   2,910   3,815 (76%)
+East, 312  50.2%  62.5%  60.4%   2,179   3,815 (57%)
+=========  =====  =====  ======  ======  ===========
+
+The scan outputs left the list of failing paths, and the worst setup path
+after the tree was inside the hub, so setup met (0.0 ps) and hold met (+0.6
+ps) with 3,973 hold buffers. The global-route stage then read the figures
+below.
+
+=============================  ====================  ====================
+Figure at global route         T10                   T11
+=============================  ====================  ====================
+Overflow, total                231                   0
+Setup slack before repair, SS  -178.0 ps             -48.1 ps
+Setup TNS before repair        -3,534 ps             -1,742 ps
+Hold slack before repair, FF   -27.6 ps              -8.2 ps
+Setup slack after repair, SS   -136.2 ps             -1.2 ps
+Hold slack after repair, FF    not finished          -8.2 ps
+Hold buffers at global route   not finished          463
+=============================  ====================  ====================
+
+The worst setup path left is in the replay walk (``u_replay/walk_mask[6] ->
+u_replay/walk_ptr[1][0]``, -1.2 ps, 27 levels). The hold misses left are on
+the media ready inputs straight into the slices (``mc4_wdata_ready ->
+u_slice4``, -8.2 ps at FF), where hold repair added nothing because setup on
+the same path has little to give. An OpenSTA query on the global-route
+database gave the window of each of them.
+
+=====  ================  ================
+Slice  Setup, SS (ps)    Hold, FF (ps)
+=====  ================  ================
+0      +26.5             -4.9
+1      +17.6             +6.5
+2      +17.2             +6.9
+3      +3.6              +5.3
+4      +12.8             -8.2
+5      +20.3             -0.5
+6      +17.3             +2.7
+7      +6.7              -2.7
+=====  ================  ================
+
+The slice asks for 262.9 ps of setup at SS and 70.6 ps of hold at FF on
+``mc_wdata_ready``, since the pin feeds a long path inside it. The window is
+narrowed further by how the two levels' clocks scale between corners. At SS
+the slices' flops are clocked about 35 ps before the top's mean (slice 4 pin
+at 289 ps against 529 ps), and at FF about 70 ps after it (pin at 224 ps
+against 282 ps), because the slice trunk is mostly wire, with a buffer every
+100 um, while the top's tree is mostly cells. Slice 4 has no delay that mends
+hold at FF and keeps setup at SS, since a cell adds about twice as much at SS.
+The remedy is a trunk with more and smaller buffers, so that it scales with
+corner as the top's tree does.
+
+6. Not run
 ----------
 
-No detailed route, extraction, GDS, IR drop, flat timing or whole sign-off
-run of the top exists yet. The clock figures above rest on estimated wires.
+No extraction, GDS, IR drop, flat timing or whole sign-off run of the top
+existed when this record was written. The clock figures above rest on
+estimated wires.
