@@ -197,17 +197,51 @@ Slice  Setup, SS (ps)    Hold, FF (ps)
 =====  ================  ================
 
 The slice asks for 262.9 ps of setup at SS and 70.6 ps of hold at FF on
-``mc_wdata_ready``, since the pin feeds a long path inside it. The window is
-narrowed further by how the two levels' clocks scale between corners. At SS
-the slices' flops are clocked about 35 ps before the top's mean (slice 4 pin
-at 289 ps against 529 ps), and at FF about 70 ps after it (pin at 224 ps
-against 282 ps), because the slice trunk is mostly wire, with a buffer every
-100 um, while the top's tree is mostly cells. Slice 4 has no delay that mends
-hold at FF and keeps setup at SS, since a cell adds about twice as much at SS.
-The remedy is a trunk with more and smaller buffers, so that it scales with
-corner as the top's tree does.
+``mc_wdata_ready``, since the pin feeds a long path inside it. The port
+budgets count from the register that the sign-off tool's SDC helper
+(``at_mean_arrival``) finds nearest the mean arrival at every corner. On the
+global-route database that register is clocked 42 ps after the top's mean at
+SS (529.0 against 486.5 ps) and 22 ps before it at FF (282.3 against 304.3
+ps), since no top register stays near the mean at both corners. Every port
+path therefore loses about 42 ps of setup at SS and 22 ps of hold at FF
+against the mean. The slices' flops come 16 to 59 ps after the top's mean at
+SS and 26 to 36 ps after it at FF (slice pins plus the views' internal
+latency). Slice 4 has no delay that mends hold at FF and keeps setup at SS,
+since a cell adds about twice as much at SS as at FF.
 
-6. Not run
+A trial tree with a trunk buffer every 50 um in place of 100 um, judged after
+the tree on estimated wires, moved the slices about 21 ps earlier against the
+top's mean at both corners, left the difference between the corners as it
+was and added 25 ps of insertion, so it was not kept. The remedy lies in the
+top's tree, which must keep its registers' order across corners, or in the
+slice, whose ``mc_wdata_ready`` path can start at a register.
+
+6. Detailed route (T11)
+-----------------------
+
+Detailed routing on 12 threads took 8,643 s (2 h 24 min) and ended with no
+violation, at a peak of 26.9 GB. The first pass left 53,375 violations,
+mostly end-of-line keep-out, shorts and spacing on M2 and M3 among the
+cells, and the count fell as listed below, from the route log.
+
+=========  ==========
+Pass       Violations
+=========  ==========
+0          53,375
+1          12,602
+2          10,552
+3          948
+4          255
+5          112
+6          86
+7          21
+8 to 10    9
+11         0
+=========  ==========
+
+The wire is 1,391 mm long, of which 8.3 mm is on M7, with 1,330,251 vias.
+
+7. Not run
 ----------
 
 No extraction, GDS, IR drop, flat timing or whole sign-off run of the top

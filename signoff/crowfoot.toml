@@ -64,3 +64,41 @@ model = ["rtl/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# Register access between clk_ring and clk_core is a toggle handshake. Each
+# toggle enters a two-flop synchronizer, and the held request or read data is
+# sampled only on the synchronized toggle's edge.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_cdc.ack_toggle_q", "u_ring_cdc.req_toggle_q"]
+reason = "request and acknowledge toggles of the ring register access"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_cdc.held_write_q", "u_ring_cdc.held_addr_q", "u_ring_cdc.held_data_q"]
+to     = ["u_ring_cdc.access_write", "u_ring_cdc.access_addr", "u_ring_cdc.access_data"]
+reason = "held ring request, sampled by clk_core on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.done_data"]
+to     = ["u_ring_cdc.rsp_data"]
+reason = "held read data, sampled by clk_ring on the synchronized acknowledge toggle"
+
+# Both resets assert asynchronously and are released through two-flop reset
+# synchronizers, one in each domain that the reset reaches.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_in_ring_sync.meta_q", "u_core_in_ring_sync.rst_out_n", "u_core_reset_sync.meta_q", "u_core_reset_sync.rst_out_n"]
+reason = "core reset synchronizers in clk_core and clk_ring"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_ring_in_core_sync.meta_q", "u_ring_in_core_sync.rst_out_n", "u_ring_reset_sync.meta_q", "u_ring_reset_sync.rst_out_n"]
+reason = "ring reset synchronizers in clk_ring and clk_core"

@@ -8,15 +8,20 @@
 read_db $::env(IMAGE_DB)
 set pixels [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1000}]
 
-# Cells and slices only. Supply straps and signal wires would hide them.
+# Signal wires on M4 to M7 over the logic cells. Supply straps, fill and the
+# lower layers would hide the spine.
 set options {}
 foreach {control visible} {
-  "Nets/*"                   false
-  "Shape Types/Routing/*"    false
-  "Layers/M7"                false
+  "Nets/Power"               false
+  "Nets/Ground"              false
+  "Shape Types/Routing/*"    true
+  "Layers/M1"                false
+  "Layers/M2"                false
+  "Layers/M3"                false
   "Layers/M8"                false
   "Layers/M9"                false
   "Instances/*"              true
+  "Instances/Physical/*"     false
   "Misc/Detailed view"       true
   "Misc/Instances/Names"     true
   "Misc/Scale bar"           true
