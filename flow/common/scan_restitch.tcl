@@ -85,37 +85,33 @@ set crossings_after  0
 foreach chain $chains {
   lassign $chain in_port out_port clock flops
 
-  # The head net feeds the first SI, and the tail pin takes the last QN
-  # toward the port. Both stay where they are.
+  # The head net feeds the first SI and stays where it is
   set first [lindex $flops 0]
   set last  [lindex $flops end]
   set head  [[$first findITerm SI] getNet]
-  set tail  {}
-  foreach iterm [[[$last findITerm QN] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set other [$iterm getInst]
-    if {[string match SDF* [[$other getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} continue
-    set master [[$other getMaster] getName]
-    if {[string match BUF* $master]} {
-      set path [[$other findITerm Y] getNet]
-      for {set depth 0} {$depth < 20 && $path ne "NULL"} {incr depth} {
-        if {[$path getBTerms] ne "" && [[lindex [$path getBTerms] 0] getName] eq $out_port} {
-          lappend tail $iterm
-          break
-        }
-        set next NULL
-        foreach load [$path getITerms] {
-          if {![$load isOutputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
-            set next [[[$load getInst] findITerm Y] getNet]
-          }
-        }
-        set path $next
-      }
-    }
-  }
+  # The cut is found by walking back from the port through buffers that
+  # serve only the way to the port. Repair can share a buffer between the
+  # last flop's functional loads and the port, and moving that buffer's
+  # input to the new chain end would take the functional loads with it.
   set port_bterm [$block findBTerm $out_port]
-  set direct [expr {[[[$last findITerm QN] getNet] getBTerms] ne ""}]
-  if {[llength $tail] != 1 && !$direct} {
+  set last_qn    [[$last findITerm QN] getNet]
+  set cut        $port_bterm
+  set net        [$port_bterm getNet]
+  set shared     0
+  for {set depth 0} {$depth < 40 && $net ne $last_qn} {incr depth} {
+    set driver NULL
+    set loads  [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "scan_restitch: cannot find the path from [$last getName] to $out_port"
+    }
+    if {$loads > 1} { set shared 1 }
+    if {!$shared} { set cut [$driver findITerm A] }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net ne $last_qn} {
     error "scan_restitch: cannot find the path from [$last getName] to $out_port"
   }
 
@@ -166,22 +162,14 @@ foreach chain $chains {
     lappend old_nets [$si getNet]
     $si disconnect
   }
-  if {$direct} {
-    $port_bterm disconnect
-  } else {
-    [lindex $tail 0] disconnect
-  }
+  $cut disconnect
 
   set previous $head
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  if {$direct} {
-    $port_bterm connect $previous
-  } else {
-    [lindex $tail 0] connect $previous
-  }
+  $cut connect $previous
   foreach net $old_nets {
     if {$net ne $head} { drop_dead_buffers $net }
   }
