@@ -126,7 +126,23 @@ proc read_flat_parasitics {inputs} {
     set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
     sta::set_path_divider $divider
     if {$instance eq "crowfoot"} {
+      # The top's flat names hold a / of their own (u_hub_egress/...), which
+      # the netlist keeps escaped against the / divider, so a SPEF with the |
+      # divider matched no net but the ports. It is read from a copy with
+      # each / escaped and / as the divider.
+      set copy ""
+      if {$divider eq "|"} {
+        set copy [file join [flat_setting FLAT_OUT [file dirname $file]] crowfoot_[pid]_[file tail $file]]
+        exec sed -e {s#/#\\/#g} -e {s#|#/#g} $file > $copy
+        set file $copy
+        sta::set_path_divider /
+      } elseif {$divider ne "/"} {
+        error "cannot read $file with the divider $divider"
+      }
       set read [read_spef $file]
+      if {$copy ne ""} {
+        file delete $copy
+      }
     } else {
       set read [read_spef -path $instance $file]
     }
