@@ -67,8 +67,11 @@ DR-11  medium    The top's planned structures need about       The first synthes
                                                                                                          planned size, and this is open.
 DR-12  medium    With 1.45 W/mm2 of macros in each slice, a    0.5% in the slice and 2.5% at the top.    Slice fed under the top's M7 straps (run
                  top fed at points drops more than 2.0%, a     Top supply on M8 and M9, fed at           S7): 0.47%, after M5 straps every 1.08
-                 slice about 0.2%.                             pad-sized areas.                          um over the macros (2.1% before). Top
-                                                                                                         at its bump feed points: not run yet.
+                 slice about 0.2%.                             pad-sized areas.                          um over the macros (2.1% before). Top at
+                                                                                                         its bump feed points (run T11): not
+                                                                                                         measured, since the workload that sets
+                                                                                                         the activity fails on the top's final
+                                                                                                         netlist. Open.
 R2-1   high      A corrupted opcode or length moves the end    fab_req_last marks packet ends. A length  Fixed in the specification and the RTL.
                  of a packet. Good requests behind it are      that disagrees with it is status 1, with  test=errors, corrupted opcode and length
                  lost, or payload is decoded as requests.      one response.                             with good requests behind. Passes.

@@ -1077,8 +1077,12 @@ The items below are not yet decided or measured.
 * The top's cell count, which is over its limit (Section 11). ``NUM_TAGS``
   stays at 48 for the throughput goal, although the cell count alone would
   argue for 40.
-* Placement and routing of the slice on the outline of Section 10.1, and of
-  the top on the die that follows from it.
-* The insertion, skew, IR drop and spine wire delays of Sections 7 to 9,
-  which are planning figures until the layouts are routed and measured.
+* The top's layout rebuilt from the clock tree on with the corrected chain
+  reordering, which kept two functional loads on the wrong flops in run T11.
+* A repair stage on the routed top for setup, hold, slew and clock pin slew,
+  and the hold window of ``mc_wdata_ready`` at the slice pins, which the
+  port budgets leave at a few picoseconds.
+* The top's IR drop at its bump feed points, and the insertion and skew
+  across both levels measured on the final layouts.
+* The slice's utilization, 56.1% against 54% after hold buffering.
 * Any figure that rests on the typical-only SRAM views remains an estimate.

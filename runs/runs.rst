@@ -30,7 +30,7 @@ T8    top     Gates and slices balanced, chains by leaf   clock tree    -115.8  
 T9    top     Clock rules off, eight congestion rounds    global route  -190.4      -12,864.3     -27.2     710       n/a         top_route
 T10   top     Spine tracks derated 15%, no electrical     global route  -178.0      -3,534.0      -27.6     231       n/a         top_route
               repair at global route
-T11   top     90 um spine, chain ports beside slices      global route  -1.2        -2.4          -8.2      0         16,014.3    top_route
+T11   top     90 um spine, chain ports beside slices      sign-off      -19.5       -490          -8.5      0         16,014.3    top_route, top_signoff
 ====  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 T6 moved 2,125 of 21,844 SLVT cells with at least 150 ps of slack to the LVT

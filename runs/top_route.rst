@@ -241,9 +241,9 @@ Pass       Violations
 
 The wire is 1,391 mm long, of which 8.3 mm is on M7, with 1,330,251 vias.
 
-7. Not run
-----------
+7. Sign-off
+-----------
 
-No extraction, GDS, IR drop, flat timing or whole sign-off run of the top
-existed when this record was written. The clock figures above rest on
-estimated wires.
+The final stage, GDS and the whole sign-off run of this layout, with the
+defect that it found in the chain reordering, are in the top sign-off record
+(run T11).

@@ -1,0 +1,167 @@
+Top Sign-off Run T11
+====================
+
+1. Run
+------
+
+The routed top of run T11 (90 um spine, chain ports beside the slices,
+Crowfoot-RSP Specification, Sections 7.1 and 7.2) was signed off whole with
+``signoff run signoff/crowfoot.toml -j 11 --record``, on the slice views of
+run S7, in both modes and at SS, TT and FF. The run took 87 minutes and is
+recorded in ``runs/signoff.csv``. It ended with::
+
+  SIGNOFF FAIL crowfoot (not signed off): 20 passed; failed: gatesim, equiv, rtl, power, ir, clocks; open: size, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The checks ended as listed below.
+
+==============  ======  =====================================================
+Check           Result  Figure or first line
+==============  ======  =====================================================
+lock            PASS    2 of 2
+design          PASS    14 of 14
+bench           PASS    14 of 14, 120 s
+coverage        PASS    3 of 3, 357 s
+mutants         PASS    2 of 2, 876 s
+gatesim         FAIL    10 of 20: the synthesized netlist passes every test,
+                        the final netlist fails every test
+size            OPEN    73,836 cells against at most 51,000
+equiv           FAIL    20 of 20,204 registers differ from the synthesized
+                        netlist
+rtl             FAIL    4 of 6 items, 10,164 registers differ in random runs
+structure       PASS    6 of 6
+crossings       PASS    7 of 7
+placement       PASS    4 of 4
+macros          PASS    7 of 7
+grid            PASS    7 of 7
+routing         PASS    5 of 5, 3,610 s
+antenna         N/A     the kit has no antenna rules
+power           ERROR   the workload fails on the final netlist
+ir              ERROR   the workload fails on the final netlist
+drc             PASS    3 of 3, 5,182 s, on 385 of the die's 1,922
+                        windows
+lvs             PASS    7 of 7 (metal and vias traced to the cells' pins)
+corners         PASS    11 of 11
+parasitics      PASS    3 of 3
+slack           OPEN    setup -19.5 ps at SS, hold -8.5 ps at FF
+clocks          FAIL    clock pin slew 73.2 ps at TT against 60 ps (7 pins)
+electrical      OPEN    slew over 320 ps on 330 pins at SS, 401 at FF
+sdc             PASS    23 of 23
+constrained     PASS    19 of 19
+exceptions      PASS    3 of 3
+levels          PASS    the slice's whole run (S7) on this GDS and RTL
+goals           PASS    2 of 2
+record          N/A     15 figures written to ``runs/signoff.csv``
+==============  ======  =====================================================
+
+2. Functional defect from the chain reordering
+----------------------------------------------
+
+The final netlist returned wrong read data in every bench test (``response
+for rtag 0x000 ... word 1 is 0xa2b2af0a..., expected 0xa232af0a...``), always
+in bit 53 or bit 119 of a data word, and ``equiv`` named the registers behind
+them (``20 of 20204 registers' next states differ from the synthesised
+netlist: u_hub_egress.g_return[4].u_return_buffer.g_entry[0].word_q[53]
+...``). A comparison of the placed and the final netlist, each gate input
+traced back through buffers, found two inputs on the wrong flop. The inverter
+that drives ``hub_ret_data[565]`` read ``gen_return[4].u_return_stage/q[84]``
+in place of ``q[53]``, and the one behind bit 119 of return stage 6 read a
+flop of the readout unit. All other differences were swaps of like pins.
+
+Both came from ``flow/common/scan_restitch.tcl``, which reorders the chains
+after the clock tree. It found the way from a chain's last flop to its
+``scan_out`` port and moved the first buffer on that way to the new last
+flop. Where repair had given that buffer functional loads as well (here
+``wire5473``, which also drives the inverter), they moved with it. The script
+now walks back from the port and cuts the way only where it stops serving
+the port alone, so functional loads stay on their flop. Run again on the
+T11 placement, the clock-tree stage then gave a netlist whose only
+differences from the placed one are swaps of like pins (10 pins), and the
+chain flush passed on it (21 chains). The layout was not rebuilt with the
+fix in this pass, so ``gatesim``, ``equiv``, ``rtl``, ``power`` and ``ir``
+stay failed or unrun for this run. The ``rtl`` check matched 19,833
+registers and found 10,164 of them different in random runs, most of them
+downstream of the two bad bits. Whether it finds anything else is not known
+until the layout is rebuilt.
+
+3. Timing
+---------
+
+Setup misses by 19.5 ps at SS on 53 endpoints in the hub, from the return
+buffers' counts and the tracker's pick into the readout unit, against -1.2 ps
+at global route. Hold misses by 8.5 ps at FF on ``mc0_wdata_ready`` into
+slice 0, the window described in the route record (Section 5). Slew is over
+the 320 ps limit on 330 pins at SS, up to 530 ps on the return data into
+``gen_return[7].u_return_stage``, since no electrical repair runs after the
+clock tree. Seven clock pins at the fabric port see 73.2 ps of slew at TT
+against 60 ps. All four need a repair stage on the routed database. The port
+registers' clock arrivals pass the ``clocks`` check at every corner.
+
+4. Own checks on the final layouts
+----------------------------------
+
+==========================  ======  =============================================
+Check                       Result  Figure
+==========================  ======  =============================================
+X after reset, top          PASS    20 control outputs known after a 512-cycle
+                                    reset, top final netlist with the slice's
+                                    final netlist (Icarus, 271 s)
+Scan shift, top             PASS    21 chains flushed on the top's final
+                                    netlist (Verilator, 345 s)
+Outline                     PASS    die 617.760 x 308.880 um against 616.4 x
+                                    308.2 um, 2:1
+Slice utilization           FAIL    56.07% against 54 +/- 2%
+SLVT share                  PASS    slice 18.13%, top 21.26% (19,921 of 93,702)
+Flat timing                 FAIL    setup -27.5 ps (func SS), hold -8.7 ps
+                                    (FF, slice to top); shift passes at SS
+                                    and TT
+Clock insertion and skew    FAIL    insertion 591.5 ps at SS (limit 600), skew
+                                    155.4 ps at SS, 133.9 at TT, 123.2 at FF
+                                    (limit 100)
+==========================  ======  =============================================
+
+The first flat timing run read the top's SPEF from the sign-off run, which
+uses ``|`` as the divider, and annotated none of the top's 80,737 loaded
+nets, so every run failed (``80737 loaded nets without parasitics``). The
+flat session now reads the top from a copy with each ``/`` of a name escaped
+and ``/`` as the divider, which annotated every net.
+
+The flat runs (``flow/common/flat_timing.tcl``, OpenSTA with both levels'
+final netlists and each slice copy's SPEF) gave the figures below, in ps.
+
+======  ======  ======  ======  ============  ============  ============
+Mode    Corner  Setup   Hold    Slice to top  Top to slice  Result
+                                hold          hold
+======  ======  ======  ======  ============  ============  ============
+func    SS      -27.5   +17.7   +28.9         +107.8        FAIL
+func    TT      +126.7  -0.6    +12.6         +67.0         FAIL
+func    FF      +206.0  -8.7    -8.7          +46.6         FAIL
+shift   SS      +822.9  +18.9   +28.9         +107.8        PASS
+shift   TT      +878.4  +4.2    +12.6         +67.0         PASS
+shift   FF      +895.1  -8.7    -8.7          +46.6         FAIL
+======  ======  ======  ======  ============  ============  ============
+
+The worst setup path runs from ``mc7_wdata_ready`` into slice 7, and the
+worst hold paths from the slices' ``replay_write_data`` registers into the
+top's return stages of slices 5 and 6 (``u_slice6/u_readout.replay_write_data[23]
+> gen_return[6].u_return_stage/q[23]``, -8.7 ps at FF). The top's own run,
+which times each slice by its Liberty view, passed those hold paths, so the
+slices' views are a few picoseconds optimistic at FF against the flat
+netlist. Hold at the slice outputs therefore needs that margin in the top's
+repair.
+
+The clock runs (``flow/common/clock_insertion.tcl``) found each slice's flops
+within 36 ps of each other and the slices' means at 466 to 510 ps at SS,
+inside the top's range. The skew comes from the top itself, whose flops
+spread from 436.1 ps (``u_replay/g_record[10].record_q``) to 591.5 ps
+(``g_return[7].u_return_buffer/count``), so the top's tree needs a finer
+balance before the next route.
+
+5. Not run
+----------
+
+The DRC deck ran on 385 of the die's 1,922 windows, which the tool draws,
+and the other windows were not checked. The tool left 434,233 markers in 18
+rules that stock blocks break too unjudged. IR drop and power of the top
+were not measured, since both need the workload on the final netlist. The
+top's layout was not rebuilt with the reordering fix, and no repair stage on
+the routed database exists yet.

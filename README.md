@@ -12,13 +12,16 @@ base revision targets 962 MHz (1039.5 ps); a 1.0 GHz revision follows by timing
 ECO.
 
 **Status.** The slice `crowfoot_slice` is signed off: its whole sign-off run
-(S7) gives SIGNOFF PASS with all 27 checks. The top `crowfoot` is not signed
-off. It is built on the routed slice through the clock tree and global route;
-its detailed route, GDS and whole sign-off run are open, and its size and the
-scan ports' budget in the functional mode are missed (listed in
-`signoff/pending`). The RTL is frozen at commit `edc9be0` (Crowfoot-RSP
-Specification, Section 12). The figures below name the run that made them;
-runs are listed in `runs/runs.rst`.
+(S7) gives SIGNOFF PASS with all 27 checks. The top `crowfoot` is routed to
+GDS (run T11) and its whole sign-off run is recorded, but it is not signed
+off. The chain reordering after the top's clock tree moved two functional
+loads onto other flops, which the gate-level bench and the equivalence check
+found. The flow is fixed, and the top's layout is to be rebuilt with it.
+Setup (-19.5 ps), hold (-8.5 ps), slew and the top's size are missed as well.
+Every miss is listed in `signoff/pending` and in `runs/top_signoff.rst`. The
+RTL is frozen at commit `edc9be0` (Crowfoot-RSP Specification, Section 12).
+The figures below name the run that made them; runs are listed in
+`runs/runs.rst`.
 
 ## Targets and measured results
 
@@ -36,14 +39,22 @@ runs are listed in `runs/runs.rst`.
 | Slice DRC and router violations | 0 | 0 / 0 | S7 |
 | Slice clock latency / skew | 250 ps / 100 ps | 203 ps / 27 ps | S7 (SS) |
 | Slice utilization | 54% | 56.1% | S7 (hold buffers at the SRAM inputs) |
-| SLVT share, slice / top | at most 25% | 19.0% / 21.2% | slice final report, top after the tree (T8) |
-| Top setup slack after the tree | at least 0 | -115.8 ps, at the scan ports in mode func | T8 |
-| Top hold slack after the tree | at least 0 | +0.2 ps | T8 |
-| Top clock: top flops / slice flops, mean arrival | within 100 ps | 494 ps / 480 to 528 ps | T8, estimated wires |
-| Top global-route overflow / busiest spine cut | 0 / 73% planned | 231 / 89% of usable tracks | T10 (runs/top_route.rst) |
-| Top cells (sign-off size bar) | at most 51,000 | 79,069 at 64 tags; 80,556 with buffers at 48 | `signoff --only size`, top synthesis (open) |
-| Placed cells, whole design | about 193,000 | 8 x 20,141 slice + about 93,600 top = about 255,000 | S7 and T8 cell reports |
-| Top IR drop, DRC, LVS, flat timing | see specification | not run | open |
+| SLVT share, slice / top | at most 25% | 18.1% / 21.3% | S7 / T11 final databases |
+| Top setup / hold slack, extracted, all corners | at least 0 | -19.5 ps (SS) / -8.5 ps (FF) | T11 sign-off run |
+| Top slew, max transition 320 ps | no violation | 330 pins over at SS, up to 530 ps | T11 sign-off run |
+| Top clock pin slew at TT | at most 60 ps | 73.2 ps on 7 pins | T11 sign-off run |
+| Top final netlist against synthesis | equal | 20 registers differ (chain reordering defect, fixed in the flow) | T11 sign-off run |
+| Top global-route overflow / busiest spine cut | 0 / 73% planned | 0 / 76% of usable tracks | T11 (runs/top_route.rst) |
+| Top detailed-route violations | 0 | 0 | T11 |
+| Top routing / DRC / LVS checks | pass | pass / pass on 385 of 1,922 windows / pass | T11 sign-off run |
+| Top cells (sign-off size bar) | at most 51,000 | 73,836 | T11 sign-off run (open) |
+| Placed cells, whole design | about 193,000 | 8 x 20,141 slice + 93,702 top = 254,830 | S7 and T11 cell reports |
+| Top die | 2:1, 12 um channels | 617.8 x 308.9 um | T11 floorplan |
+| Top IR drop | at most 2.5% | not measured (the workload fails on the final netlist) | T11 sign-off run |
+| Flat timing, both levels, all corners and modes | at least 0 | setup -27.5 ps (SS), hold -8.7 ps (FF, slice to top) | T11 and S7 sign-off runs |
+| Clock insertion / skew across both levels | 600 ps / 100 ps | 591.5 ps / 155.4 ps (SS), skew within the top | T11 and S7 sign-off runs |
+
+![Routed top (run T11)](runs/top_routed.png)
 
 ![Top level after the clock tree (run T8)](runs/top_clock_tree.png)
 
@@ -102,11 +113,11 @@ below. Each was seen to fail on a bad input, kept as a self-test or under
 
 ## Open items
 
-See `signoff/pending` and the Crowfoot-RSP Specification, Section 13. The top
-misses its planned size (79,069 cells against a sign-off bar of 51,000),
-mainly because of the eight hub return buffers, and the whole design is about
-255,000 placed cells against the specified 193,000. `NUM_TAGS` is 48, the
-smallest count that keeps the payload target. The scan outputs of the west
-slices miss the functional-mode port budget by up to 116 ps after the tree,
-since each slice chain ends far from its scan pins and the scan ports stand on
-the east end.
+See `signoff/pending` and the Crowfoot-RSP Specification, Section 13. The
+top's layout is to be rebuilt from the clock tree on with the corrected chain
+reordering, and a repair stage on the routed database is needed for its
+setup, hold and slew misses. The top misses its planned size (73,836 cells
+against a sign-off bar of 51,000), mainly because of the eight hub return
+buffers, and the whole design is about 254,830 placed cells against the
+specified 193,000. `NUM_TAGS` is 48, the smallest count that keeps the
+payload target.
