@@ -197,6 +197,49 @@ run slice_19_negative FAIL "abc pdr" off tests/formal/completion_miter.sv $mutan
   $pkg $completion -- "--when=failed[20]=@cleared [20]"
 
 # ============================================================================
+# Slice, readout queue
+# ============================================================================
+
+readout=rtl/sl_readout.sv
+probe=tests/formal/readout_probe.sv
+readout_rtl=($pkg rtl/sl_piece.sv $completion $readout $probe)
+
+# The probe brings out the queue state for the induction. Its copy wraps the
+# mutated unit.
+sed -e "s/^module readout_probe\b/module readout_probe_mutant/" \
+  -e "s/^  sl_readout u_readout/  sl_readout_mutant u_readout/" $probe > $mutants/readout_probe_mutant.sv
+if ! grep -q "^  sl_readout_mutant u_readout" $mutants/readout_probe_mutant.sv; then
+  echo "FAIL $mutants/readout_probe_mutant.sv: $probe no longer instantiates sl_readout"
+  failed=$((failed + 1))
+fi
+
+readout_pairs=(--when u_readout.fetch_replay=u_readout.fetch_valid
+  --when u_readout.sp_ret_data=u_readout.sp_ret_valid)
+for entry in 0 1 2 3 4 5 6 7; do
+  readout_pairs+=(--differ "u_readout.entry_replay[$entry]")
+done
+
+# Slice mutant 103: every cycle without a readout push marks the tail entry
+# as a replay. The queue never fills, because the hub keeps at most 8 return
+# words outstanding in a slice and a media word takes at most every other
+# cycle, so the tail entry is never live. The mark still reaches fetch_replay
+# and sp_ret_data while sp_ret_valid is low, so sp_ret_data is compared only
+# while sp_ret_valid is high. The word limit is an assumption on the hub.
+mutate $readout 87 "    end else if (push_replay) begin" \
+  "87s/ if (push_replay)//;88s/\$/\\n      if (push_replay) begin/;89,90s/^/  /;90s/\$/\\n      end/" \
+  $mutants/readout_103.sv || failed=$((failed + 1))
+run slice_103 PASS "smtbmc yices" off tests/formal/readout_miter.sv \
+  "$mutants/readout_103.sv $mutants/readout_probe_mutant.sv" "${readout_rtl[@]}" -- "${readout_pairs[@]}"
+
+# Negative: an idle cycle marks the head entry, so a stalled readout is sent
+# as a replay read. PDR, because the counterexample lies past the 512-cycle
+# reset and so beyond the induction depth.
+mutate $readout 91 "    end" "91s/\$/ else begin\\n      entry_replay[queue_head]  <= 1'b1;\\n    end/" \
+  $mutants/readout_negative.sv || failed=$((failed + 1))
+run slice_103_negative FAIL "abc pdr" off tests/formal/readout_miter.sv \
+  "$mutants/readout_negative.sv $mutants/readout_probe_mutant.sv" "${readout_rtl[@]}" -- "${readout_pairs[@]}"
+
+# ============================================================================
 # Top, response packer
 # ============================================================================
 
