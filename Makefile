@@ -46,6 +46,7 @@ build-all:
 	$(MAKE) --no-print-directory slice-abstract slice-image
 	$(MAKE) --no-print-directory slice-1g-abstract
 	$(MAKE) --no-print-directory top-final top-image
+	$(MAKE) --no-print-directory top-1g-final
 
 signoff: build-all
 	bash tests/run_signoff.sh

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Environment: LEVEL, ECO_IN, ECO_SPEF, ECO_EDITS, ECO_OUT, FUNC_SDC,
-# TOP_ROUTING_LAYER, and for the top SLICE_LIB_SS and SLICE_LIB_FF.
-# ECO_OUT gets its .spef beside it, and the reports go to ECO_OUT's folder.
+# TOP_ROUTING_LAYER, and for the top SLICE_LIB_SS and SLICE_LIB_FF. The
+# edited and placed database goes beside ECO_OUT for eco/route.tcl, and the
+# reports go to ECO_OUT's folder.
 
 source flow/common/setup.tcl
 
@@ -64,12 +65,10 @@ foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] \
     [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-set pins_before  [dict create]
-set wired_before [dict create]
+set pins_before [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set pins_before [$net getName] [pin_signature $net]
-  if {[$net getWire] ne "NULL"} { dict set wired_before [$net getName] 1 }
 }
 
 proc routed_nets {} {
@@ -126,91 +125,14 @@ foreach net $dirty {
 }
 puts "eco: [llength $dirty] nets to route again, [routed_nets] nets keep their wires"
 
-# The incremental global route drops the detailed wires of every net that
-# its callbacks saw change, a threshold swap or a cell that did not move
-# included. It is therefore started only now, and each net to route again
-# is shown to it by taking one pin off the net and putting it back.
-if {[llength $dirty]} {
-  set step [clock seconds]
-  global_route -start_incremental
-  foreach net $dirty {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
-  puts "eco: incremental global route took [elapsed $step] s, [routed_nets] nets keep their wires"
-}
-
 # ============================================================================
-# Detailed route of the changed nets
+# Placed database for the router
 # ============================================================================
 
-# The router's own schedule starts with three passes in which every net
-# without wires is routed. On a saved database each of them visits every
-# region of the die (10.6 min a pass on the slice on three threads), though
-# only the changed nets are routed. One such pass is run here, then passes
-# that repair only the regions with violations.
-set violations 0
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[dict exists $wired_before [$net getName]] || $net in $dirty} { incr unrouted }
-}
-puts "eco: $unrouted nets without wires"
-if {$unrouted} {
-  set step [clock seconds]
-  set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER)
-  detailed_route -single_step_dr -output_drc $reports/$stage.drc.rpt -verbose 1
-  drt::step_dr 7 0 3 8 0 8 0.95 3 1
-  set violations [detailed_route_num_drvs]
-  puts "eco: changed nets routed in [elapsed $step] s, $violations violations"
-
-  set repairs {
-    7  0  8  8  32  8  0.95
-    7 -1  8  8  32  8  0.95
-    7 -2  8  8  32  8  0.95
-    7 -3  8  8  32  8  0.95
-    7 -4  8  8  32  8  0.95
-    7 -5  8  8  32  8  0.95
-    7 -6  8  8  32  8  0.95
-    7  0  8 16  64 16  0.95
-    7 -2  8 16  64 16  0.95
-    7 -4  8 16  64 16  0.95
-    7 -6  8 16  64 16  0.95
-    9  0  8 32 128 32  0.9
-    9 -3  8 32 128 32  0.9
-    9 -6  8 32 128 32  0.9
-  }
-  foreach {size offset maze drc marker fixed decay} $repairs {
-    if {$violations == 0} break
-    drt::step_dr $size $offset $maze $drc $marker $fixed $decay 0 0
-    set violations [detailed_route_num_drvs]
-    puts "eco: repair pass ($size $offset), $violations violations"
-  }
-  drt::step_end
-  puts "eco: detailed route took [elapsed $step] s, $violations violations, [routed_nets] nets routed"
-} else {
-  puts "eco: every net keeps its wires, so nothing is routed"
-}
-
-# ============================================================================
-# Supplies, extraction and save
-# ============================================================================
-
-global_connect
-source flow/common/check_supplies.tcl
-
-# Extraction drops the router's patch wires, so the database is written first
-write_db $output
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef [file rootname $output].spef
-foreach corner {SS FF} {
-  read_spef -corner $corner [file rootname $output].spef
-}
-puts "eco: $stage extracted: [timing_line]"
-puts "eco: $stage done in [elapsed $round_start] s"
-if {$violations > 0} {
-  error "eco: $violations routing violations left, see $reports/$stage.drc.rpt"
-}
+# eco/route.tcl routes it in a session of its own. A detailed route that
+# stops with an error leaves the session's database without wires, so a
+# second attempt needs a fresh session.
+set placed [file rootname $::env(ECO_OUT)]_placed.odb
+write_db $placed
+if {![file exists $placed]} { error "eco: $placed was not written" }
+puts "eco: $stage edited and placed in [elapsed $round_start] s"

@@ -9,7 +9,8 @@
 # then goes through the flow's own final stage. The settings are expanded
 # when a recipe runs, so this file may be included before flow.mk.
 
-ECO_ROUND         = eco/round.tcl
+ECO_ROUND         = eco/round.sh
+ECO_ROUND_FILES   = eco/round.sh eco/round.tcl eco/route.tcl
 ECO_COUNT         = openroad -exit -no_splash -threads 1 tests/eco_count.tcl
 
 # ============================================================================
@@ -22,8 +23,10 @@ ECO_SLICE_ROUNDS ?= eco/slice_round1.tcl
 ECO_SLICE_FUNC    = constraints/crowfoot_slice.func_1g.sdc
 ECO_SLICE_SDC     = $(ECO_SLICE_FUNC) $(SLICE_SDC_SHIFT) constraints/crowfoot_slice.common.sdc
 
-# Rounds and views run on three threads, beside the top's long runs
+# Rounds and views run on three threads, beside the top's long runs. A top
+# round routes on eight, beside the base top's sign-off run.
 ECO_OPENROAD     ?= openroad -exit -no_splash -threads 3
+ECO_TOP_OPENROAD ?= openroad -exit -no_splash -threads 8
 
 ECO_SLICE_ENV     = FLOW_HOME=$(FLOW_HOME) \
                     LEVEL=$(SLICE) \
@@ -46,16 +49,16 @@ ECO_SLICE_GDS     = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc
 # Runs each edit script of a list as one round, numbered from 1, each on
 # the database and SPEF of the round before it, then counts the round.
 # The last round's database becomes 5_route.odb of the revision.
-# Arguments: build folder, edit scripts, environment, extra inputs.
+# Arguments: build folder, edit scripts, environment, extra inputs, tool.
 define eco_rounds
 	@previous=6_0_start; number=0; \
 	for edits in $(2); do \
 	  number=$$((number + 1)); stage=6_$${number}_eco; \
 	  $(RUN_STAGE) round$$number $(1)/$$stage.odb $(1)/logs/$$stage.log \
-	    $(1)/$$previous.odb $(1)/$$previous.spef $(ECO_ROUND) eco/vt_swap.tcl $$edits $(4) -- \
+	    $(1)/$$previous.odb $(1)/$$previous.spef $(ECO_ROUND_FILES) eco/vt_swap.tcl $$edits $(4) -- \
 	    env $(3) ECO_IN=$(1)/$$previous.odb ECO_SPEF=$(1)/$$previous.spef \
 	      ECO_EDITS=$$edits ECO_OUT=$(1)/$$stage.odb \
-	      $(ECO_OPENROAD) $(ECO_ROUND) || exit 1; \
+	      $(ECO_ROUND) $(5) || exit 1; \
 	  $(RUN_STAGE) count$$number $(1)/reports/$$stage.count.rpt $(1)/logs/$${stage}_count.log \
 	    $(1)/$$previous.odb $(1)/$$stage.odb tests/eco_count.tcl -- \
 	    env ECO_BEFORE=$(1)/$$previous.odb ECO_AFTER=$(1)/$$stage.odb \
@@ -77,7 +80,7 @@ slice-1g-start:
 	    cp $(ECO_SLICE_BASE)/6_final.odb $(ECO_SLICE_BUILD)/6_0_start.odb'
 
 slice-1g-eco: slice-1g-start
-	$(call eco_rounds,$(ECO_SLICE_BUILD),$(ECO_SLICE_ROUNDS),$(ECO_SLICE_ENV),$(ECO_SLICE_SDC) $(SLICE_COMMON))
+	$(call eco_rounds,$(ECO_SLICE_BUILD),$(ECO_SLICE_ROUNDS),$(ECO_SLICE_ENV),$(ECO_SLICE_SDC) $(SLICE_COMMON),$(ECO_OPENROAD))
 
 slice-1g-final: slice-1g-eco
 	@$(RUN_STAGE) final $(ECO_SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/logs/6_final.log \
@@ -105,8 +108,7 @@ slice-1g-abstract: slice-1g-final
 # Top
 # ============================================================================
 
-# The top reads the 1.0 GHz slice's views and GDS. Its detailed route
-# runs on the top's own thread count, as in the base flow.
+# The top reads the 1.0 GHz slice's views and GDS.
 ECO_TOP_BASE      = build/crowfoot
 ECO_TOP_BUILD    ?= build/crowfoot_1g
 ECO_TOP_ROUNDS   ?= eco/top_round1.tcl
@@ -140,7 +142,7 @@ top-1g-start:
 	    cp $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_BUILD)/6_0_start.odb'
 
 top-1g-eco: top-1g-start slice-1g-abstract
-	$(call eco_rounds,$(ECO_TOP_BUILD),$(ECO_TOP_ROUNDS),$(ECO_TOP_ENV),$(ECO_TOP_SDC) $(TOP_COMMON) $(ECO_TOP_SLICE))
+	$(call eco_rounds,$(ECO_TOP_BUILD),$(ECO_TOP_ROUNDS),$(ECO_TOP_ENV),$(ECO_TOP_SDC) $(TOP_COMMON) $(ECO_TOP_SLICE),$(ECO_TOP_OPENROAD))
 
 top-1g-final: top-1g-eco
 	@$(RUN_STAGE) final $(ECO_TOP_BUILD)/6_final.odb $(ECO_TOP_BUILD)/logs/6_final.log \
@@ -164,11 +166,11 @@ eco-count-test:
 	  sh -c 'cp $(ECO_SLICE_BASE)/6_final.spef $(ECO_CASES)/move_flop/6_0_start.spef && \
 	    cp $(ECO_SLICE_BASE)/6_final.odb $(ECO_CASES)/move_flop/6_0_start.odb'
 	@$(RUN_STAGE) case-round $(ECO_CASES)/move_flop/6_1_eco.odb $(ECO_CASES)/logs/case_round.log \
-	  $(ECO_CASES)/move_flop/6_0_start.odb $(ECO_ROUND) tests/eco_cases/move_flop.tcl -- \
+	  $(ECO_CASES)/move_flop/6_0_start.odb $(ECO_ROUND_FILES) tests/eco_cases/move_flop.tcl -- \
 	  env $(subst $(ECO_SLICE_BUILD),$(ECO_CASES)/move_flop,$(ECO_SLICE_ENV)) \
 	    ECO_IN=$(ECO_CASES)/move_flop/6_0_start.odb ECO_SPEF=$(ECO_CASES)/move_flop/6_0_start.spef \
 	    ECO_EDITS=tests/eco_cases/move_flop.tcl ECO_OUT=$(ECO_CASES)/move_flop/6_1_eco.odb \
-	    $(ECO_OPENROAD) $(ECO_ROUND)
+	    $(ECO_ROUND) $(ECO_OPENROAD)
 	@if env ECO_BEFORE=$(ECO_CASES)/move_flop/6_0_start.odb ECO_AFTER=$(ECO_CASES)/move_flop/6_1_eco.odb \
 	    ECO_REPORT=$(ECO_CASES)/move_flop/count.rpt $(ECO_COUNT) > $(ECO_CASES)/logs/case_count.log 2>&1; then \
 	  cat $(ECO_CASES)/move_flop/count.rpt; echo "eco-count-test: FAIL, the flop move was not caught"; exit 1; \

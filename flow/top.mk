@@ -57,7 +57,7 @@ TOP_ENV          = FLOW_HOME=$(FLOW_HOME) \
                    SLICE_LIB_SS=$$slice_lib \
                    SLICE_LIB_FF=$$slice_lib_ff
 
-.PHONY: top-synth top-placeholder top-floorplan top-place top-cts top-grt top-route top-final top-image
+.PHONY: top-synth top-placeholder top-floorplan top-place top-cts top-grt top-route top-repair top-final top-image
 
 # ============================================================================
 # Synthesis
@@ -148,6 +148,25 @@ top-route: top-grt
 	  env $(TOP_ENV) TOP_ROUTING_LAYER=M7 $(OPENROAD_TOP_ROUTE) flow/common/route.tcl
 
 # ============================================================================
+# Repair on the extracted routed top
+# ============================================================================
+
+# The clock window is trimmed and the last setup, slew and hold misses are
+# repaired on the extracted wires, then only the changed nets are routed.
+top-repair: top-route
+	@$(TOP_SLICE_VIEWS); \
+	$(RUN_STAGE) extract $(TOP_BUILD)/5_route.spef $(TOP_BUILD)/logs/5_extract.log \
+	  $(TOP_BUILD)/5_route.odb flow/common/setup.tcl flow/top/extract.tcl -- \
+	  env $(TOP_ENV) ROUTED_DB=$(TOP_BUILD)/5_route.odb ROUTED_SPEF=$(TOP_BUILD)/5_route.spef \
+	    $(OPENROAD) flow/top/extract.tcl
+	@$(TOP_SLICE_VIEWS); \
+	$(RUN_STAGE) repair $(TOP_BUILD)/5_repair.odb $(TOP_BUILD)/logs/5_repair.log \
+	  $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) \
+	  eco/round.sh eco/round.tcl eco/route.tcl flow/top/repair.tcl -- \
+	  env $(TOP_ENV) TOP_ROUTING_LAYER=M7 ECO_IN=$(TOP_BUILD)/5_route.odb ECO_SPEF=$(TOP_BUILD)/5_route.spef \
+	    ECO_EDITS=flow/top/repair.tcl ECO_OUT=$(TOP_BUILD)/5_repair.odb eco/round.sh $(OPENROAD_TOP_ROUTE)
+
+# ============================================================================
 # Fill, extraction, final views and GDS
 # ============================================================================
 
@@ -157,11 +176,11 @@ TOP_LEFS         = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 TOP_GDS          = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
                    build/crowfoot_slice/6_final.gds
 
-top-final: top-route
+top-final: top-repair
 	@$(TOP_SLICE_VIEWS); \
 	$(RUN_STAGE) final $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/logs/6_final.log \
-	  $(TOP_BUILD)/5_route.odb $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) flow/common/final.tcl -- \
-	  env $(TOP_ENV) $(OPENROAD) flow/common/final.tcl
+	  $(TOP_BUILD)/5_repair.odb $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) flow/common/final.tcl -- \
+	  env $(TOP_ENV) ROUTED_DB=$(TOP_BUILD)/5_repair.odb $(OPENROAD) flow/common/final.tcl
 	@$(TOP_SLICE_VIEWS); \
 	$(RUN_STAGE) gds $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/logs/6_gds.log \
 	  $(TOP_BUILD)/6_final.odb build/crowfoot_slice/6_final.gds flow/common/stream_gds.sh -- \

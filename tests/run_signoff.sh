@@ -34,6 +34,7 @@ step() {
 step slice    signoff run signoff/crowfoot_slice.toml -j "$jobs" $record
 step slice-1g signoff run signoff/crowfoot_slice_1g.toml -j "$jobs" $record
 step top      signoff run signoff/crowfoot.toml -j "$jobs" $record
+step top-1g   signoff run signoff/crowfoot_1g.toml -j "$jobs" $record
 
 # ============================================================================
 # Own checks
@@ -41,6 +42,10 @@ step top      signoff run signoff/crowfoot.toml -j "$jobs" $record
 
 step outline          openroad -exit -no_splash -threads 2 flow/common/check_outline.tcl
 step slvt-share       openroad -exit -no_splash -threads 2 flow/common/check_vt_share.tcl
+step outline-1g       env SLICE_DB=build/crowfoot_slice_1g/6_final.odb TOP_DB=build/crowfoot_1g/6_final.odb \
+  openroad -exit -no_splash -threads 2 flow/common/check_outline.tcl
+step slvt-share-1g    env SLICE_DB=build/crowfoot_slice_1g/6_final.odb TOP_DB=build/crowfoot_1g/6_final.odb \
+  openroad -exit -no_splash -threads 2 flow/common/check_vt_share.tcl
 step floorplan        openroad -exit -no_splash -threads 1 tests/check_floorplan.tcl
 step x-after-reset-slice python3 tests/x_after_reset/x_after_reset.py --design designs/crowfoot_slice.json \
   build/crowfoot_slice/6_final.v
@@ -57,6 +62,15 @@ step scan-shift-top    tests/scan_shift/run.sh crowfoot build/crowfoot/6_final.v
 # netlists and parasitics.
 step flat-timing       env FLAT_JOBS=2 sta -no_splash -exit flow/common/flat_timing.tcl
 step clock-insertion   env FLAT_JOBS=2 sta -no_splash -exit flow/common/clock_insertion.tcl
+
+# The 1.0 GHz revision on its own runs, with the base's shift constraints
+flat_1g=(FLAT_JOBS=2 FLAT_SDC_func=constraints/crowfoot.func_1g.sdc
+  FLAT_TOP_NETLIST=build/signoff/crowfoot_1g/layout/final.v
+  FLAT_SLICE_NETLIST=build/signoff/crowfoot_slice_1g/layout/final.v
+  FLAT_TOP_PARASITICS=build/signoff/crowfoot_1g/parasitics
+  FLAT_SLICE_PARASITICS=build/signoff/crowfoot_slice_1g/parasitics)
+step flat-timing-1g     env "${flat_1g[@]}" FLAT_OUT=build/flat/timing_1g sta -no_splash -exit flow/common/flat_timing.tcl
+step clock-insertion-1g env "${flat_1g[@]}" FLAT_OUT=build/flat/clocks_1g sta -no_splash -exit flow/common/clock_insertion.tcl
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

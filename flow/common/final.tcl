@@ -8,7 +8,7 @@ source flow/common/report.tcl
 set build $::env(BUILD_DIR)
 set level $::env(LEVEL)
 
-read_db $build/5_route.odb
+read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$build/5_route.odb"}]
 read_corners {SS FF} [expr {[info exists ::env(SLICE_LIB_SS)] ? \
   [list SS $::env(SLICE_LIB_SS) FF $::env(SLICE_LIB_FF)] : {}}]
 set ::clock_tree_built 1
