@@ -125,6 +125,25 @@ foreach net $dirty {
 }
 puts "eco: [llength $dirty] nets to route again, [routed_nets] nets keep their wires"
 
+# The incremental global route drops the detailed wires of every net that
+# its callbacks saw change, a threshold swap or a cell that did not move
+# included. It is therefore started only now, and each net to route again
+# is shown to it by taking one pin off the net and putting it back. It runs
+# in this session, because a net made by the edits gets its guides only from
+# a router that saw it made (run T14 left 140 such nets unrouted).
+if {[llength $dirty]} {
+  set step [clock seconds]
+  global_route -start_incremental
+  foreach net $dirty {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
+  puts "eco: incremental global route took [elapsed $step] s, [routed_nets] nets keep their wires"
+}
+
 # ============================================================================
 # Placed database for the router
 # ============================================================================

@@ -82,28 +82,14 @@ foreach net [$block getNets] {
 puts "eco: [llength $unrouted] nets without wires"
 
 # ============================================================================
-# Global route of the changed nets
+# Detailed route
 # ============================================================================
 
-# Each net without wires is shown to the incremental router by taking one
-# pin off the net and putting it back.
+# The changed nets got their guides in eco/round.tcl. A net that only lost
+# its wires here keeps the guides of the base route.
 set violations 0
 if {[llength $unrouted]} {
-  set step [clock seconds]
   set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER)
-  global_route -start_incremental
-  foreach net $unrouted {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
-  puts "eco: incremental global route took [elapsed $step] s"
-
-  # ==========================================================================
-  # Detailed route
-  # ==========================================================================
 
   # The router's own schedule starts with three passes in which every net
   # without wires is routed. On a saved database each of them visits every
@@ -142,6 +128,15 @@ if {[llength $unrouted]} {
   puts "eco: detailed route took [elapsed $step] s, $violations violations"
 } else {
   puts "eco: every net keeps its wires, so nothing is routed"
+}
+
+# The router skips a net without guides and reports nothing for it
+set open_nets {}
+foreach net $unrouted {
+  if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
+}
+if {[llength $open_nets]} {
+  error "eco: [llength $open_nets] nets left without wires, first [lindex $open_nets 0]"
 }
 
 # ============================================================================

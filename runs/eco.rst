@@ -16,12 +16,18 @@ locked limits of their level, hold a goal of ``period_ns`` at most 1.0, and
 compare the final layout with the base revision's routed database in
 ``[frozen]`` (ports, logic, clock tree, pins, pin order and outline).
 
-A round is an edit script in ``eco/`` that ``eco/round.tcl`` runs on the
+A round is an edit script in ``eco/`` that ``eco/round.sh`` runs on the
 previous round's database, starting from a copy of the base ``6_final.odb``.
-The round reads that database's SPEF at SS and FF, takes the fill out, applies
-the edits, legalizes only the new and changed cells with every other cell
-locked, routes again only the nets whose pins changed, and writes the database
-and its SPEF. ``tests/eco_count.tcl`` then counts the round against its input.
+``eco/round.tcl`` reads that database's SPEF at SS and FF, takes the fill out,
+applies the edits, legalizes only the new and changed cells with every other
+cell locked, takes the wires off the nets whose pins changed and writes the
+placed database. ``eco/route.tcl`` then routes those nets in a session of its
+own and writes the database and its SPEF. A route that stops with DRT-1231 (a
+pin without an access point) is started again in a new session with that
+pin's net routed again too, since a stopped route leaves its session's
+database without wires. When anything is routed, the scan enable nets are
+routed again as well (Top clock tree, routing and GDS, Section 11). The base top's repair stage
+uses the same scripts. ``tests/eco_count.tcl`` then counts the round against its input.
 The last round's database goes through the flow's own final stage and GDS,
 and for the slice through its timing views, one corner a session. The targets
 are in ``flow/eco.mk``:
