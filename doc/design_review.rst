@@ -156,16 +156,19 @@ C-2    330 pins over 320 ps of slew at SS, up to     Repair of slew and load aft
                                                      routed slew reached 1.5 times the
                                                      estimate).
 C-3    Skew across both levels 155.4 ps at SS        Leaves of at most 16 flops within 25 um,  T13: skew 106.5 ps at SS, 90.5 at TT, 85.1
-       against 100 ps; the top's flops spread 436    late leaves lifted, slice ends matched    at FF, insertion 572.8 ps. The clock gates'
-       to 591 ps; clock pin slew 73.2 ps at TT on 7  in 26 ps steps (T11 overshot by up to 37  means spread 143 ps (T12) while each gate's
-       fabric port flops (T11).                      ps). A trim on global routes made the     flops lie within 5 ps: early gates must be
-                                                     spread wider and was dropped.             delayed. Clock pin slew 153.2 ps at TT on 6
-                                                                                               pins, the slice reset registers kept apart
-                                                                                               in T13. Improved, open.
+       against 100 ps; the top's flops spread 436    late leaves lifted, slice ends matched    at FF, insertion 572.8 ps; clock pin slew
+       to 591 ps; clock pin slew 73.2 ps at TT on 7  in 26 ps steps. After detailed route      153.2 ps at TT on 6 pins. T14: top flops at
+       fabric port flops (T11).                      (T14) the early branches are delayed at   528.6 to 613.2 ps late at SS (T13: 502.7 to
+                                                     their highest node on the extracted       619.1), slice pins within 8.4 ps (27.8), but
+                                                     arrivals, the slice clock pins are        140 new nets unrouted, so not signed off.
+                                                     matched, and a far reset register gets a  Improved, open.
+                                                     buffer of its own.
 C-4    Setup -19.5 ps at SS on 53 hub endpoints      The worst path launched from a late hub   T13: setup -33.0 ps at SS on 58 endpoints,
-       (T11).                                        leaf (611 ps) and was captured at 477     tracker into readout; 104.5 ps of the path
-                                                     ps: about 130 ps of clock skew, the rest  is skew between the two halves of the
-                                                     22 cells. To be fixed with C-3.           root. Open with C-3.
+       (T11).                                        leaf (611 ps) and was captured at 477     104.5 ps of the worst path is skew between
+                                                     ps: about 130 ps of clock skew, the rest  the halves of the root. T14: -42.0 ps,
+                                                     22 cells. To be fixed with C-3.           return stage to return buffer select, launch
+                                                                                               delayed by the trim; its setup repair read
+                                                                                               the edited nets without wires. Open.
 C-5    Hold -8.5 ps at FF on mc0_wdata_ready into    The slice's 445 ps path behind the pin    T13 on S9 views: top to slice +180.2 ps
        slice 0; flat setup -27.5 ps at SS into       (148 flops) and the reference register    setup at SS and +38.6 ps hold at FF flat;
        slice 7 (T11).                                off the mean. Slice repair with the       mc_wdata_ready no longer misses. Fixed.
@@ -184,8 +187,8 @@ C-7    Slice utilization 56.07% against 54% (S7).    The 2,943 hold buffers sat 
 C-8    Top IR drop not measured (DR-12).             Power runs again with C-1; drop at the    T12: 2.16% on VDD, 1.90% on VSS; with the
                                                      bump-like feed points on M9 with the 6    slice's 0.47%, 2.63% and 2.37% against 3%.
                                                      mW and 2 mW macro figures.                T13: ir passes. Fixed.
-C-9    Mutant survivors, top 3 and slice 4 (and 1    Miter proofs of each against the          tests/formal: 8 of 9 proved, 5 negative
+C-9    Mutant survivors, top 3 and slice 4 (and 1    Miter proofs of each against the          tests/formal: 9 of 9 proved, 6 negative
        of the slice's control draw), argued          original unit under the specified reset   cases fail as expected, in CI. Slice 103
-       unobservable.                                 (abc pdr), each with an observable        open (proof unfinished).
-                                                     negative case.
+       unobservable.                                 (abc pdr, k-induction for slice 103),     rests on the hub's limit of 8 return
+                                                     each with an observable negative case.    words a slice, assumed. Fixed.
 =====  ============================================  ========================================  ============================================

@@ -406,7 +406,8 @@ Flat timing, both levels        Setup -33.0 ps at SS, hold -6.3 ps at FF,       
                                 slice to top hold -2.7 ps at FF
 Slice utilization               55.05% against 54%, within the check's 2        S9
                                 points
-Slice mutant 103                Neither killed nor proved                       S9
+Post-route repair               Clock window narrowed, but setup -42.0 ps at    T14
+                                SS and 140 new nets unrouted; not usable
 1.0 GHz top                     Not yet built or measured; the 1.0 GHz slice    S9-1G
                                 signs off
 ==============================  ==============================================  ==========

@@ -41,6 +41,9 @@ S9-1G  slice   1.0 GHz, ECO round 1: six inverters on the  sign-off      +10.3  
                return data outputs in SLVT
 T13    top     From synthesis on S9 views, register names  sign-off      -33.0       -845.3        -3.5      0         16,294.2    top_route, top_signoff
                kept, 40% slew margin at global route
+T14    top     T13 repaired after detailed route: clock    sign-off      -42.0       -593.9        +0.4      0         16,309.1    top_route, top_signoff
+               window trimmed, setup, slew and hold; 140
+               new nets left unrouted, not usable
 =====  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 T6 moved 2,125 of 21,844 SLVT cells with at least 150 ps of slack to the LVT

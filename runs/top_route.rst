@@ -461,3 +461,105 @@ early one, and the readout's gates are late by a subtree of their own. The
 cause of C-3 is therefore between gates, not inside a branch: the next tree
 must delay the early gates at their clock input and lift the readout's
 gates, each to the mean, after the tree is built.
+
+11. Repair on the extracted routed top (T14)
+--------------------------------------------
+
+Run T14 keeps the placement, tree and routes of T13 and adds a stage after
+detailed route (``make top-repair``). The routed database is extracted in a
+session of its own (``flow/top/extract.tcl``), since extraction drops the
+router's patch wires from the database in memory. One ECO round
+(``eco/round.sh`` with ``flow/top/repair.tcl``) then trims the clock window
+and repairs setup, slew and hold on the extracted wires, the changed nets are
+routed, and the final stage runs on the result.
+
+The repair works on the routed figures because the estimates before routing
+differ from them leaf by leaf. Each clock leaf's mean flop arrival at SS
+(late, derated) was read on the T13 database with three kinds of parasitics,
+and set against the extracted one.
+
+===========================  ===================  ==========  =========
+Parasitics                   Offset against       Spread      Largest
+                             extraction (mean)    (1 sigma)
+===========================  ===================  ==========  =========
+Placement estimate           +115.7 ps            7.8 ps      +171.5 ps
+Global route estimate        +22.5 ps             6.4 ps      +66.3 ps
+===========================  ===================  ==========  =========
+
+On the extracted wires the top's clk_core flops lay at 502.7 to 619.1 ps
+(late arrival at SS) and the slice clock pins at 339.6 to 367.4 ps.
+
+The trim closes the window from below. The latest top flop stays where it
+is, and every flop more than 70 ps before it is delayed at the highest node
+of the tree whose flops all fit under the latest one, by a chain of BUFx4
+cells on that node's clock input. A BUFx4 adds 29 to 41 ps there. The slices'
+clock pins are brought to the latest slice pin. All delays are planned on the
+extracted arrivals before the first edit, because an edited net loses its
+extracted wire in the session. The slice reset register ``slice_rst_n_q[3]``,
+107.8 um from its leaf, gets a clock buffer of its own beside it (C-3, clock
+pin slew).
+
+============================================  =====  ===================
+Clock pins delayed                            Count  Chain delay (SS)
+============================================  =====  ===================
+Slice clock pins (``u_slice1``, 2 and 5)      3      36.5 ps
+Third-level tree buffers (``clkbuf_3_*_0``)   6      35.7 to 41.3 ps
+Return buffer and replay clock gates          25     28.5 to 33.0 ps
+============================================  =====  ===================
+
+Setup, slew and hold are then repaired on the same wires, with SLVT cells
+barred so that the share stays for the 1.0 GHz revision: 4 buffers for slew,
+100 cells resized (34 up, 66 to a faster threshold within LVT and RVT), 1
+clone and 7 pin swaps for setup, and 100 HB delay cells for hold. The round
+reported setup +5.5 ps and hold -1.1 ps (``u_slice7/mc_wdata_ready`` at FF)
+on the extracted wires, with the edited nets unannotated.
+
+The first two route attempts stopped in the router's first pass with
+``[ERROR DRT-1231] Pin u_hub_egress/u_replay/g_record\[15\].record_q\[1\]$_DFF_P_/SE
+does not have access point`` and then on ``g_entry\[1\].word_q\[99\]``'s SE
+pin, both on scan enable nets that had kept their wires. A net without wires
+routed past the same pin. The router is therefore run in a fresh session for
+each attempt (a stopped detailed route leaves the session's database without
+any wires), a pin that stops it sends its net to be routed again, and when
+anything is routed the scan enable nets (536) are routed again too.
+
+The stage's times and figures are listed below (twelve threads, figures at
+SS on the stage's own extraction).
+
+=====================  ======  ==============================================
+Step                   Time    Result
+=====================  ======  ==============================================
+Extraction             111 s   97,587 nets
+Edits and placement    433 s   setup +5.5 ps, hold -1.1 ps (edited nets
+                               without extraction)
+First pass             1642 s  846 nets without wires (310 changed, 536 scan
+                               enable), 10,586 violations
+Repair passes          3269 s  3,882, 297, 11, then 0 violations
+Extraction and save    about   setup -42.0 ps (TNS -593.9 ps), hold +0.4 ps
+                       400 s
+Final                  426 s   setup -42.0 ps, hold +0.4 ps
+=====================  ======  ==============================================
+
+The repair cost setup. The worst path after it runs from
+``gen_return[1].u_return_stage/q[128]`` through the return buffer and the
+packer's select logic to ``g_return[6].u_return_buffer/select1[5]``: its
+launch flop sits behind ``clkbuf_3_0_0_clk_core``, whose chain
+(``clkdly_trim_15``) adds 50.0 ps once routed against the 36.5 ps planned, and
+its capture flop behind ``clkbuf_3_6_0_clk_core`` was not delayed. Setup repair
+in the same session saw +5.5 ps, because every net that the edits touched had
+lost its extracted wire and so read faster than it routed. A trim that
+delays a launching branch therefore needs its setup repaired on extracted
+wires, in a round of its own after the changed nets are routed.
+
+T14 is not a usable layout. Flat timing on its sign-off extraction found 137
+drivers with loads and no parasitics, and the routed database holds 140 nets
+with two or more pins and no wires, every one made by the edits: 55 hold
+buffer nets, 25 clock gate and 6 tree buffer chain nets, 3 slice clock pin
+chain nets, 21 port input nets behind hold buffers, and the new reset
+register buffer's net, among others. The route had run in a fresh session,
+where the incremental global router has no guides for a net it did not see
+made, and the detailed router skips a net without guides and reports no
+violation for it. The incremental global route now runs in the edit session
+again, before the placed database is written, and ``eco/route.tcl`` stops
+with an error on any net left without wires. The repair stage has not been run
+again.

@@ -356,3 +356,38 @@ Flat timing                 FAIL    setup -33.0 ps at SS, hold -6.3 ps at FF
 Clock insertion and skew    FAIL    insertion 572.8 ps, skew 106.5 ps at SS;
                                     90.5 ps at TT and 85.1 ps at FF pass
 ==========================  ======  =============================================
+
+8. Run T14
+----------
+
+The top of run T14 (Top clock tree, routing and GDS, Section 11), T13's
+routed database after the repair stage, was judged with ``signoff run
+signoff/crowfoot.toml -j 12 --record``, DRC included, beside the own checks.
+The run took 84 minutes and ended with::
+
+  SIGNOFF FAIL crowfoot (not signed off): 23 passed; failed: routing, lvs, parasitics, electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The checks that did not pass are listed below.
+
+==============  ======  =====================================================
+Check           Result  Figure or first line
+==============  ======  =====================================================
+routing         FAIL    140 of 97,727 signal nets open (``clkbuf_near_35_net``
+                        first), all made by the repair's edits
+lvs             FAIL    the same 140 nets open
+parasitics      FAIL    140 loaded nets without parasitics at SS, TT and FF
+electrical      FAIL    only the pending row, which no longer holds anything
+slack           OPEN    setup -42.0 ps at SS on 26 of 44,043 endpoints (TNS
+                        -593.9 ps); hold passes
+clocks          OPEN    clock pin slew 61.1 ps at TT on 3 pins
+                        (``payload_data[99]``); the reset registers pass
+==============  ======  =====================================================
+
+Power (365.2 mW), IR drop (2.15% on VDD, 1.89% on VSS), DRC, equivalence,
+the RTL comparison and the gate-level bench pass. Flat timing on this run's
+extraction reads setup -42.0 ps at SS and slice to top hold -13.7 ps at FF,
+and clock insertion 568.1 ps with skew 101.6 ps at SS, both with 137 loaded
+nets unannotated, so neither is a valid figure. Outline, SLVT share (21.33%),
+floorplan, X after reset and scan shift pass on the T14 layout. The open nets
+come from a defect of the repair stage's route, corrected in the flow and not
+yet run again.

@@ -11,57 +11,61 @@ copies of the hardened slice `crowfoot_slice`, each with four SRAM macros. The
 base revision targets 962 MHz (1039.5 ps); a 1.0 GHz revision follows by timing
 ECO.
 
-**Status.** Not signed off. The slice `crowfoot_slice` passes its whole
-sign-off run at 962 MHz (S9) and at 1.0 GHz after one ECO round (S9-1G), both
-SIGNOFF PASS. The top `crowfoot` was rebuilt from synthesis to GDS on the S9
-slice views (run T13) with the reset stage registers and register arrays kept
-under their RTL names, wider slew repair at global route and timing repair
-outside the incremental router. Its sign-off run passes the RTL comparison,
-equivalence, the gate-level bench, power, IR drop and LVS, and still misses
-setup (-33.0 ps at SS in the hub, mostly clock skew between the halves of the
-tree root), hold (-3.5 ps at FF on one media input), slew on 2 pins and the
-clock skew across both levels (106.5 ps at SS against 100 ps). Every miss is
-listed in `signoff/pending` and in `runs/top_signoff.rst`. The top's 1.0 GHz
-revision is written (`signoff/crowfoot_1g.toml`, `eco/`) but not yet run.
-The RTL is frozen at commit `edc9be0` (Crowfoot-RSP Specification, Section
-12). The figures below name the run that made them; runs are listed in
-`runs/runs.rst`.
+![Routed top, run T13](runs/top_routed.png)
+
+**Status.** Not signed off, and release 1.0 has not been made. The slice
+`crowfoot_slice` passes its whole sign-off run at 962 MHz (run S9) and at
+1.0 GHz after one ECO round (S9-1G), both SIGNOFF PASS. The top `crowfoot`
+does not. Its last complete layout, run T13 (pictured, from synthesis to GDS on
+the S9 slice views), ends SIGNOFF FAIL with 25 checks passed: setup misses by
+33.0 ps at SS in the hub (mostly clock skew between the halves of the tree
+root), hold by 3.5 ps at FF on one media input, slew on 2 pins, clock pin slew
+on the slice reset registers, and the skew across both levels is 106.5 ps at
+SS against 100 ps. Run T14 added a repair stage after detailed route on T13's
+routed database. It narrowed the top's clock window from 116.4 to 84.6 ps and
+the slice clock pins' spread from 27.8 to 8.4 ps (late arrivals at SS), but
+lost setup (-42.0 ps) and left 140 nets that its edits had made without wires,
+so T14 is not a usable layout. The flow has been corrected and the repair
+stage not yet run again. The top's 1.0 GHz revision has not been run. Every
+miss is listed in `signoff/pending`, `runs/top_signoff.rst` and
+`runs/top_route.rst`. The RTL is frozen at commit `edc9be0` (Crowfoot-RSP
+Specification, Section 12). Each figure below names the run that made it;
+runs are listed in `runs/runs.rst`.
 
 ## Targets and measured results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Egress payload share, 256-byte reads, random 16-byte alignment | at least 85% | 85.85% | bench test=workload, NUM_TAGS 48 (S9) |
-| Same, 64-byte alignment | (recorded) | 85.87% | bench test=aligned64 (S9) |
-| Read request to first media command | at most 10 cycles | 9 | bench test=latency, incl. same-channel writes (S9) |
-| Bench runs | all pass | 14 of 14 items | sign-off bench check (S9, T13) |
-| Mutants, top draw: all / control | 26 of 30 / 14 of 20 | 27 / 20 | T13 sign-off run |
-| Mutants, slice draw: all / control | 26 of 30 / 14 of 20 | 26 / 19 | S9 |
-| Survivors proved unobservable at the ports | (own check) | 8 of 9, one open | `tests/formal/run_proofs.sh` |
-| Line and branch coverage, both levels | 90% | 100% / 100% | S9, T13 |
-| Slice setup / hold slack, extracted, all corners | at least 0 | +6.4 ps (SS) / +13.2 ps (FF) | S9 |
-| Slice at 1.0 GHz, setup / hold | at least 0 | +10.3 ps (SS) / +13.2 ps (FF), SIGNOFF PASS | S9-1G (ECO round 1, 6 cells resized) |
-| Slice IR drop, fed under the top's M7 straps | at most 0.5% | 0.47% | S9 |
-| Slice DRC and router violations | 0 | 0 / 0 | S9 |
-| Slice clock latency / skew | 250 ps / 100 ps | 206 ps / 27 ps | S9 (SS) |
-| Slice utilization | 54% (check allows 2 points) | 55.05% | S9 |
-| SLVT share, slice / top | at most 25% | 20.3% / 21.3% | S9 / T13 final databases |
-| Top setup / hold slack, extracted, all corners | at least 0 | -33.0 ps (SS) / -3.5 ps (FF) | T13 sign-off run |
-| Top slew, max transition 320 ps | no violation | 2 pins over at SS (413.8 ps), 1 at TT and FF | T13 sign-off run |
-| Top clock pin slew at TT | at most 60 ps | 153.2 ps on 6 pins (slice reset registers beside the slices) | T13 sign-off run |
-| Top final netlist against synthesis / RTL | equal | equal / equal | T13 sign-off run |
-| Top gate-level bench on the final netlist | all pass | pass | T13 sign-off run |
-| Top global-route overflow / busiest spine cut | 0 / 73% planned | 0 / 75.3% of usable tracks | T13 (runs/top_route.rst) |
-| Top detailed-route violations | 0 | 0 | T13 |
-| Top routing / DRC / LVS checks | pass | pass / pass on 385 of 1,922 windows / pass | T13 sign-off run |
-| Top logic cells | 74,000 planned (limit 148,000) | 74,495 | T13 sign-off run (size PASS) |
-| Placed cells, whole design | about 193,000 (first estimate) | 8 x 17,977 slice (S9) + 94,683 top (T13) = 238,499 | S9 and T13 sign-off runs (estimate in Specification, Section 10.6) |
-| Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um | T13 floorplan |
-| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | 2.15% / 1.89% (2.62% / 2.36% with the slice) | T13 sign-off run |
-| Flat timing, both levels, all corners and modes | at least 0 | setup -33.0 ps (SS), hold -6.3 ps (FF, mc0_rdata), slice to top hold -2.7 ps (FF) | T13 with S9 |
-| Clock insertion / skew across both levels | 600 ps / 100 ps | 572.8 ps / 106.5 ps (SS), 90.5 (TT), 85.1 (FF) | T13 with S9 |
+The table gives every target with its measured figure for both revisions.
 
-![Routed top (run T13)](runs/top_routed.png)
+| Target | Specification | 962 MHz | 1.0 GHz |
+|---|---|---|---|
+| Egress payload share, 256-byte reads, random 16-byte alignment | at least 85% | 85.85% (bench test=workload, NUM_TAGS 48, S9) | same RTL |
+| Same, 64-byte alignment | (recorded) | 85.87% (bench test=aligned64, S9) | same RTL |
+| Read request to first media command | at most 10 cycles | 9 (bench test=latency, S9) | same RTL |
+| Bench runs | all pass | 14 of 14 items (S9, T13) | 14 of 14 (S9-1G) |
+| Mutants, top draw: all / control | 26 of 30 / 14 of 20 | 27 / 20 (T13) | not run |
+| Mutants, slice draw: all / control | 26 of 30 / 14 of 20 | 26 / 19 (S9) | 26 / 19 (S9-1G) |
+| Survivors proved unobservable at the ports | (own check) | 9 of 9, slice 103 under the hub's return word limit, assumed (`tests/formal/run_proofs.sh`) | same RTL |
+| Line and branch coverage, both levels | 90% | 100% / 100% (S9, T13) | same RTL |
+| Slice setup / hold slack, extracted, all corners | at least 0 | +6.4 ps (SS) / +13.2 ps (FF) (S9) | +10.3 ps / +13.2 ps, SIGNOFF PASS (S9-1G, ECO round 1, 6 cells resized) |
+| Slice IR drop, fed under the top's M7 straps | at most 0.5% | 0.47% (S9) | 0.486% (S9-1G) |
+| Slice DRC and router violations | 0 | 0 / 0 (S9) | 0 / 0 (S9-1G) |
+| Slice clock latency / skew | 250 ps / 100 ps | 206 ps / 27 ps at SS (S9) | unchanged tree (S9-1G) |
+| Slice utilization | 54% (check allows 2 points) | 55.05% (S9) | 55.05% (S9-1G) |
+| SLVT share, slice / top | at most 25% | 20.3% / 21.3% (S9 / T13) | 20.3% (S9-1G) / not run |
+| Top setup / hold slack, extracted, all corners | at least 0 | -33.0 ps (SS) / -3.5 ps (FF) (T13) | not run; -67.2 ps at SS on T12 read at 1.0 ns |
+| Top slew, max transition 320 ps | no violation | 2 pins over at SS (413.8 ps), 1 at TT and FF (T13) | not run |
+| Top clock pin slew at TT | at most 60 ps | 153.2 ps on 6 pins, slice reset registers beside the slices (T13) | not run |
+| Top final netlist against synthesis / RTL | equal | equal / equal (T13) | not run |
+| Top gate-level bench on the final netlist | all pass | pass (T13) | not run |
+| Top global-route overflow / busiest spine cut | 0 / 73% planned | 0 / 75.3% of usable tracks (T13) | frozen |
+| Top detailed-route violations | 0 | 0 (T13) | not run |
+| Top routing / DRC / LVS checks | pass | pass / pass on 385 of 1,922 windows / pass (T13) | not run |
+| Top logic cells | 74,000 planned (limit 148,000) | 74,495 (T13, size PASS) | not run |
+| Placed cells, whole design | about 193,000 (first estimate) | 8 x 17,977 slice (S9) + 94,683 top (T13) = 238,499 (estimate in Specification, Section 10.6) | not run |
+| Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um (T13) | frozen |
+| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | 2.15% / 1.89%, with the slice 2.62% / 2.36% (T13) | not run |
+| Flat timing, both levels, all corners and modes | at least 0 | setup -33.0 ps (SS), hold -6.3 ps (FF, mc0_rdata), slice to top hold -2.7 ps (FF) (T13 with S9) | not run |
+| Clock insertion / skew across both levels | 600 ps / 100 ps | 572.8 ps / 106.5 ps at SS, 90.5 at TT, 85.1 at FF (T13 with S9) | not run |
 
 ![Top level after the clock tree (run T8)](runs/top_clock_tree.png)
 
@@ -95,19 +99,20 @@ protocol models (`apt-get install rumur`, outside CI).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage, mutants, both levels through placement, early sign-off of both levels, the floorplan check, and the scan shift and X-after-reset checks with their bad inputs |
-| `make signoff` | both levels from synthesis to GDS and the slice's 1.0 GHz rounds, then `signoff run` of the slice, the 1.0 GHz slice and the top, and the own checks (`tests/run_signoff.sh`) |
+| `make signoff` | both levels of both revisions from synthesis to GDS, then `signoff run` of all four configurations and the own checks of both revisions (`tests/run_signoff.sh`) |
 | `make slice-abstract` | slice from synthesis to GDS and its LEF and Liberty views for the top |
-| `make top-final` | top from synthesis to GDS on the slice's views |
+| `make top-final` | top from synthesis to GDS on the slice's views, with the repair on the extracted routed top (`make top-repair`) ahead of fill |
 | `make slice-1g-abstract` | 1.0 GHz slice: a copy of the routed base slice, the ECO rounds with their counts, fill, extraction, GDS and views |
-| `make top-1g-final` | 1.0 GHz top, the same on the 1.0 GHz slice views (written, not yet run) |
+| `make top-1g-final` | 1.0 GHz top, the same on the 1.0 GHz slice views (not yet run) |
 | `make eco-count-test` | a bad round that moves a flop, which the ECO count must fail (about 15 min) |
 | `make views` | hand-off views of both revisions and levels (below) |
 | `make model` | protocol models |
 
 Every stage is rerun only when the content of its inputs changes; the build
 folder `build/` may be a link to a cache folder. Thread counts are pinned in
-the flow (4, and for detailed routing 8 in the slice and 12 at the top), so a
-rebuild repeats a layout.
+the flow (4, and for detailed routing 8 in the slice and 12 at the top and in
+its repair, 3 in a slice ECO round and 8 in a top round), so a rebuild repeats
+a layout.
 
 The own checks that `make signoff` runs beside the sign-off tool are listed
 below. Each was seen to fail on a bad input, kept as a self-test or under
@@ -149,16 +154,15 @@ supply for chip integration.
 ## Open items
 
 See `signoff/pending`, the Crowfoot-RSP Specification, Section 13, and the
-closure findings C-1 to C-9 of the design review. The top (T13) misses setup
-by 33.0 ps in the hub, mostly skew between the two halves of its clock root;
-its clock gates' branches arrive up to 143 ps apart while each gate's flops
-lie within a few ps, so the balance must delay the early gates, which it
-cannot yet do. The slice reset registers, now kept apart, need clock leaves
-of their own (153.2 ps of clock pin slew at TT). One media input misses hold
-by 3.5 ps, and two return stage pins miss slew. A repair after detailed
-routing is not in the flow. The top's 1.0 GHz revision (`make top-1g-final`,
-`signoff/crowfoot_1g.toml`) is written and not yet run, so `make signoff`
-covers the slice's 1.0 GHz revision only, and no release run was made. The
-slice meets its utilization check at 55.05% but not 54%. One surviving slice
-mutant (103) is neither killed nor proved. `NUM_TAGS` is 48, the smallest
-count that keeps the payload target.
+closure findings C-1 to C-9 of the design review. The top's clock gates
+arrive up to 143 ps apart on the routed T13 layout while each gate's flops lie
+within a few ps. The repair stage delays the early branches on the extracted
+arrivals, which narrowed the window in T14, but its setup repair ran on wires
+that the edits had taken off and so missed by 42.0 ps, and the route it ran
+left the new nets unrouted. The flow now gives those nets their guides in the
+edit session and stops on a net left without wires. The next run must repair
+setup in a second round on the extracted result of the trim. The top's 1.0
+GHz revision (`make top-1g-final`, `signoff/crowfoot_1g.toml`) has not been
+run, and no clean-checkout `make signoff` or release run was made. The slice
+meets its utilization check at 55.05% but not 54%. `NUM_TAGS` is 48, the
+smallest count that keeps the payload target.
