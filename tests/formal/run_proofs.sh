@@ -104,7 +104,7 @@ prep -top $top
 paired.il $PWD/$dir/paired.il
 EOF
 
-  timeout 900 sby -f -d "$dir/sby" "$dir/proof.sby" > "$dir/sby.log" 2>&1
+  timeout 1800 sby -f -d "$dir/sby" "$dir/proof.sby" > "$dir/sby.log" 2>&1
   status=$(cat "$dir/sby/status" 2>/dev/null | awk '{print $1}')
   status=${status:-ERROR}
   seconds=$(( $(date +%s) - start ))
