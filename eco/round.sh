@@ -11,7 +11,7 @@ set -uo pipefail
 "$@" eco/round.tcl || exit 1
 
 pins=""
-for attempt in 1 2 3 4 5 6; do
+for attempt in 1 2 3 4 5 6 7 8 9 10; do
   attempt_log=$(mktemp)
   ECO_REROUTE_PINS="$pins" "$@" eco/route.tcl 2>&1 | tee "$attempt_log"
   status=${PIPESTATUS[0]}
@@ -32,5 +32,5 @@ for attempt in 1 2 3 4 5 6; do
   echo "round: attempt $attempt stopped on DRT-1231 at $pin, routing again"
   pins="$pins $pin"
 done
-echo "round: still stopping on DRT-1231 after 6 attempts"
+echo "round: still stopping on DRT-1231 after 10 attempts"
 exit 1

@@ -84,7 +84,17 @@ puts "eco: [routed_nets] nets routed in $::env(ECO_IN)"
 # Edits
 # ============================================================================
 
+# The incremental global router learns of a net only from a callback while
+# it runs, so a net that the edits make before it starts gets no guides
+# (the trim round on T13 left 39 such nets without wires). With
+# ECO_EARLY_GRT set to 1 it starts before the edits; its callbacks then also
+# see threshold swaps, whose nets lose their wires and are routed again.
+# Rounds that only swap thresholds leave it unset.
+set early_grt [expr {[info exists ::env(ECO_EARLY_GRT)] && $::env(ECO_EARLY_GRT) eq "1"}]
 remove_fillers
+if {$early_grt} {
+  global_route -start_incremental
+}
 source $::env(ECO_EDITS)
 puts "eco: $stage after edits: [timing_line]"
 
@@ -131,9 +141,9 @@ puts "eco: [llength $dirty] nets to route again, [routed_nets] nets keep their w
 # is shown to it by taking one pin off the net and putting it back. It runs
 # in this session, because a net made by the edits gets its guides only from
 # a router that saw it made (run T14 left 140 such nets unrouted).
-if {[llength $dirty]} {
+if {[llength $dirty] || $early_grt} {
   set step [clock seconds]
-  global_route -start_incremental
+  if {!$early_grt} { global_route -start_incremental }
   foreach net $dirty {
     set iterm [lindex [$net getITerms] 0]
     if {$iterm eq ""} continue
@@ -144,6 +154,19 @@ if {[llength $dirty]} {
   puts "eco: incremental global route took [elapsed $step] s, [routed_nets] nets keep their wires"
 }
 
+
+# The incremental global route keeps its guides in memory only: the saved
+# database holds the guides of the base route, and none for a net that the
+# edits made (the trim round on T13 left 39 such nets without wires, and
+# eco/route.tcl stopped on them). The guides are therefore written to a
+# file that eco/route.tcl reads.
+set guides [file rootname $::env(ECO_OUT)]_guides.txt
+file delete -force $guides
+if {[llength $dirty] || $early_grt} {
+  write_guides $guides
+  if {![file exists $guides]} { error "eco: $guides was not written" }
+}
+
 # ============================================================================
 # Placed database for the router
 # ============================================================================
@@ -151,6 +174,21 @@ if {[llength $dirty]} {
 # eco/route.tcl routes it in a session of its own. A detailed route that
 # stops with an error leaves the session's database without wires, so a
 # second attempt needs a fresh session.
+# The cells that are new, resized or moved, for eco/route.tcl to find the
+# scan enable nets beside them
+set changed_file [file rootname $::env(ECO_OUT)]_changed.txt
+set changed_names {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $now} continue
+  lappend changed_names $name
+}
+set channel [open $changed_file w]
+puts $channel [join $changed_names \n]
+close $channel
+puts "eco: [llength $changed_names] cells new, resized or moved"
+
 set placed [file rootname $::env(ECO_OUT)]_placed.odb
 write_db $placed
 if {![file exists $placed]} { error "eco: $placed was not written" }

@@ -53,24 +53,69 @@ foreach pin [split [string trim $reroute] " "] {
 # Every flop's scan enable net kept its wires in the first trials on the
 # routed top, and the first pass still stopped on its pins (DRT-1231), twice
 # in a row on different nets. Once without wires, such a net routed. So when
-# anything is routed, the scan enable nets are routed again too.
-set changed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} { incr changed }
+# anything is routed, the scan enable nets are routed again too: every one
+# (ECO_ENABLE_REROUTE unset or "all"), or, with a distance in um, those with
+# a scan enable pin that near a cell that eco/round.tcl added, resized or
+# moved (the list that eco/round.tcl writes beside the placed database).
+# Rerouting all 536 on the top cost a first pass of 10,586 violations and
+# 55 min of repair passes (run T14). A pin that still stops the route is
+# caught by eco/round.sh.
+set changed_insts {}
+set changed_file [file rootname $output]_changed.txt
+if {![file exists $changed_file]} { error "eco: $changed_file is missing" }
+set channel [open $changed_file]
+foreach name [split [read -nonewline $channel] \n] {
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: changed cell $name is not in the database" }
+  lappend changed_insts $inst
 }
-if {$changed} {
+close $channel
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} { incr unwired }
+}
+set enable_reroute [expr {[info exists ::env(ECO_ENABLE_REROUTE)] ? $::env(ECO_ENABLE_REROUTE) : "all"}]
+if {$unwired} {
+  if {$enable_reroute ne "all"} {
+    if {![string is double -strict $enable_reroute] || $enable_reroute <= 0} {
+      error "eco: ECO_ENABLE_REROUTE is neither all nor a distance: $enable_reroute"
+    }
+    set reach [ord::microns_to_dbu $enable_reroute]
+    set near [dict create]
+    foreach inst $changed_insts {
+      lassign [$inst getLocation] x y
+      dict lappend near [expr {$x / $reach}],[expr {$y / $reach}] [list $x $y]
+    }
+  }
   set enable_nets 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set hit 0
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        odb::dbWire_destroy [$net getWire]
-        incr enable_nets
-        break
+      if {[[$iterm getMTerm] getName] ne "SE" || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+      if {$enable_reroute eq "all"} { set hit 1; break }
+      lassign [[$iterm getInst] getLocation] x y
+      set col [expr {$x / $reach}]
+      set row [expr {$y / $reach}]
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set key [expr {$col + $dx}],[expr {$row + $dy}]
+          if {![dict exists $near $key]} continue
+          foreach spot [dict get $near $key] {
+            lassign $spot near_x near_y
+            if {abs($x - $near_x) + abs($y - $near_y) <= $reach} { set hit 1 }
+          }
+        }
       }
+      if {$hit} break
+    }
+    if {$hit} {
+      odb::dbWire_destroy [$net getWire]
+      incr enable_nets
     }
   }
-  puts "eco: $enable_nets scan enable nets lose their wires"
+  puts "eco: $enable_nets scan enable nets lose their wires ($enable_reroute)"
 }
 
 set unrouted {}
@@ -85,8 +130,24 @@ puts "eco: [llength $unrouted] nets without wires"
 # Detailed route
 # ============================================================================
 
-# The changed nets got their guides in eco/round.tcl. A net that only lost
-# its wires here keeps the guides of the base route.
+# The changed nets got their guides in eco/round.tcl, which wrote them to
+# a file beside the placed database. A net that only lost its wires here
+# keeps the guides of the base route.
+set guides [file rootname $output]_guides.txt
+if {[llength $unrouted]} {
+  if {![file exists $guides]} { error "eco: $guides is missing" }
+  read_guides $guides
+}
+
+# The router skips a net without guides and reports nothing for it, so a
+# net to route without guides stops the round here, before the route.
+set unguided {}
+foreach net $unrouted {
+  if {[llength [$net getGuides]] == 0} { lappend unguided [$net getName] }
+}
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] nets to route have no guides, first [lindex $unguided 0]"
+}
 set violations 0
 if {[llength $unrouted]} {
   set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER)

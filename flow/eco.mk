@@ -127,7 +127,8 @@ ECO_TOP_ENV       = FLOW_HOME=$(FLOW_HOME) \
                     SLICE_LEF=$(ECO_TOP_VIEWS)/crowfoot_slice.lef \
                     SLICE_LIB_SS=$(ECO_TOP_VIEWS)/crowfoot_slice_SS.lib \
                     SLICE_LIB_FF=$(ECO_TOP_VIEWS)/crowfoot_slice_FF.lib \
-                    TOP_ROUTING_LAYER=M7
+                    TOP_ROUTING_LAYER=M7 \
+                    ECO_EARLY_GRT=1
 
 ECO_TOP_LEFS      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                     $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

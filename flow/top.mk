@@ -151,8 +151,10 @@ top-route: top-grt
 # Repair on the extracted routed top
 # ============================================================================
 
-# The clock window is trimmed and the last setup, slew and hold misses are
-# repaired on the extracted wires, then only the changed nets are routed.
+# One ECO round on the extracted routed top: the clock window is trimmed
+# (flow/top/trim.tcl), then a clock leaf whose pin slew misses is split and
+# setup, slew and hold are repaired (flow/top/repair.tcl); only the changed
+# nets and the scan enable nets are routed again.
 top-repair: top-route
 	@$(TOP_SLICE_VIEWS); \
 	$(RUN_STAGE) extract $(TOP_BUILD)/5_route.spef $(TOP_BUILD)/logs/5_extract.log \
@@ -162,8 +164,8 @@ top-repair: top-route
 	@$(TOP_SLICE_VIEWS); \
 	$(RUN_STAGE) repair $(TOP_BUILD)/5_repair.odb $(TOP_BUILD)/logs/5_repair.log \
 	  $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) \
-	  eco/round.sh eco/round.tcl eco/route.tcl flow/top/repair.tcl -- \
-	  env $(TOP_ENV) TOP_ROUTING_LAYER=M7 ECO_IN=$(TOP_BUILD)/5_route.odb ECO_SPEF=$(TOP_BUILD)/5_route.spef \
+	  eco/round.sh eco/round.tcl eco/route.tcl flow/top/trim.tcl flow/top/repair.tcl -- \
+	  env $(TOP_ENV) TOP_ROUTING_LAYER=M7 ECO_ENABLE_REROUTE=all ECO_EARLY_GRT=1 ECO_IN=$(TOP_BUILD)/5_route.odb ECO_SPEF=$(TOP_BUILD)/5_route.spef \
 	    ECO_EDITS=flow/top/repair.tcl ECO_OUT=$(TOP_BUILD)/5_repair.odb eco/round.sh $(OPENROAD_TOP_ROUTE)
 
 # ============================================================================

@@ -44,6 +44,8 @@ T13    top     From synthesis on S9 views, register names  sign-off      -33.0  
 T14    top     T13 repaired after detailed route: clock    sign-off      -42.0       -593.9        +0.4      0         16,309.1    top_route, top_signoff
                window trimmed, setup, slew and hold; 140
                new nets left unrouted, not usable
+T15a   top     T13 trimmed in a round of its own; stopped  route         n/a         n/a           n/a       0         n/a         top_route
+               on 39 new nets without guides
 =====  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 T6 moved 2,125 of 21,844 SLVT cells with at least 150 ps of slack to the LVT

@@ -563,3 +563,72 @@ violation for it. The incremental global route now runs in the edit session
 again, before the placed database is written, and ``eco/route.tcl`` stops
 with an error on any net left without wires. The repair stage has not been run
 again.
+
+12. Trim in a round of its own (T15a)
+-------------------------------------
+
+Run T15a split the repair into two rounds on T13's routed database: a trim
+round (the clock trim and the reset register's buffer, ``flow/top/trim.tcl``)
+and a setup, slew and hold round on the trim's own extraction, so that no
+setup repair would read an edited net without its extracted wire. Only the
+trim round ran. Its edits were those of T14, as planned on the same
+extraction (34 clock pins delayed, one buffer for ``slice_rst_n_q[3]``, four
+slew buffers); 52 nets were to be routed again and 39 cells were new, resized
+or moved.
+
+The scan enable nets were no longer all routed again. A new setting of
+``eco/route.tcl`` (``ECO_ENABLE_REROUTE``) takes only those with a scan enable
+pin within a distance of a cell that the round changed; at 10 um that was 79
+of 536. The router still stopped twice in its first pass, each time on a
+scan enable pin of a net that had kept its wires:
+
+::
+
+  [ERROR DRT-1231] Pin u_hub_egress/g_return\[5\].u_return_buffer/g_entry\[1\].word_q\[99\]$_DFF_P_/SE does not have access point
+  [ERROR DRT-1231] Pin u_request_stage_west/q\[33\]$_DFF_P_/SE does not have access point
+
+The first flop lay 51.7 um from the nearest changed cell, so the stop does not
+come from a changed neighbour's placement; it comes where the first pass
+tears up a kept scan enable net that crosses a region with new wires.
+``eco/round.sh`` sent each net to be routed again, and the third attempt
+routed (first pass 1,717 s with 1,664 violations, then 632, 46 and 0; 4,014 s
+of detailed routing on twelve threads, beside a three-thread slice round).
+Each stop cost 8 to 25 minutes of a first pass. The top's rounds therefore
+route every scan enable net again (``ECO_ENABLE_REROUTE=all``), as T14 did,
+which routed without a stop.
+
+The round then failed on the check added after T14:
+
+::
+
+  Error: route.tcl, 185 eco: 39 nets left without wires, first clkdly_trim_u_slice1_1_net
+
+Every one of the 39 was a net made by the edits (the trim chains' nets and
+the new buffer's). The incremental global route had run in the edit session,
+but its guides stay in memory: the saved database holds the guides of the
+base route only, and the router skips a net without guides without a
+message. A test on the slice with one new buffer showed more: the guides
+that ``write_guides`` wrote after the incremental route had none for the new
+net, because the router learns of a net only through a callback while it runs,
+and it was started after the edits. Two changes follow, both tried on that
+slice case:
+
+- ``eco/round.tcl`` starts the incremental global route before the edits
+  when ``ECO_EARLY_GRT`` is 1 (the top's rounds), and writes its guides to a
+  file beside the placed database; ``eco/route.tcl`` reads them. The new
+  net then had guides.
+- ``eco/route.tcl`` stops before routing when a net to route has no guides.
+  On the slice case before the first change it stopped with
+  ``eco: 1 nets to route have no guides, first test_guide_net``. The check
+  of nets left without wires after the route, which stopped T15a, stays.
+
+With the router started before the edits, ``repair_timing`` on the slice
+also no longer stopped with a segmentation fault in
+``grt::GlobalRouter::addDirtyNet`` (on a resize) or
+``grt::GlobalRouter::getPinGridPositions`` (on a buffer removal estimate),
+which it did on all four slice trials without it. The cause was not traced
+further. T14's round on the top had not met it.
+
+A second round would cost about 90 min more of routing, so run T15 is one
+round again: trim and repair in one session, with the trim narrowed to the
+earliest branches (section 13).

@@ -1,227 +1,114 @@
 # ============================================================================
-# repair.tcl    Top clock trim and timing repair on extracted wires
+# repair.tcl    Top setup, slew and hold repair on the extracted trim
 # ============================================================================
 
-# Sourced by eco/round.tcl on the routed top with both corners timed on the
-# extracted wires. Arrivals are the slow corner's late ones.
+# Sourced by eco/round.tcl on the routed top, with both corners timed on
+# its extracted wires. The clock window is trimmed first
+# (flow/top/trim.tcl); then a clock leaf whose pin slew misses is split, and
+# setup, slew and hold are repaired. In this session an edited net has no
+# extracted wire, so the timing read after the trim is optimistic where a
+# chain delays a launching branch: setup is repaired with 10 ps of margin
+# (run T14 read +5.5 ps here and -42.0 ps once routed). A second round on
+# the trim's own extraction would avoid that, at about 90 min more of
+# routing. Run T15a tried it: its trim round lost its route to the missing
+# guides of the nets it made, and T15 is one round again.
 
+source flow/top/trim.tcl
 set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set count 0
-
-proc arrival {pin} {
-  set value [get_property $pin arrival_max_rise]
-  if {$value eq "" || $value eq "INF"} { error "repair: no clock arrival at [get_full_name $pin]" }
-  return $value
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return NULL
-}
-
-proc clock_input {inst} {
-  foreach name {A CLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL"} { return $iterm }
-  }
-  error "repair: [$inst getName] has no clock input"
-}
-
-# A chain of delay buffers ahead of one clock input, each placed on the pin
-proc add_delays {iterm number prefix} {
-  global block delay_master count
-  set net [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  $iterm disconnect
-  set first ""
-  for {set index 0} {$index < $number} {incr index} {
-    set name ${prefix}_[incr count]
-    set buffer [odb::dbInst_create $block $delay_master $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    if {$first eq ""} { set first $buffer }
-    set net $output
-  }
-  $iterm connect $net
-  return $first
-}
-
-# Delay of a chain from its first buffer's input to the pin it feeds. The
-# extracted wire into the first buffer is the one the pin had, so the chain's
-# own delay is what the pin gains.
-proc chain_delay {first iterm} {
-  set start [get_pins [$first getName]/A]
-  set end   [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  expr {[arrival $end] - [arrival $start]}
-}
-
-# A BUFx4 ahead of a clock buffer, gate or slice pin adds 29 to 41 ps at SS
-# on the routed top (run T13), so chains are planned in steps of 33 ps and
-# one buffer is added where the chain still falls short by half a step.
-set delay_step 33.0
-
-proc delay_pin {iterm wanted prefix} {
-  global delay_step
-  set number [expr {max(1, int(round($wanted / $delay_step)))}]
-  set first  [add_delays $iterm $number $prefix]
-  set gained [chain_delay $first $iterm]
-  if {$wanted - $gained > $delay_step / 2.0} {
-    add_delays $iterm 1 $prefix
-    set gained [chain_delay $first $iterm]
-  }
-  return $gained
-}
-
-# ============================================================================
-# Clock tree below clk_core
-# ============================================================================
-
-set core_clock [get_clocks clk_core]
-set flops  [dict create]
-set parent [dict create]
-set below  [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![regexp {^(SDF|DFF)} [$master getName]]} continue
-  set pin [get_pins [$inst getName]/CLK]
-  if {$core_clock ni [get_property $pin clocks]} continue
-  dict set flops [$inst getName] [arrival $pin]
-  set node [$inst getName]
-  set driver [driver_of [[$inst findITerm CLK] getNet]]
-  while {$driver ne "NULL"} {
-    dict lappend below [$driver getName] [$inst getName]
-    dict set parent $node [$driver getName]
-    set node [$driver getName]
-    set driver [driver_of [[clock_input $driver] getNet]]
-  }
-}
-set children [dict create]
-dict for {node name} $parent { dict lappend children $name $node }
-set roots {}
-dict for {node name} $parent {
-  if {![dict exists $parent $name] && $name ni $roots} { lappend roots $name }
-}
-
-set top_times [dict values $flops]
-set latest [tcl::mathfunc::max {*}$top_times]
-puts [format "repair: %d top flops on clk_core, %.1f to %.1f ps" [dict size $flops] \
-  [tcl::mathfunc::min {*}$top_times] $latest]
-
-# ============================================================================
-# Window
-# ============================================================================
-
-# The window closes from below. The latest top flop stays where it is, and
-# every top flop more than the window before it is delayed at the highest
-# node of the tree whose flops all fit. The slices' clock pins are brought to
-# the latest of them, which keeps their flops inside the same window. Every
-# delay is planned on the extracted arrivals first, because an edited net
-# loses its extracted wire in this session.
-set window 70.0
-set floor  [expr {$latest - $window}]
-
-set slice_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "crowfoot_slice"} {
-    lappend slice_pins [$inst findITerm clk_core] [arrival [get_pins [$inst getName]/clk_core]]
-  }
-}
-set slice_latest [tcl::mathfunc::max {*}[dict values $slice_pins]]
-set plan {}
-dict for {iterm time} $slice_pins {
-  set wanted [expr {$slice_latest - $time}]
-  set name [[$iterm getInst] getName]
-  if {$wanted >= $delay_step / 2.0} {
-    lappend plan [list $iterm $wanted clkdly_trim_$name [format "%s clock pin at %.1f ps" $name $time]]
-  }
-}
-
-proc node_times {node} {
-  global below flops
-  set times {}
-  foreach name [dict get $below $node] { lappend times [dict get $flops $name] }
-  return $times
-}
-
-proc trim {node} {
-  global below children floor latest block plan delay_step
-  if {![dict exists $below $node]} return
-  set times [node_times $node]
-  set early [tcl::mathfunc::min {*}$times]
-  set late  [tcl::mathfunc::max {*}$times]
-  if {$early >= $floor} return
-  set wanted [expr {$floor - $early}]
-  set leaf 1
-  foreach child [dict get $children $node] {
-    if {[dict exists $below $child]} { set leaf 0 }
-  }
-  if {$late + $wanted > $latest && !$leaf} {
-    foreach child [dict get $children $node] { trim $child }
-    return
-  }
-
-  # A leaf whose flops spread wider than the window is delayed only as far
-  # as its latest flop allows
-  set wanted [expr {min($wanted, $latest - $late)}]
-  if {$wanted < $delay_step / 2.0} return
-  lappend plan [list [clock_input [$block findInst $node]] $wanted clkdly_trim \
-    [format "%s (%d flops, %.1f to %.1f ps)" $node [llength $times] $early $late]]
-}
-foreach root $roots { trim $root }
-
-foreach step $plan {
-  lassign $step iterm wanted prefix label
-  set gained [delay_pin $iterm $wanted $prefix]
-  puts [format "repair: %s delayed %.1f ps for %.1f" $label $gained $wanted]
-}
-puts "repair: [llength $plan] clock pins delayed"
 
 # ============================================================================
 # Clock pin slew
 # ============================================================================
 
-# A flop more than 60 um from its leaf driver (the slice reset registers sit
-# beside their slices) gets a buffer of its own beside it, fed from the net
-# that feeds the leaf, so that it keeps the leaf's arrival.
-set far_limit [ord::microns_to_dbu 60.0]
-foreach name [dict keys $flops] {
-  set inst [$block findInst $name]
-  set clock_iterm [$inst findITerm CLK]
-  set leaf [driver_of [$clock_iterm getNet]]
-  if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} continue
-  lassign [$leaf getLocation] leaf_x leaf_y
-  lassign [$inst getLocation] x y
-  set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-  if {$distance < $far_limit} continue
-  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_near_[incr count]]
-  set near_net [odb::dbNet_create $block clkbuf_near_${count}_net]
-  $near_net setSigType CLOCK
-  [$buffer findITerm A] connect [[clock_input $leaf] getNet]
-  [$buffer findITerm Y] connect $near_net
-  $clock_iterm disconnect
-  $clock_iterm connect $near_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "repair: $name, [ord::dbu_to_microns $distance] um from [$leaf getName], on a buffer of its own"
+# Sign-off limits clock pin slew at TT (60 ps); this session times SS and
+# FF, so a pin's slew here is its SS one. On the routed T14 layout a flop's
+# clock pin slew at SS was 1.20 to 1.42 times its TT slew (23 pins over
+# 40 ps at TT), and the three pins over the limit (61.1 ps at TT, 73.7 ps at
+# SS) hung on one leaf, clkbuf_leaf_460_clk_core, a BUFx8 whose flops spread
+# far along its net. A leaf with a flop over 66 ps at SS (55 ps at TT at the
+# lowest ratio) is split: its farther half of flops moves to a copy of the
+# leaf buffer at their centre, fed from the leaf's own input net, so that
+# both halves keep the leaf's level in the tree.
+set clock_slew_limit 66.0
+set split_count 0
+
+proc leaf_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return NULL }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return NULL
 }
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set clock_iterm [$inst findITerm CLK]
+  set leaf [leaf_driver $clock_iterm]
+  if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+  dict lappend leaves [$leaf getName] $clock_iterm
+}
+dict for {leaf_name sinks} $leaves {
+  set worst 0.0
+  foreach iterm $sinks {
+    set slew [get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  if {$worst <= $clock_slew_limit} continue
+  set leaf [$block findInst $leaf_name]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set ranked {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend ranked [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $iterm $x $y]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    incr sum_x [lindex $entry 2]
+    incr sum_y [lindex $entry 3]
+  }
+  set input_net [[$leaf findITerm A] getNet]
+  set name clkbuf_split_[incr split_count]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "repair: %s (%d flops, %.1f ps at SS) split, %d flops on %s" \
+    $leaf_name [llength $sinks] $worst [llength $far] $name]
+}
+puts "repair: $split_count clock leaves split"
 
 # ============================================================================
 # Setup, slew and hold
 # ============================================================================
 
-# SLVT is left for the 1.0 GHz revision. Hold repair needs the HB delay
-# cells, which the platform's *xp* bars.
+# SLVT is kept for the 1.0 GHz revision: setup is repaired by sizing and
+# buffering first. Only an endpoint that still misses after that may take
+# SLVT cells, a few against the share's headroom (21.3% of 25% in run T13).
+# Hold repair needs the HB delay cells, which the platform's *xp* bars.
 set_cell_limits
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
+if {[sta::worst_slack_cmd max] < 0.0} {
+  puts "repair: setup still misses without SLVT, [timing_line]"
+  unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  set_cell_limits
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
 set_cell_limits
