@@ -154,7 +154,9 @@ top-route: top-grt
 # One ECO round on the extracted routed top: the clock window is trimmed
 # (flow/top/trim.tcl), then a clock leaf whose pin slew misses is split and
 # setup, slew and hold are repaired (flow/top/repair.tcl); only the changed
-# nets and the scan enable nets are routed again.
+# nets and the scan enable nets are routed again. A second round on that
+# round's extraction repairs the setup that is left by threshold swaps
+# alone (flow/top/setup_vt.tcl), which route nothing.
 top-repair: top-route
 	@$(TOP_SLICE_VIEWS); \
 	$(RUN_STAGE) extract $(TOP_BUILD)/5_route.spef $(TOP_BUILD)/logs/5_extract.log \
@@ -167,6 +169,12 @@ top-repair: top-route
 	  eco/round.sh eco/round.tcl eco/route.tcl flow/top/trim.tcl flow/top/repair.tcl -- \
 	  env $(TOP_ENV) TOP_ROUTING_LAYER=M7 ECO_ENABLE_REROUTE=all ECO_EARLY_GRT=1 ECO_IN=$(TOP_BUILD)/5_route.odb ECO_SPEF=$(TOP_BUILD)/5_route.spef \
 	    ECO_EDITS=flow/top/repair.tcl ECO_OUT=$(TOP_BUILD)/5_repair.odb eco/round.sh $(OPENROAD_TOP_ROUTE)
+	@$(TOP_SLICE_VIEWS); \
+	$(RUN_STAGE) setup-vt $(TOP_BUILD)/5_setup_vt.odb $(TOP_BUILD)/logs/5_setup_vt.log \
+	  $(TOP_BUILD)/5_repair.odb $(TOP_BUILD)/5_repair.spef $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) \
+	  eco/round.sh eco/round.tcl eco/route.tcl eco/vt_swap.tcl flow/top/setup_vt.tcl -- \
+	  env $(TOP_ENV) TOP_ROUTING_LAYER=M7 ECO_IN=$(TOP_BUILD)/5_repair.odb ECO_SPEF=$(TOP_BUILD)/5_repair.spef \
+	    ECO_EDITS=flow/top/setup_vt.tcl ECO_OUT=$(TOP_BUILD)/5_setup_vt.odb eco/round.sh $(OPENROAD)
 
 # ============================================================================
 # Fill, extraction, final views and GDS
@@ -181,8 +189,8 @@ TOP_GDS          = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7
 top-final: top-repair
 	@$(TOP_SLICE_VIEWS); \
 	$(RUN_STAGE) final $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/logs/6_final.log \
-	  $(TOP_BUILD)/5_repair.odb $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) flow/common/final.tcl -- \
-	  env $(TOP_ENV) ROUTED_DB=$(TOP_BUILD)/5_repair.odb $(OPENROAD) flow/common/final.tcl
+	  $(TOP_BUILD)/5_setup_vt.odb $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) flow/common/final.tcl -- \
+	  env $(TOP_ENV) ROUTED_DB=$(TOP_BUILD)/5_setup_vt.odb $(OPENROAD) flow/common/final.tcl
 	@$(TOP_SLICE_VIEWS); \
 	$(RUN_STAGE) gds $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/logs/6_gds.log \
 	  $(TOP_BUILD)/6_final.odb build/crowfoot_slice/6_final.gds flow/common/stream_gds.sh -- \

@@ -47,8 +47,8 @@ Target                 Work                                               Output
 The starting points were timed in sessions of their own, one corner each, with
 the 1.0 GHz mode file (``eco/timing.tcl``). The slice is the routed S9
 database with the sign-off SPEF of S9. The top is a preview on the routed T12
-database with its flow SPEF and the S9 slice views; the top's real starting
-point will be its new run.
+database with its flow SPEF and the S9 slice views, and T15 on its own
+flow SPEF with the 1.0 GHz slice views.
 
 =====  ====================  ===========  ===========  =====  ==========  ===========  =====  =======
 Level  Run                   Setup WNS    Setup TNS    Fails  Hold WNS    Hold TNS     Fails  SLVT
@@ -56,7 +56,18 @@ Level  Run                   Setup WNS    Setup TNS    Fails  Hold WNS    Hold T
 =====  ====================  ===========  ===========  =====  ==========  ===========  =====  =======
 slice  S9 at 1000 ps         -7.4         -8.7         3      +13.2       0            0      20.31%
 top    T12 at 1000 ps        -67.2        -4,551.5     195    -9.6        -24.0        6      21.05%
+top    T15 at 1000 ps        -26.7        -1,565.5     110    +3.5        0            0      21.35%
 =====  ====================  ===========  ===========  =====  ==========  ===========  =====  =======
+
+The T15 row is the routed and repaired base top (run T15, final stage
+database and SPEF) read with the 1.0 GHz mode file and the 1.0 GHz slice
+views, one corner a session (``eco/timing.tcl``). Its worst endpoints are the
+tracker's pick select and picked registers (``u_hub_egress/u_tracker/pick_select[29]``
+at -26.7 ps; 14 of the first 30), the packer's next address, tag and opcode
+(8), the readout candidate counts and reservations (6) and two return buffer
+selects; no port path is among the first 30. Hold
+at FF is the base's +3.5 ps. This is the starting point of the top's 1.0 GHz
+rounds, which have not been run.
 
 The slice misses only on three return data outputs, which have 65% of the
 period as output delay:

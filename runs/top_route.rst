@@ -632,3 +632,105 @@ further. T14's round on the top had not met it.
 A second round would cost about 90 min more of routing, so run T15 is one
 round again: trim and repair in one session, with the trim narrowed to the
 earliest branches (section 13).
+
+13. Trim and repair in one round (T15)
+--------------------------------------
+
+Run T15 is one ECO round on T13's routed database (``make top-repair``,
+``flow/top/repair.tcl``, which sources ``flow/top/trim.tcl``), with the
+incremental global route started before the edits and its guides handed to
+the route, and every scan enable net routed again. It differs from T14 in
+three ways:
+
+- The trim window is 85 ps instead of 70 ps on the same late SS arrivals
+  (502.7 to 619.1 ps). Only the earliest branches move: 15 return buffer and
+  replay clock gates (``clkbuf_gate_9`` to ``16`` and ``33`` to ``40``) get
+  one BUFx4 each (28.5 to 33.0 ps), and the slice clock pins of ``u_slice1``,
+  2 and 5 are matched to the latest slice pin as before (36.5 ps). The six
+  third-level tree buffers that T14 delayed, one of which launched its worst
+  path, are left alone, as are the gates at 524.5 to 530.7 ps.
+- A clock leaf with a flop over 66 ps of clock pin slew at SS is split: its
+  farther half of flops moves to a copy of the leaf buffer at their centre,
+  fed from the leaf's input net. On T14's layout the flops' clock pin slew
+  at SS was 1.20 to 1.42 times their slew at TT (23 pins over 40 ps at TT,
+  read in one session a corner on T14's final database), and the three pins
+  over 60 ps at TT hung on ``clkbuf_leaf_460_clk_core`` (61.1 ps at TT,
+  73.7 ps at SS). Split were ``clkbuf_leaf_460_clk_core`` (16 flops, 74.3 ps
+  at SS) and ``clkbuf_leaf_386_clk_core`` (15 flops, 95.3 ps at SS, read
+  with the extracted wire that still led to the reset register moved to its
+  own buffer).
+- Setup is repaired with 10 ps of margin instead of 5, since the chains'
+  nets read without extraction in the session.
+
+The round's own figures (twelve threads; slack at SS and FF on T13's
+extraction, edited nets unannotated):
+
+=========================  ======  ===============================================
+Step                       Time    Result
+=========================  ======  ===============================================
+Edits and placement        566 s   18 clock pins delayed, 1 reset register
+                                   buffer, 2 leaves split, 4 slew buffers;
+                                   setup -31.8 ps on 73 endpoints before repair,
+                                   +10.7 ps after (157 cells resized: 50 up, 107
+                                   to a faster threshold within LVT and RVT; 7
+                                   pin swaps, 1 clone); hold 95 endpoints, 84 HB
+                                   cells, +2.2 ps (RSZ-0064, margin 10 ps not
+                                   reached on ``u_slice7/mc_wdata_ready``)
+Nets to route              n/a     278 changed, 232 cells new, resized or moved;
+                                   1,061 nets without wires with the 536 scan
+                                   enable nets and those whose wires the router's
+                                   callbacks dropped
+First pass                 1790 s  12,435 violations
+Repair passes              3794 s  5,032, 302, then 0 violations
+Extraction and save        403 s   setup -27.7 ps (TNS -407.0 ps), hold +3.5 ps
+Whole round                6570 s
+=========================  ======  ===============================================
+
+The route left no net open and the guides check passed. The round cost
+more routing than T14's (12,435 violations after the first pass against
+10,586). Of the 1,061 nets without wires, 247 were neither changed nor scan
+enable nets: the router's callbacks had dropped their wires, most likely
+those of the 107 cells swapped to another threshold (not traced net by
+net).
+
+Setup again read better in the edit session than routed: +10.7 ps there,
+-27.7 ps extracted. The worst path is no longer behind a trim chain. It runs
+from ``u_hub_egress/u_packer/cur_word[3]`` through the packer's select logic
+and two wire buffers across the spine into
+``g_return[6].u_return_buffer/select0[0]``, launched at 590.9 ps behind
+``clkbuf_3_1_1_clk_core`` and captured at 479.3 ps (early arrival) behind
+``clkbuf_3_6_0_clk_core``; 28.7 ps of the 111.6 ps between them is given back
+as reconvergence pessimism. Of the 938 ps of data path, about 400 ps are in
+LVT and RVT cells. Setup is therefore repaired in a second round on the
+round's own extraction, by threshold swaps alone (``flow/top/setup_vt.tcl``,
+``eco/vt_swap.tcl``): a swap keeps the cell's footprint and pins, so no net
+is routed again and the slack read in the session is the extracted one.
+
+The setup round reads the repair round's database and extraction
+(``make top-repair``, stage ``setup-vt``, four threads). With a margin of 5
+ps it made 8 swaps and read +5.1 ps in the session, but -0.8 ps on the
+round's own extraction afterwards; with 12 ps (kept) it made 15 swaps, all
+on the packer to return buffer select paths of return buffers 6 and 2, the
+readout candidate counts and the packer's next address (three of the swap
+lines, shortened, and the round's summary lines):
+
+::
+
+  top setup: swap u_hub_egress/u_packer/wire10084 BUFx16f_ASAP7_75t_R -> BUFx16f_ASAP7_75t_SL (select0[0] of return buffer 6) +19.0 ps
+  top setup: swap u_hub_egress/g_return\[2\].u_return_buffer/_4616_ AND3x1_ASAP7_75t_R -> AND3x1_ASAP7_75t_SL (select0[0] of return buffer 2) +16.5 ps
+  top setup: swap u_hub_egress/u_readout_issue/wire2423 BUFx12f_ASAP7_75t_R -> BUFx12f_ASAP7_75t_SL (cand_counts[13]) +20.8 ps
+  top setup: 15 swaps, SLVT 21.35 %, hold WNS 3.5 ps
+  eco: 5_setup_vt after edits: setup WNS 12.8 ps TNS 0.0 ps, hold WNS 3.5 ps
+  eco: 0 nets to route again, 97679 nets keep their wires
+  eco: 5_setup_vt extracted: setup WNS -0.8 ps TNS -0.8 ps, hold WNS 3.5 ps
+
+No net was routed again (401 s for the round). The one endpoint left at
+-0.8 ps in the flow's own report is not on a swapped path: it is the scan
+input ``scan_in[16]`` through five wire buffers to
+``u_request_stage_west/q[134]/SI``, an input port path whose budget counts
+from a register's clock arrival. ``eco/route.tcl`` and
+``flow/common/final.tcl`` read the SDC before the extraction, so that
+arrival, and with it the port delay, is taken on unextracted clock wires; the
+sign-off tool computes the port delays itself. The final stage reports setup
+-0.8 ps and hold +3.5 ps (``build/crowfoot/reports/6_final.timing.rpt``),
+with 16,306.5 um2 of standard cells.

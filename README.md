@@ -11,22 +11,25 @@ copies of the hardened slice `crowfoot_slice`, each with four SRAM macros. The
 base revision targets 962 MHz (1039.5 ps); a 1.0 GHz revision follows by timing
 ECO.
 
-![Routed top, run T13](runs/top_routed.png)
+![Routed top, run T15](runs/top_routed.png)
 
 **Status.** Not signed off, and release 1.0 has not been made. The slice
 `crowfoot_slice` passes its whole sign-off run at 962 MHz (run S9) and at
 1.0 GHz after one ECO round (S9-1G), both SIGNOFF PASS. The top `crowfoot`
-does not. Its last complete layout, run T13 (pictured, from synthesis to GDS on
+does not. The last top layout with a whole sign-off run, T13 (from synthesis to GDS on
 the S9 slice views), ends SIGNOFF FAIL with 25 checks passed: setup misses by
 33.0 ps at SS in the hub (mostly clock skew between the halves of the tree
 root), hold by 3.5 ps at FF on one media input, slew on 2 pins, clock pin slew
 on the slice reset registers, and the skew across both levels is 106.5 ps at
 SS against 100 ps. Run T14 added a repair stage after detailed route on T13's
-routed database. It narrowed the top's clock window from 116.4 to 84.6 ps and
-the slice clock pins' spread from 27.8 to 8.4 ps (late arrivals at SS), but
-lost setup (-42.0 ps) and left 140 nets that its edits had made without wires,
-so T14 is not a usable layout. The flow has been corrected and the repair
-stage not yet run again. The top's 1.0 GHz revision has not been run. Every
+routed database; it lost setup (-42.0 ps) and left 140 new nets unrouted, so
+it is not a usable layout. Run T15 repeats the repair with the new nets'
+guides kept: one ECO round trims only the earliest clock branches (an 85 ps
+window) and repairs setup, slew and hold, and a second round makes 15 SLVT
+swaps for setup and routes nothing. The flow's final report of T15 reads
+setup -0.8 ps, on one scan input port path whose port delay the flow takes
+on unextracted clock wires, and hold +3.5 ps; its sign-off run had not
+finished at this commit. The top's 1.0 GHz revision has not been run. Every
 miss is listed in `signoff/pending`, `runs/top_signoff.rst` and
 `runs/top_route.rst`. The RTL is frozen at commit `edc9be0` (Crowfoot-RSP
 Specification, Section 12). Each figure below names the run that made it;
@@ -156,12 +159,11 @@ supply for chip integration.
 See `signoff/pending`, the Crowfoot-RSP Specification, Section 13, and the
 closure findings C-1 to C-9 of the design review. The top's clock gates
 arrive up to 143 ps apart on the routed T13 layout while each gate's flops lie
-within a few ps. The repair stage delays the early branches on the extracted
-arrivals, which narrowed the window in T14, but its setup repair ran on wires
-that the edits had taken off and so missed by 42.0 ps, and the route it ran
-left the new nets unrouted. The flow now gives those nets their guides in the
-edit session and stops on a net left without wires. The next run must repair
-setup in a second round on the extracted result of the trim. The top's 1.0
+within a few ps. The repair stage delays the earliest branches on the
+extracted arrivals and repairs setup, slew and hold in one ECO round; its
+setup repair reads the edited nets without extraction (T15: +10.7 ps there,
+-27.7 ps routed), so a second round of threshold swaps, which routes
+nothing, repairs setup on the round's own extraction. The top's 1.0
 GHz revision (`make top-1g-final`, `signoff/crowfoot_1g.toml`) has not been
 run, and no clean-checkout `make signoff` or release run was made. The slice
 meets its utilization check at 55.05% but not 54%. `NUM_TAGS` is 48, the
