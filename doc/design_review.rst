@@ -136,7 +136,8 @@ until the layouts are measured.
 
 The sign-off runs S7 and T11 left the misses below, grouped by class. Each row
 gives the failing case, the fix at its cause and the run that shows the
-result, which for the top is run T13 on the S9 slice views (T12 where named). Rows still open
+result, which for the top is run T15 (T13's routed database after the repair
+stage) on the S9 slice views, and T13 or T12 where named. Rows still open
 are listed in ``signoff/pending``.
 
 =====  ============================================  ========================================  ============================================
@@ -149,36 +150,39 @@ C-1    gatesim, equiv and rtl fail on the top's      The chain reordering after 
                                                      registers apart, maps the register
                                                      arrays before memory_share, and keeps
                                                      cur_header[7].
-C-2    330 pins over 320 ps of slew at SS, up to     Repair of slew and load after the tree    T13: 2 pins at SS (413.8 ps), 1 at TT and
-       530 ps on the return data into gen_return[7]  with repeaters on nets over 160 um, and   FF (T12: 86, 75, 207). Improved, open.
+C-2    330 pins over 320 ps of slew at SS, up to     Repair of slew and load after the tree    T15: electrical passes at every corner
+       530 ps on the return data into gen_return[7]  with repeaters on nets over 160 um, and   (T13: 2 pins at SS, 1 at TT and FF; T12:
+                                                                                               86, 75, 207). Fixed.
        (T11).                                        at global route on the routes' own
                                                      lengths with 40% slew margin (T12's
                                                      routed slew reached 1.5 times the
                                                      estimate).
-C-3    Skew across both levels 155.4 ps at SS        Leaves of at most 16 flops within 25 um,  T13: skew 106.5 ps at SS, 90.5 at TT, 85.1
-       against 100 ps; the top's flops spread 436    late leaves lifted, slice ends matched    at FF, insertion 572.8 ps; clock pin slew
-       to 591 ps; clock pin slew 73.2 ps at TT on 7  in 26 ps steps. After detailed route      153.2 ps at TT on 6 pins. T14: top flops at
-       fabric port flops (T11).                      (T14) the early branches are delayed at   528.6 to 613.2 ps late at SS (T13: 502.7 to
-                                                     their highest node on the extracted       619.1), slice pins within 8.4 ps (27.8), but
-                                                     arrivals, the slice clock pins are        140 new nets unrouted, so not signed off.
-                                                     matched, and a far reset register gets a  Improved, open.
-                                                     buffer of its own.
-C-4    Setup -19.5 ps at SS on 53 hub endpoints      The worst path launched from a late hub   T13: setup -33.0 ps at SS on 58 endpoints,
-       (T11).                                        leaf (611 ps) and was captured at 477     104.5 ps of the worst path is skew between
-                                                     ps: about 130 ps of clock skew, the rest  the halves of the root. T14: -42.0 ps,
-                                                     22 cells. To be fixed with C-3.           return stage to return buffer select, launch
-                                                                                               delayed by the trim; its setup repair read
-                                                                                               the edited nets without wires. Open.
+C-3    Skew across both levels 155.4 ps at SS        Leaves of at most 16 flops within 25 um,  T15 flat: skew 87.9 ps at SS, 74.4 at TT,
+       against 100 ps; the top's flops spread 436    late leaves lifted, slice ends matched    72.4 at FF, insertion 574.3 ps (T13: 106.5,
+       to 591 ps; clock pin slew 73.2 ps at TT on 7  in 26 ps steps. After detailed route      90.5, 85.1). Clock pin slew passes (T15
+       fabric port flops (T11).                      the earliest branches (the return buffer  sign-off clocks, 16 of 16). Fixed.
+                                                     and replay clock gates) are delayed on
+                                                     the extracted arrivals within an 85 ps
+                                                     window, the slice clock pins matched, a
+                                                     far reset register gets a buffer of its
+                                                     own, and a leaf over 66 ps of clock pin
+                                                     slew at SS is split.
+C-4    Setup -19.5 ps at SS on 53 hub endpoints      The worst path launched from a late hub   T15: setup +12.8 ps at SS (sign-off; worst
+       (T11).                                        leaf (611 ps) and was captured at 477     u_tracker/pick_select[29]). Repair in the
+                                                     ps: about 130 ps of clock skew, the rest  trim round read +10.7 ps and routed -27.7
+                                                     22 cells. Fixed with C-3, setup repair    ps; 15 SLVT swaps on the packer to return
+                                                     after the route, and SLVT swaps on the    buffer select paths closed it (T13 -33.0
+                                                     repair's own extraction.                  ps, T14 -42.0 ps). Fixed.
 C-5    Hold -8.5 ps at FF on mc0_wdata_ready into    The slice's 445 ps path behind the pin    T13 on S9 views: top to slice +180.2 ps
        slice 0; flat setup -27.5 ps at SS into       (148 flops) and the reference register    setup at SS and +38.6 ps hold at FF flat;
-       slice 7 (T11).                                off the mean. Slice repair with the       mc_wdata_ready no longer misses. Fixed.
-                                                     input 80 ps late (S9), and C-3.           mc0_rdata[51] misses hold by 3.5 ps (6.3
-                                                                                               flat), listed under slack.
-C-6    Flat hold -8.7 ps at FF from slice 6's        Views read the SPEF again after the SDC   T13 on S9 views: slice to top hold -2.7 ps
-       replay_write_data into the top, which the     (the 5 fF load was counted twice, 6.2     at FF flat (u_slice5 replay_write_data
-       top passes on the slice views (T11).          ps) and take 16 ps of clock slew; the     [123]), which the top's own run passes.
-                                                     slice leaves 10 ps of hold on sp_ret_*;   Improved, open.
-                                                     the top repairs hold with a 15 ps
+       slice 7 (T11).                                off the mean. Slice repair with the       mc_wdata_ready no longer misses. T15: top
+                                                     input 80 ps late (S9), and C-3; hold      hold +3.5 ps at FF, flat hold +2.7 ps at
+                                                     repair after the route.                   FF; mc0_rdata[51] passes. Fixed.
+C-6    Flat hold -8.7 ps at FF from slice 6's        Views read the SPEF again after the SDC   T15 with S9: slice to top hold +2.7 ps at
+       replay_write_data into the top, which the     (the 5 fF load was counted twice, 6.2     FF flat, passes. New: flat setup -7.0 ps
+       top passes on the slice views (T11).          ps) and take 16 ps of clock slew; the     at SS (func) on the media ready inputs
+                                                     slice leaves 10 ps of hold on sp_ret_*;   into slices 4 to 6, which the top's run on
+                                                     the top repairs hold with a 10 ps         the views passes. Open.
                                                      margin.
 C-7    Slice utilization 56.07% against 54% (S7).    The 2,943 hold buffers sat on inputs and  S9: 55.05%, within the check's 2-point
                                                      scan paths, not at the SRAMs: HB delay    tolerance (passes); 54% itself not met.

@@ -386,28 +386,19 @@ been built.
 ==============
 
 The block is not yet signed off. The misses below were open at the time of
-writing, each with the run that showed it. The top figures come from run T13,
-which read the slice views of run S9.
+writing, each with the run that showed it. The top figures come from run
+T15 (T13's routed database after the repair stage), which read the slice
+views of run S9.
 
 ==============================  ==============================================  ==========
 Item                            Figure                                          Run
 ==============================  ==============================================  ==========
-Top setup                       -33.0 ps at SS on 58 hub endpoints, mostly      T13
-                                clock skew between the halves of the tree
-Top hold                        -3.5 ps at FF on ``mc0_rdata[51]`` into slice   T13
-                                0 (-6.3 ps in flat timing)
-Top slew                        Over 320 ps on 2 pins at SS (worst 413.8 ps)    T13
-                                and 1 at TT and FF
-Clock pin slew                  153.2 ps at TT on 6 pins of the slice reset     T13
-                                registers
-Skew across both levels         106.5 ps at SS against 100 ps (90.5 at TT and   T13 and S9
-                                85.1 at FF pass)
-Flat timing, both levels        Setup -33.0 ps at SS, hold -6.3 ps at FF,       T13 and S9
-                                slice to top hold -2.7 ps at FF
+Flat timing, both levels        Setup -7.0 ps at SS in mode func on the media   T15 and S9
+                                ready inputs into slices 4 to 6, which the
+                                top's run on the slice views passes; hold
+                                passes (+2.7 ps at FF)
 Slice utilization               55.05% against 54%, within the check's 2        S9
                                 points
-Post-route repair               Clock window narrowed, but setup -42.0 ps at    T14
-                                SS and 140 new nets unrouted; not usable
 1.0 GHz top                     Not yet built or measured; the 1.0 GHz slice    S9-1G
                                 signs off
 ==============================  ==============================================  ==========

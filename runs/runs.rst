@@ -46,9 +46,10 @@ T14    top     T13 repaired after detailed route: clock    sign-off      -42.0  
                new nets left unrouted, not usable
 T15a   top     T13 trimmed in a round of its own; stopped  route         n/a         n/a           n/a       0         n/a         top_route
                on 39 new nets without guides
-T15    top     T13 trimmed (85 ps window) and repaired in  final         -0.8        -0.8          +3.5      0         16,306.5    top_route
+T15    top     T13 trimmed (85 ps window) and repaired in  sign-off      +12.8       0             +3.5      0         16,306.5    top_route, top_signoff
                one round, then 15 SLVT swaps for setup in
-               a second round that routes nothing
+               a second round that routes nothing;
+               SIGNOFF PASS
 =====  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 T6 moved 2,125 of 21,844 SLVT cells with at least 150 ps of slack to the LVT

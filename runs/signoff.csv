@@ -2,19 +2,19 @@ name,figure,value
 crowfoot,bench_egress_payload_aligned64_pct,85.87
 crowfoot,bench_egress_payload_pct,85.85
 crowfoot,bench_read_to_cmd_cycles,9
-crowfoot,cell_area_um2,16309.1
+crowfoot,cell_area_um2,16306.5
 crowfoot,core_area_um2,189881
 crowfoot,die_area_um2,190814
 crowfoot,excepted_endpoints,328
 crowfoot,exceptions,8
-crowfoot,hold_slack_ns,0.000421
+crowfoot,hold_slack_ns,0.003538
 crowfoot,max_delays_ns,1
 crowfoot,period_ns,1.0395
-crowfoot,power_mw,365.195
-crowfoot,setup_slack_ns,-0.041986
+crowfoot,power_mw,365.198
+crowfoot,setup_slack_ns,0.01284
 crowfoot,synth_cells,81191
 crowfoot,timed_endpoints,90456
-crowfoot,wire_length_um,1.4063e+06
+crowfoot,wire_length_um,1.40706e+06
 crowfoot_slice,bench_egress_payload_aligned64_pct,85.87
 crowfoot_slice,bench_egress_payload_pct,85.85
 crowfoot_slice,bench_read_to_cmd_cycles,9

@@ -391,3 +391,43 @@ nets unannotated, so neither is a valid figure. Outline, SLVT share (21.33%),
 floorplan, X after reset and scan shift pass on the T14 layout. The open nets
 come from a defect of the repair stage's route, corrected in the flow and not
 yet run again.
+
+9. Run T15
+----------
+
+The top of run T15 (Top clock tree, routing and GDS, Section 13), T13's
+routed database after the repair stage's two rounds, was judged with
+``signoff run signoff/crowfoot.toml -j 12 --record`` (into its own output
+folder), DRC included, beside the own checks. The run took 73 minutes and
+ended with::
+
+  SIGNOFF PASS crowfoot: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+A run started 22 minutes earlier on the same layout, with the pending rows
+of T14 still in place, was stopped once slack and parasitics had failed only
+on those rows; the rows for slack, parasitics, routing, lvs and clocks were
+removed and the run above started.
+
+=================  ==========================================================
+Check              Figure
+=================  ==========================================================
+slack              setup +12.8 ps at SS (``u_replay/state[1]`` to
+                   ``u_tracker/pick_select[29]``), hold +3.5 ps at FF
+clocks             clock pin slew 58.7 ps at TT (at most 60), port register
+                   skew 37.2 ps at SS (at most 52.0)
+electrical         no slew, capacitance or fanout miss
+power, ir          365.2 mW; drop 2.15% on VDD, 1.89% on VSS (at most 2.5%)
+routing, drc, lvs  0 of 97,697 nets open, 0 violations; 258 rules, 0
+                   violations; LVS passes
+size               74,495 logic cells (planned 148,000 at most), 94,793
+                   placed
+=================  ==========================================================
+
+Own checks on the T15 layout: outline, SLVT share (21.35%), floorplan, X
+after reset and scan shift pass. Clock insertion and skew across both levels
+pass: insertion 574.3 ps, skew 87.9 ps at SS, 74.4 ps at TT and 72.4 ps at
+FF. Flat timing fails one of its six runs: setup -7.0 ps at SS in mode func
+(TNS -282.8 ps), on the media ready inputs into slices 4 to 6
+(``mc6_cmd_ready`` to ``u_slice6/u_write_stage.pending_last[0][1]`` first),
+which the top's run on the slice views passes; hold passes in every run
+(+2.7 ps at FF, slice to top). It stays in ``signoff/pending``.

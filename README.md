@@ -13,24 +13,19 @@ ECO.
 
 ![Routed top, run T15](runs/top_routed.png)
 
-**Status.** Not signed off, and release 1.0 has not been made. The slice
-`crowfoot_slice` passes its whole sign-off run at 962 MHz (run S9) and at
-1.0 GHz after one ECO round (S9-1G), both SIGNOFF PASS. The top `crowfoot`
-does not. The last top layout with a whole sign-off run, T13 (from synthesis to GDS on
-the S9 slice views), ends SIGNOFF FAIL with 25 checks passed: setup misses by
-33.0 ps at SS in the hub (mostly clock skew between the halves of the tree
-root), hold by 3.5 ps at FF on one media input, slew on 2 pins, clock pin slew
-on the slice reset registers, and the skew across both levels is 106.5 ps at
-SS against 100 ps. Run T14 added a repair stage after detailed route on T13's
-routed database; it lost setup (-42.0 ps) and left 140 new nets unrouted, so
-it is not a usable layout. Run T15 repeats the repair with the new nets'
-guides kept: one ECO round trims only the earliest clock branches (an 85 ps
-window) and repairs setup, slew and hold, and a second round makes 15 SLVT
-swaps for setup and routes nothing. The flow's final report of T15 reads
-setup -0.8 ps, on one scan input port path whose port delay the flow takes
-on unextracted clock wires, and hold +3.5 ps; its sign-off run had not
-finished at this commit. The top's 1.0 GHz revision has not been run. Every
-miss is listed in `signoff/pending`, `runs/top_signoff.rst` and
+**Status.** Not signed off as a whole, and release 1.0 has not been made. At
+962 MHz both levels pass the sign-off tool: the slice `crowfoot_slice` (run
+S9) and the top `crowfoot` (run T15, pictured), both SIGNOFF PASS. T15 is
+T13's routed top after two ECO rounds: a clock trim of the earliest branches
+with setup, slew and hold repair, and 15 SLVT swaps for setup. It has setup
++12.8 ps at SS, hold +3.5 ps at FF, clock pin slew 58.7 ps at TT, and skew
+across both levels of 87.9 ps at SS. One own check fails on it: flat timing
+across both levels misses setup by 7.0 ps at SS in mode func on the media
+ready inputs into slices 4 to 6, which the top's run on the slice views
+passes. The slice's 1.0 GHz revision signs off (S9-1G). The top's 1.0 GHz
+rounds have not been run: T15 read at 1.0 ns misses by 26.7 ps. These runs
+were made stage by stage, not by one `make signoff` from a clean checkout.
+Every miss is listed in `signoff/pending`, `runs/top_signoff.rst` and
 `runs/top_route.rst`. The RTL is frozen at commit `edc9be0` (Crowfoot-RSP
 Specification, Section 12). Each figure below names the run that made it;
 runs are listed in `runs/runs.rst`.
@@ -44,7 +39,7 @@ The table gives every target with its measured figure for both revisions.
 | Egress payload share, 256-byte reads, random 16-byte alignment | at least 85% | 85.85% (bench test=workload, NUM_TAGS 48, S9) | same RTL |
 | Same, 64-byte alignment | (recorded) | 85.87% (bench test=aligned64, S9) | same RTL |
 | Read request to first media command | at most 10 cycles | 9 (bench test=latency, S9) | same RTL |
-| Bench runs | all pass | 14 of 14 items (S9, T13) | 14 of 14 (S9-1G) |
+| Bench runs | all pass | 14 of 14 items (S9, T15) | 14 of 14 (S9-1G) |
 | Mutants, top draw: all / control | 26 of 30 / 14 of 20 | 27 / 20 (T13) | not run |
 | Mutants, slice draw: all / control | 26 of 30 / 14 of 20 | 26 / 19 (S9) | 26 / 19 (S9-1G) |
 | Survivors proved unobservable at the ports | (own check) | 9 of 9, slice 103 under the hub's return word limit, assumed (`tests/formal/run_proofs.sh`) | same RTL |
@@ -54,21 +49,21 @@ The table gives every target with its measured figure for both revisions.
 | Slice DRC and router violations | 0 | 0 / 0 (S9) | 0 / 0 (S9-1G) |
 | Slice clock latency / skew | 250 ps / 100 ps | 206 ps / 27 ps at SS (S9) | unchanged tree (S9-1G) |
 | Slice utilization | 54% (check allows 2 points) | 55.05% (S9) | 55.05% (S9-1G) |
-| SLVT share, slice / top | at most 25% | 20.3% / 21.3% (S9 / T13) | 20.3% (S9-1G) / not run |
-| Top setup / hold slack, extracted, all corners | at least 0 | -33.0 ps (SS) / -3.5 ps (FF) (T13) | not run; -67.2 ps at SS on T12 read at 1.0 ns |
-| Top slew, max transition 320 ps | no violation | 2 pins over at SS (413.8 ps), 1 at TT and FF (T13) | not run |
-| Top clock pin slew at TT | at most 60 ps | 153.2 ps on 6 pins, slice reset registers beside the slices (T13) | not run |
-| Top final netlist against synthesis / RTL | equal | equal / equal (T13) | not run |
-| Top gate-level bench on the final netlist | all pass | pass (T13) | not run |
+| SLVT share, slice / top | at most 25% | 20.3% / 21.35% (S9 / T15) | 20.3% (S9-1G) / not run |
+| Top setup / hold slack, extracted, all corners | at least 0 | +12.8 ps (SS) / +3.5 ps (FF) (T15) | not run; -26.7 ps at SS on T15 read at 1.0 ns |
+| Top slew, max transition 320 ps | no violation | none (electrical PASS, T15) | not run |
+| Top clock pin slew at TT | at most 60 ps | passes, clocks 16 of 16 (T15; T13: 153.2 ps on 6 pins) | not run |
+| Top final netlist against synthesis / RTL | equal | equal / equal (T15) | not run |
+| Top gate-level bench on the final netlist | all pass | pass (T15) | not run |
 | Top global-route overflow / busiest spine cut | 0 / 73% planned | 0 / 75.3% of usable tracks (T13) | frozen |
-| Top detailed-route violations | 0 | 0 (T13) | not run |
-| Top routing / DRC / LVS checks | pass | pass / pass on 385 of 1,922 windows / pass (T13) | not run |
-| Top logic cells | 74,000 planned (limit 148,000) | 74,495 (T13, size PASS) | not run |
-| Placed cells, whole design | about 193,000 (first estimate) | 8 x 17,977 slice (S9) + 94,683 top (T13) = 238,499 (estimate in Specification, Section 10.6) | not run |
-| Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um (T13) | frozen |
-| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | 2.15% / 1.89%, with the slice 2.62% / 2.36% (T13) | not run |
-| Flat timing, both levels, all corners and modes | at least 0 | setup -33.0 ps (SS), hold -6.3 ps (FF, mc0_rdata), slice to top hold -2.7 ps (FF) (T13 with S9) | not run |
-| Clock insertion / skew across both levels | 600 ps / 100 ps | 572.8 ps / 106.5 ps at SS, 90.5 at TT, 85.1 at FF (T13 with S9) | not run |
+| Top detailed-route violations | 0 | 0 (T15) | not run |
+| Top routing / DRC / LVS checks | pass | pass / pass, 258 rules, 0 violations / pass (T15) | not run |
+| Top logic cells | 74,000 planned (limit 148,000) | 74,495 (T15, size PASS) | not run |
+| Placed cells, whole design | about 193,000 (first estimate) | 8 x 17,977 slice (S9) + 94,793 top (T15) = 238,609 (estimate in Specification, Section 10.6) | not run |
+| Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um (T15) | frozen |
+| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | 2.15% / 1.89%, with the slice 2.62% / 2.36% (T15) | not run |
+| Flat timing, both levels, all corners and modes | at least 0 | setup -7.0 ps (SS, func, media ready inputs into slices 4 to 6), hold +2.7 ps (FF); TT, FF and shift pass (T15 with S9) | not run |
+| Clock insertion / skew across both levels | 600 ps / 100 ps | 574.3 ps / 87.9 ps at SS, 74.4 at TT, 72.4 at FF (T15 with S9) | not run |
 
 ![Top level after the clock tree (run T8)](runs/top_clock_tree.png)
 
