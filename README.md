@@ -102,7 +102,7 @@ protocol models (`apt-get install rumur`, outside CI).
 | `make top-final` | top from synthesis to GDS on the slice's views, with the repair on the extracted routed top (`make top-repair`) ahead of fill |
 | `make slice-1g-abstract` | 1.0 GHz slice: a copy of the routed base slice, the ECO rounds with their counts, fill, extraction, GDS and views |
 | `make top-1g-final` | 1.0 GHz top, the same on the 1.0 GHz slice views (not yet run) |
-| `make eco-count-test` | a bad round that moves a flop, which the ECO count must fail (about 15 min) |
+| `make eco-count-test` | a bad round that moves a flop, which the ECO count must fail (about 40 min on three threads) |
 | `make views` | hand-off views of both revisions and levels (below) |
 | `make model` | protocol models |
 
