@@ -19,7 +19,7 @@ ECO_COUNT         = openroad -exit -no_splash -threads 1 tests/eco_count.tcl
 
 ECO_SLICE_BASE    = build/crowfoot_slice
 ECO_SLICE_BUILD  ?= build/crowfoot_slice_1g
-ECO_SLICE_ROUNDS ?= eco/slice_round1.tcl
+ECO_SLICE_ROUNDS ?= eco/slice_round1.tcl eco/slice_round2.tcl
 ECO_SLICE_FUNC    = constraints/crowfoot_slice.func_1g.sdc
 ECO_SLICE_SDC     = $(ECO_SLICE_FUNC) $(SLICE_SDC_SHIFT) constraints/crowfoot_slice.common.sdc
 
@@ -54,6 +54,7 @@ define eco_rounds
 	@previous=6_0_start; number=0; \
 	for edits in $(2); do \
 	  number=$$((number + 1)); stage=6_$${number}_eco; \
+	  grt=0; case " $(ECO_GRT_ROUNDS) " in *" $$edits "*) grt=1;; esac; \
 	  $(RUN_STAGE) round$$number $(1)/$$stage.odb $(1)/logs/$$stage.log \
 	    $(1)/$$previous.odb $(1)/$$previous.spef $(ECO_ROUND_FILES) eco/vt_swap.tcl $$edits $(4) -- \
 	    env $(3) ECO_IN=$(1)/$$previous.odb ECO_SPEF=$(1)/$$previous.spef \
@@ -103,18 +104,19 @@ slice-1g-abstract: slice-1g-final
 	    env $(ECO_SLICE_ENV) CORNER=$$corner VIEW=lib ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(ECO_SLICE_BUILD)/abstract \
 	      $(ECO_OPENROAD) flow/slice/abstract.tcl || exit 1; \
 	done
+	$(call slice_derated_views,$(ECO_SLICE_BUILD),$(ECO_SLICE_SDC),$(ECO_SLICE_ENV),$(ECO_OPENROAD),$(ECO_SLICE_BUILD)/abstract)
 
 # ============================================================================
 # Top
 # ============================================================================
 
-# The top reads the 1.0 GHz slice's views and GDS.
+# The top reads the 1.0 GHz slice's derated views and its GDS.
 ECO_TOP_BASE      = build/crowfoot
 ECO_TOP_BUILD    ?= build/crowfoot_1g
-ECO_TOP_ROUNDS   ?= eco/top_round1.tcl
+ECO_TOP_ROUNDS   ?= eco/top_round1.tcl eco/top_round2.tcl eco/top_round3.tcl
 ECO_TOP_FUNC      = constraints/crowfoot.func_1g.sdc
 ECO_TOP_SDC       = $(ECO_TOP_FUNC) $(TOP_SDC_SHIFT) constraints/crowfoot.common.sdc
-ECO_TOP_VIEWS     = $(ECO_SLICE_BUILD)/abstract
+ECO_TOP_VIEWS     = $(ECO_SLICE_BUILD)/abstract/derated
 ECO_TOP_SLICE     = $(ECO_TOP_VIEWS)/crowfoot_slice.lef $(ECO_TOP_VIEWS)/crowfoot_slice_SS.lib \
                     $(ECO_TOP_VIEWS)/crowfoot_slice_FF.lib $(ECO_SLICE_BUILD)/6_final.gds
 
@@ -127,8 +129,15 @@ ECO_TOP_ENV       = FLOW_HOME=$(FLOW_HOME) \
                     SLICE_LEF=$(ECO_TOP_VIEWS)/crowfoot_slice.lef \
                     SLICE_LIB_SS=$(ECO_TOP_VIEWS)/crowfoot_slice_SS.lib \
                     SLICE_LIB_FF=$(ECO_TOP_VIEWS)/crowfoot_slice_FF.lib \
-                    TOP_ROUTING_LAYER=M7 \
-                    ECO_EARLY_GRT=1
+                    TOP_ROUTING_LAYER=M7
+
+# A round that adds cells starts the incremental global route before its
+# edits (ECO_EARLY_GRT=1 in eco/round.tcl), or the nets it makes get no
+# guides. A round of threshold swaps must not, since the incremental global
+# route drops the wires of every net whose cells it sees change, and such a
+# round then routes nothing. The rounds that add cells are listed here.
+ECO_GRT_ROUNDS   ?= eco/top_round2.tcl
+ECO_TOP_ROUND_ENV = $(ECO_TOP_ENV) ECO_EARLY_GRT=$$grt
 
 ECO_TOP_LEFS      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                     $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -143,7 +152,7 @@ top-1g-start:
 	    cp $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_BUILD)/6_0_start.odb'
 
 top-1g-eco: top-1g-start slice-1g-abstract
-	$(call eco_rounds,$(ECO_TOP_BUILD),$(ECO_TOP_ROUNDS),$(ECO_TOP_ENV),$(ECO_TOP_SDC) $(TOP_COMMON) $(ECO_TOP_SLICE),$(ECO_TOP_OPENROAD))
+	$(call eco_rounds,$(ECO_TOP_BUILD),$(ECO_TOP_ROUNDS),$(ECO_TOP_ROUND_ENV),$(ECO_TOP_SDC) $(TOP_COMMON) $(ECO_TOP_SLICE),$(ECO_TOP_OPENROAD))
 
 top-1g-final: top-1g-eco
 	@$(RUN_STAGE) final $(ECO_TOP_BUILD)/6_final.odb $(ECO_TOP_BUILD)/logs/6_final.log \

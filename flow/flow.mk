@@ -149,8 +149,26 @@ define slice_views
 	done
 endef
 
+# The derated views, beside the plain ones, carry the derates of the slice's
+# own paths on their check arcs (flow/common/derated_model.tcl). The folder
+# holds a copy of the LEF, so that it serves as a whole set of views.
+# Arguments: build folder, SDC, environment, tool, views folder.
+define slice_derated_views
+	@$(RUN_STAGE) abstract-derated-lef $(5)/derated/$(SLICE).lef $(1)/logs/7_abstract_derated_lef.log \
+	  $(5)/$(SLICE).lef -- \
+	  sh -c 'mkdir -p $(5)/derated && cp $(5)/$(SLICE).lef $(5)/derated/$(SLICE).lef'
+	@for corner in SS TT FF; do \
+	  $(RUN_STAGE) abstract-derated-$$corner $(5)/derated/$(SLICE)_$$corner.lib \
+	    $(1)/logs/7_abstract_derated_$$corner.log \
+	    $(1)/6_final.odb $(1)/6_final.spef $(2) $(SLICE_COMMON) flow/slice/abstract.tcl flow/common/derated_model.tcl -- \
+	    env $(3) CORNER=$$corner VIEW=lib_derated ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(5) \
+	      $(4) flow/slice/abstract.tcl || exit 1; \
+	done
+endef
+
 slice-abstract: slice-final
 	$(call slice_views,6_final,$(SLICE_BUILD)/abstract,7_abstract)
+	$(call slice_derated_views,$(SLICE_BUILD),$(SLICE_SDC),$(SLICE_ENV),$(OPENROAD),$(SLICE_BUILD)/abstract)
 
 # Views of the placed slice, for a top built before the slice is routed
 slice-abstract-placed: slice-place

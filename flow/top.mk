@@ -47,6 +47,17 @@ TOP_SLICE_VIEWS  = if [ -f $(TOP_ABSTRACT)/crowfoot_slice.lef ] && [ -f $(TOP_AB
                      slice_lib_ff=$$slice_lib; \
                    fi; echo "slice views: $$slice_lef $$slice_lib $$slice_lib_ff"
 
+# The closing stages (the setup round after the repair, and the final
+# stage) read the slice's derated views, whose check arcs carry the slice's
+# own derates (flow/common/derated_model.tcl). Placement, the tree, routing
+# and the repair round were made against the plain views (runs T13 to T15);
+# the derates change only the checks at the slice inputs, of which only the
+# media ready inputs lie within 100 ps of failing (flat timing of T15).
+TOP_DERATED      := $(TOP_ABSTRACT)/derated
+TOP_CLOSING_VIEWS = $(TOP_SLICE_VIEWS); \
+                   slice_lib=$(TOP_DERATED)/crowfoot_slice_SS.lib; slice_lib_ff=$(TOP_DERATED)/crowfoot_slice_FF.lib; \
+                   echo "closing slice views: $$slice_lib $$slice_lib_ff"
+
 TOP_ENV          = FLOW_HOME=$(FLOW_HOME) \
                    LEVEL=$(TOP) \
                    BUILD_DIR=$(TOP_BUILD) \
@@ -169,7 +180,7 @@ top-repair: top-route
 	  eco/round.sh eco/round.tcl eco/route.tcl flow/top/trim.tcl flow/top/repair.tcl -- \
 	  env $(TOP_ENV) TOP_ROUTING_LAYER=M7 ECO_ENABLE_REROUTE=all ECO_EARLY_GRT=1 ECO_IN=$(TOP_BUILD)/5_route.odb ECO_SPEF=$(TOP_BUILD)/5_route.spef \
 	    ECO_EDITS=flow/top/repair.tcl ECO_OUT=$(TOP_BUILD)/5_repair.odb eco/round.sh $(OPENROAD_TOP_ROUTE)
-	@$(TOP_SLICE_VIEWS); \
+	@$(TOP_CLOSING_VIEWS); \
 	$(RUN_STAGE) setup-vt $(TOP_BUILD)/5_setup_vt.odb $(TOP_BUILD)/logs/5_setup_vt.log \
 	  $(TOP_BUILD)/5_repair.odb $(TOP_BUILD)/5_repair.spef $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) \
 	  eco/round.sh eco/round.tcl eco/route.tcl eco/vt_swap.tcl flow/top/setup_vt.tcl -- \
@@ -187,7 +198,7 @@ TOP_GDS          = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7
                    build/crowfoot_slice/6_final.gds
 
 top-final: top-repair
-	@$(TOP_SLICE_VIEWS); \
+	@$(TOP_CLOSING_VIEWS); \
 	$(RUN_STAGE) final $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/logs/6_final.log \
 	  $(TOP_BUILD)/5_setup_vt.odb $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) flow/common/final.tcl -- \
 	  env $(TOP_ENV) ROUTED_DB=$(TOP_BUILD)/5_setup_vt.odb $(OPENROAD) flow/common/final.tcl

@@ -7,7 +7,7 @@ RUN_STAGE           ?= flow/common/run_stage.sh
 VIEWS_OPENROAD      ?= openroad -exit -no_splash -threads 2
 VIEWS_DIR           ?= build/views
 VIEWS_CORNERS       := SS TT FF
-VIEWS_SCRIPTS       := flow/common/setup.tcl flow/common/views.tcl
+VIEWS_SCRIPTS       := flow/common/setup.tcl flow/common/views.tcl flow/common/derated_model.tcl
 
 .PHONY: views
 

@@ -40,7 +40,7 @@ crowfoot_slice_1g,excepted_endpoints,0
 crowfoot_slice_1g,exceptions,1
 crowfoot_slice_1g,hold_slack_ns,0.013181
 crowfoot_slice_1g,period_ns,1
-crowfoot_slice_1g,power_mw,42.1162
+crowfoot_slice_1g,power_mw,42.1166
 crowfoot_slice_1g,setup_slack_ns,0.01032
 crowfoot_slice_1g,synth_cells,16779
 crowfoot_slice_1g,timed_endpoints,16738

@@ -431,3 +431,79 @@ FF. Flat timing fails one of its six runs: setup -7.0 ps at SS in mode func
 (``mc6_cmd_ready`` to ``u_slice6/u_write_stage.pending_last[0][1]`` first),
 which the top's run on the slice views passes; hold passes in every run
 (+2.7 ps at FF, slice to top). It stays in ``signoff/pending``.
+
+10. Slice views against flat timing on the media ready inputs
+-------------------------------------------------------------
+
+Flat timing of T15 missed setup by 7.0 ps at SS from ``mc6_cmd_ready`` to
+``u_slice6/u_write_stage.pending_last[0][1]``, where the top's run on the S9
+slice views read +29.4 ps on the same input (falling; the flat path rises).
+The two were read in sessions of their own on the T15 layout, the flat one
+with ``flow/common/flat_session.tcl`` and the views with the top's database,
+its SPEF and the S9 Liberty view at SS. The 36.4 ps between them have two
+parts.
+
+The reference register. A port budget counts from the register nearest the
+mean clock arrival. In the top's run the slices are blocks, so the mean is
+taken over the top's 20,046 register clock pins (523.5 ps at SS), and the
+reference is ``u_hub_egress/u_tracker/done[13][0]``, at 562.6 ps late. Flat
+timing takes the mean over all 50,678 clock pins of both levels (530.6 ps:
+the slices' 30,600 flops at 535.2 ps, their 32 SRAMs at 501.5 ps), and its
+reference ``u_slice6/u_write_stage.buffer_data[0][0]`` arrives at 566.9 ps
+late. The flat input delay thus starts 4.3 ps later.
+
+The views' check arcs. ``write_timing_model`` leaves the session's timing
+derates out. The S9 view at SS was written twice in sessions of their own,
+once with the slice SDC's 5% early and late derates and once with all
+derates set to 1.0, and the two files are the same byte for byte. The top
+applies its own derates to the view's delay arcs (clock to output), which
+are cell arcs, but not to its setup and hold arcs, which are checks. So the
+view's input checks lacked 5% of the slice's own data path (428 ps late
+from the pin) and of its capture clock path (176 ps early): the view gave
+``mc_cmd_ready`` a setup of 244.6 ps (rising), where the flat path needs
+about 275 ps.
+
+The fix is a second set of views, written by
+``flow/common/derated_model.tcl``: it writes the view, then times the worst
+path from each input, rise and fall, at setup and hold, with the SDC's
+derates and without them, takes out the derates' share of the input's own
+arrival, and adds the rest to that input's scalar check. On S9 at SS it
+raised 1,732 check values, the largest by 29.5 ps (``mc_cmd_ready``, fall,
+setup):
+
+==================  ======================  ======================
+``mc_cmd_ready``    Plain view (S9, SS)     Derated view
+==================  ======================  ======================
+setup rise / fall   244.6 / 242.6 ps        273.9 / 272.2 ps
+hold rise / fall    51.8 / 8.1 ps           68.7 / 28.2 ps
+==================  ======================  ======================
+
+On the derated views the top reads the media command ready inputs at
++2.2, +0.7, -0.2, +2.6 and +1.7 ps of setup at SS (slices 4, 5, 6, 0 and 7),
+and at 1.0 ns -19.5 to -21.9 ps; the rest of the 36.4 ps is the reference
+register (4.3 ps) and the input slew, which the scalar view does not take.
+Views and flat timing now differ by the reference register alone. Which mean
+is meant is not settled by the specification's wording ("the mean clock
+arrival at the registers"); the sign-off tool and the hand-off SDC take the
+top's registers, and flat timing is left at the stricter mean over both
+levels.
+
+The derated views go to ``build/crowfoot_slice/abstract/derated`` (and the
+1.0 GHz slice's folder), beside the plain ones, with a copy of the LEF.
+The top's closing stages (the setup round after the repair, the final
+stage, the 1.0 GHz rounds) and both top sign-off configurations read them.
+The top's placement, tree, routing and repair round were made on the plain
+views (runs T13 to T15) and were not run again: every stage of the top
+hashes the slice views, so a change there rebuilds the top from its
+floorplan. The hand-off Liberty views (``make views``) are written the same
+way, for both levels.
+
+The derated views also raise hold at the slice inputs. The top's hold at FF
+on them read -2.1 ps before the setup round (``mc7_wdata_ready`` into slice
+7), against +3.5 ps on the plain views. The slice alone has +64.8 ps of
+setup on ``mc_cmd_ready`` at SS (S9) and the top takes about 65 ps of it
+(its input buffer, the slice's capture clock against the top's mean, and
+the derates), so at the slice pin the base revision leaves a window of a
+few ps between setup at SS and hold at FF. The round after the repair now
+swaps threshold flavours both ways, within that window
+(``flow/top/setup_vt.tcl``).

@@ -6,10 +6,11 @@ include = ["signoff/crowfoot.limits.toml", "flow/top/power_sources.toml"]
 design  = "designs/crowfoot.json"
 patience = 4
 
-# The slice's views come from its routed layout. CI, which stops at
-# placement, points this at the placed slice's views.
+# The slice's views come from its routed layout: the derated set, whose
+# check arcs carry the slice's own derates (flow/common/derated_model.tcl).
+# CI, which stops at placement, points this at the placed slice's views.
 [vars]
-slice_views = "build/crowfoot_slice/abstract"
+slice_views = "build/crowfoot_slice/abstract/derated"
 
 [files]
 synth = "build/crowfoot/1_synth.v"

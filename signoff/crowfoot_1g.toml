@@ -6,9 +6,11 @@ include = ["signoff/crowfoot.limits.toml", "flow/top/power_sources.toml"]
 design  = "designs/crowfoot.json"
 patience = 4
 
-# The slice's views come from the 1.0 GHz slice's routed layout.
+# The slice's views come from the 1.0 GHz slice's routed layout: the
+# derated set, whose check arcs carry the slice's own derates
+# (flow/common/derated_model.tcl).
 [vars]
-slice_views = "build/crowfoot_slice_1g/abstract"
+slice_views = "build/crowfoot_slice_1g/abstract/derated"
 
 # The 1.0 GHz top is the base top after timing ECO rounds, so the synthesis
 # netlist is the base revision's.

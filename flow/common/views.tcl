@@ -56,8 +56,10 @@ if {$view eq "lib"} {
     }
   }
   set_input_transition $::env(CLOCK_SLEW) [get_ports $clock_ports]
-  write_timing_model -library_name ${level}_$corner -cell_name $level \
-    $views/${level}_$corner.lib
+  # The check arcs carry the level's own derates, which write_timing_model
+  # leaves out (flow/common/derated_model.tcl).
+  source flow/common/derated_model.tcl
+  write_derated_timing_model ${level}_$corner $level $views/${level}_$corner.lib
   exit
 }
 

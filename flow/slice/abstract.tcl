@@ -45,5 +45,15 @@ if {$source eq "6_final"} {
 # (flat timing of run T11), where an ideal edge made the arcs 2.9 ps short
 set_input_transition 16 [get_ports clk_core]
 
-write_timing_model -library_name ${level}_$corner -cell_name $level \
-  $views/${level}_$corner.lib
+# The derated view's check arcs carry the SDC's derates on the slice's own
+# paths (flow/common/derated_model.tcl), which write_timing_model leaves
+# out. The top's closing rounds and its sign-off read it; its placement,
+# tree, routing and repair round read the plain view.
+if {$::env(VIEW) eq "lib_derated"} {
+  source flow/common/derated_model.tcl
+  file mkdir $views/derated
+  write_derated_timing_model ${level}_$corner $level $views/derated/${level}_$corner.lib
+} else {
+  write_timing_model -library_name ${level}_$corner -cell_name $level \
+    $views/${level}_$corner.lib
+}

@@ -20,3 +20,12 @@
 source eco/vt_swap.tcl
 
 swap_late_paths "top setup" 12.0 24.0 3.0
+
+# The slice's derated views (flow/common/derated_model.tcl) raise the hold
+# checks at the slice inputs by up to 20 ps, and the round's own setup
+# swaps may take hold further: the media ready inputs read -2.1 ps of hold
+# at FF on them before this round. Cells on each path under 3 ps of hold
+# go to a slower flavour, the one that gains most first, while setup stays
+# above 3 ps or its value after the swaps above, whichever is lower.
+swap_early_paths "top hold" 3.0 3.0
+
