@@ -19,14 +19,14 @@ proc slvt_variant {inst} {
   return $target
 }
 
-proc path_cells {path_end} {
+proc path_cells {path_end {variant slvt_variant}} {
   set cells {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     if {[get_property $pin is_port]} continue
     if {[get_property $pin direction] ne "output"} continue
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[slvt_variant $inst] ne ""} { lappend cells $inst }
+    if {[$variant $inst] ne ""} { lappend cells $inst }
   }
   return $cells
 }
@@ -55,47 +55,53 @@ proc cell_slack {inst side} {
   return $worst
 }
 
-# Slack in ps of the worst path to the pin, or of the worst path from the
-# given ports to it
-proc path_slack {pin from} {
-  if {![llength $from]} { return [get_property $pin slack_max] }
-  set ends [find_timing_paths -from $from -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+# Slack in ps of the worst path of the side (max or min) to the pin, or of
+# the worst path from the given ports to it
+proc path_slack {pin side from} {
+  if {![llength $from]} { return [get_property $pin slack_$side] }
+  set ends [find_timing_paths -from $from -to $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   if {![llength $ends]} { error "vt_swap: no path from the given ports to [get_full_name $pin]" }
   get_property [lindex $ends 0] slack
 }
 
-proc worst_path {pin from} {
-  if {![llength $from]} { return [lindex [find_timing_paths -path_delay max -to $pin] 0] }
-  lindex [find_timing_paths -path_delay max -from $from -to $pin] 0
+proc worst_path {pin side from} {
+  set scope [expr {[llength $from] ? [list -from $from] : {}}]
+  lindex [find_timing_paths -path_delay $side {*}$scope -to $pin] 0
 }
 
-# With from, only the paths from those ports count, endpoints and slack
-# alike. A swap that takes the worst hold slack under its floor is undone,
-# and that cell is not tried again.
-proc swap_late_paths {tag margin slvt_limit hold_floor {most 1000} {from {}}} {
-  set hold_limit [expr {min($hold_floor, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
+# The swap loop of both directions. Each endpoint under the margin on the
+# side (max for setup, min for hold) gets, one cell at a time, the variant
+# on its worst path that gains it most, at least the given gain, while
+# "more" (a command) holds. A swap that takes the other side's worst slack
+# under its limit, over the design or at the swapped cell, is undone, and
+# that cell is not tried again. With from, only the paths from those ports
+# count, endpoints and slack alike.
+proc swap_paths {tag side margin variant least_gain more guard_floor most from unit} {
+  set guard [expr {$side eq "max" ? "min" : "max"}]
+  set guard_word [expr {$guard eq "min" ? "hold" : "setup"}]
+  set guard_limit [expr {min($guard_floor, [sta::time_sta_ui [sta::worst_slack_cmd $guard]])}]
   set swaps {}
   set barred {}
   # Path ends go stale with the first swap, so only the names are kept
-  set late {}
+  set listed {}
   set scope [expr {[llength $from] ? [list -from $from] : {}}]
-  foreach path_end [find_timing_paths -path_delay max {*}$scope -group_path_count $most -endpoint_path_count 1 -slack_max $margin] {
-    lappend late [get_full_name [get_property $path_end endpoint]]
+  foreach path_end [find_timing_paths -path_delay $side {*}$scope -group_path_count $most -endpoint_path_count 1 -slack_max $margin] {
+    lappend listed [get_full_name [get_property $path_end endpoint]]
   }
-  puts "$tag: [llength $late] endpoints under $margin ps"
+  puts "$tag: [llength $listed] endpoints under $margin ps[expr {$side eq "min" ? " of hold" : ""}]"
 
-  foreach name $late {
+  foreach name $listed {
     set endpoint [get_pins -quiet $name]
     if {$endpoint eq ""} { set endpoint [get_ports $name] }
-    while {[set slack [path_slack $endpoint $from]] < $margin && [slvt_share] < $slvt_limit} {
-      set path [worst_path $endpoint $from]
+    while {[set slack [path_slack $endpoint $side $from]] < $margin && [{*}$more]} {
+      set path [worst_path $endpoint $side $from]
       set best ""
-      set gain 0.5
-      foreach inst [path_cells $path] {
+      set gain $least_gain
+      foreach inst [path_cells $path $variant] {
         if {[$inst getName] in $barred} continue
         set old [[$inst getMaster] getName]
-        replace_cell [$inst getName] [slvt_variant $inst]
-        set trial [expr {[path_slack $endpoint $from] - $slack}]
+        replace_cell [$inst getName] [$variant $inst]
+        set trial [expr {[path_slack $endpoint $side $from] - $slack}]
         replace_cell [$inst getName] $old
         if {$trial > $gain} {
           set best $inst
@@ -105,26 +111,34 @@ proc swap_late_paths {tag margin slvt_limit hold_floor {most 1000} {from {}}} {
       if {$best eq ""} break
 
       set old [[$best getMaster] getName]
-      set own_hold [expr {min($hold_floor, [cell_slack $best min])}]
-      replace_cell [$best getName] [slvt_variant $best]
-      if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_limit || [cell_slack $best min] < $own_hold} {
+      set own [expr {min($guard_floor, [cell_slack $best $guard])}]
+      replace_cell [$best getName] [$variant $best]
+      if {[sta::time_sta_ui [sta::worst_slack_cmd $guard]] < $guard_limit || [cell_slack $best $guard] < $own} {
         replace_cell [$best getName] $old
         lappend barred [$best getName]
-        puts "$tag: [$best getName] not swapped, hold"
+        puts "$tag: [$best getName] not swapped, $guard_word"
         continue
       }
       lappend swaps [list [$best getName] $old [[$best getMaster] getName] $name $gain]
     }
-    puts [format "%s: %-32s %7.1f ps" $tag $name [path_slack $endpoint $from]]
+    puts [format "%s: %-32s %7.1f ps%s" $tag $name [path_slack $endpoint $side $from] $unit]
   }
 
   foreach swap $swaps {
     puts [format "%s: swap %-16s %-22s -> %-22s for %-28s +%.1f ps" $tag {*}$swap]
   }
-  puts [format "%s: %d swaps, %d barred by hold, SLVT %.2f %%, setup WNS %.1f ps, hold WNS %.1f ps" \
-    $tag [llength $swaps] [llength $barred] [slvt_share] \
+  puts [format "%s: %d swaps, %d barred by %s, SLVT %.2f %%, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $tag [llength $swaps] [llength $barred] $guard_word [slvt_share] \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   return [llength $swaps]
+}
+
+proc slvt_below {limit} { expr {[slvt_share] < $limit} }
+
+# SLVT swaps for setup, while the SLVT share stays under its limit and hold
+# above its floor
+proc swap_late_paths {tag margin slvt_limit hold_floor {most 1000} {from {}}} {
+  swap_paths $tag max $margin slvt_variant 0.5 [list slvt_below $slvt_limit] $hold_floor $most $from ""
 }
 
 # ============================================================================
@@ -144,73 +158,11 @@ proc slower_variant {inst} {
   return $target
 }
 
-proc early_path_cells {path_end} {
-  set cells {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} continue
-    if {[get_property $pin direction] ne "output"} continue
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[slower_variant $inst] ne ""} { lappend cells $inst }
-  }
-  return $cells
-}
-
 # Every endpoint whose hold slack lies under the margin gets, one cell at a
 # time, the slower flavour on its worst hold path that gains it most, while
 # the worst setup slack stays above its floor, over the design and at the
-# swapped cell. A swap that takes setup under the floor is undone, and that
-# cell is not tried again. A flavour
-# swap keeps the footprint and pins, so nothing is routed again.
+# swapped cell. A flavour swap keeps the footprint and pins, so nothing is
+# routed again.
 proc swap_early_paths {tag margin setup_floor {most 1000}} {
-  set setup_limit [expr {min($setup_floor, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
-  set swaps {}
-  set barred {}
-  set early {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count $most -endpoint_path_count 1 -slack_max $margin] {
-    lappend early [get_full_name [get_property $path_end endpoint]]
-  }
-  puts "$tag: [llength $early] endpoints under $margin ps of hold"
-
-  foreach name $early {
-    set endpoint [get_pins -quiet $name]
-    if {$endpoint eq ""} { set endpoint [get_ports $name] }
-    while {[set slack [get_property $endpoint slack_min]] < $margin} {
-      set path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
-      set best ""
-      set gain 0.3
-      foreach inst [early_path_cells $path] {
-        if {[$inst getName] in $barred} continue
-        set old [[$inst getMaster] getName]
-        replace_cell [$inst getName] [slower_variant $inst]
-        set trial [expr {[get_property $endpoint slack_min] - $slack}]
-        replace_cell [$inst getName] $old
-        if {$trial > $gain} {
-          set best $inst
-          set gain $trial
-        }
-      }
-      if {$best eq ""} break
-
-      set old [[$best getMaster] getName]
-      set own_setup [expr {min($setup_floor, [cell_slack $best max])}]
-      replace_cell [$best getName] [slower_variant $best]
-      if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_limit || [cell_slack $best max] < $own_setup} {
-        replace_cell [$best getName] $old
-        lappend barred [$best getName]
-        puts "$tag: [$best getName] not swapped, setup"
-        continue
-      }
-      lappend swaps [list [$best getName] $old [[$best getMaster] getName] $name $gain]
-    }
-    puts [format "%s: %-32s %7.1f ps of hold" $tag $name [get_property $endpoint slack_min]]
-  }
-
-  foreach swap $swaps {
-    puts [format "%s: swap %-16s %-22s -> %-22s for %-28s +%.1f ps" $tag {*}$swap]
-  }
-  puts [format "%s: %d swaps, %d barred by setup, SLVT %.2f %%, setup WNS %.1f ps, hold WNS %.1f ps" \
-    $tag [llength $swaps] [llength $barred] [slvt_share] \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  return [llength $swaps]
+  swap_paths $tag min $margin slower_variant 0.3 {expr 1} $setup_floor $most {} " of hold"
 }
