@@ -179,11 +179,15 @@ C-5    Hold -8.5 ps at FF on mc0_wdata_ready into    The slice's 445 ps path beh
                                                      input 80 ps late (S9), and C-3; hold      hold +3.5 ps at FF, flat hold +2.7 ps at
                                                      repair after the route.                   FF; mc0_rdata[51] passes. Fixed.
 C-6    Flat hold -8.7 ps at FF from slice 6's        Views read the SPEF again after the SDC   T15 with S9: slice to top hold +2.7 ps at
-       replay_write_data into the top, which the     (the 5 fF load was counted twice, 6.2     FF flat, passes. New: flat setup -7.0 ps
-       top passes on the slice views (T11).          ps) and take 16 ps of clock slew; the     at SS (func) on the media ready inputs
-                                                     slice leaves 10 ps of hold on sp_ret_*;   into slices 4 to 6, which the top's run on
-                                                     the top repairs hold with a 10 ps         the views passes. Open.
-                                                     margin.
+       replay_write_data into the top, which the     (the 5 fF load was counted twice, 6.2     FF flat. Flat setup -7.0 ps at SS on
+       top passes on the slice views (T11).          ps) and take 16 ps of clock slew; the     mc6_cmd_ready where the views read +29.4
+                                                     slice leaves 10 ps of hold on sp_ret_*;   ps: the views' check arcs lacked the
+                                                     the top repairs hold with a 10 ps         derates (a view written with and without
+                                                     margin. Derated views: the input checks   them was the same file). T16 on the
+                                                     carry the slice's own derates (+29.5 ps   derated views: +1.7 ps setup, +0.9 ps
+                                                     on mc_cmd_ready setup at SS); the top's   hold; flat -5.3 ps, of which 4.3 ps is
+                                                     closing stages and sign-off read them.    flat timing's mean over both levels.
+                                                                                               Views fixed; the flat miss stays open.
 C-7    Slice utilization 56.07% against 54% (S7).    The 2,943 hold buffers sat on inputs and  S9: 55.05%, within the check's 2-point
                                                      scan paths, not at the SRAMs: HB delay    tolerance (passes); 54% itself not met.
                                                      cells for hold, chains stitched again by

@@ -119,33 +119,31 @@ slices. The insertion from the pin to any flop or macro, through the slices,
 is budgeted at 600 ps with 100 ps of skew across both levels, and no useful
 skew is used (Crowfoot-RSP Specification, Section 7.4).
 
-The budget and the measured figures at SS are listed below. The top figures
-come from flat timing of both levels on the routed top of run T12 with the
-slice of run S7 (Top Sign-off Record, Section 6).
+The budget and the measured figures are listed below. The figures across
+both levels come from the clock insertion check (``flow/common/clock_insertion.tcl``)
+on the sign-off extraction of run T16 with the slice of run S9, at SS unless
+a corner is named.
 
 ============================  ======  =================================  ====
 Segment or figure             Budget  Measured                           Run
 ============================  ======  =================================  ====
-Pin to slice clock pins       300 ps  320 to 360 ps                      T12
 Slice clock pin to flops      250 ps  206 ps with 27 ps of skew, slice   S9
                                       alone
-Slices' flops from the pin            512.8 to 587.0 ps, each slice      T12
-                                      within 36 ps
-Top's own flops from the pin          455.5 to 590.1 ps                  T12
-Latest sink                   600 ps  590.1 ps, 10 ps of the 50 ps       T12
+All sinks of both levels              486.4 to 574.3 ps; the slices'     T16
+                                      latest 557.0 ps
+Latest sink                   600 ps  574.3 ps, 25.7 ps of the 50 ps     T16
                                       margin left
-Skew across both levels       100 ps  134.6 ps, 103.3 ps at TT, 91.2 ps  T12
+Skew across both levels       100 ps  87.9 ps, 74.4 ps at TT, 72.4 ps    T16
                                       at FF
-Clock pin slew at TT          60 ps   62.3 ps on 1 pin of the top        T12
+Clock pin slew at TT          60 ps   58.7 ps                            T16
 ============================  ======  =================================  ====
 
-On global-route wires the top's flops of run T12 lay at 500.9 to 655.6 ps with
-a mean of 578.3 ps, and the slices at 581.9 to 616.3 ps (Top Route Record,
-Section 8). The remaining skew lies in the top, whose flops spread between
-branches of its tree after routing. The tree structure is frozen for the 1.0
-GHz revision, and its insertion has not yet been measured. ``clk_ring`` has a
-small separate tree at the east end, whose insertion the run records do not
-give.
+The earliest branches of the top's tree were delayed after detailed routing
+on the extracted arrivals, within an 85 ps window (Top clock tree, routing
+and GDS, Section 13). The tree structure is frozen for the 1.0 GHz revision,
+and no clock cell changed in its rounds: its sign-off run (T16-1G) reads the
+same clock pin slew and skew. ``clk_ring`` has a small separate tree at the
+east end, whose insertion the run records do not give.
 
 3.3 Balance of the Link Layer and Channel Controllers
 -----------------------------------------------------
@@ -154,10 +152,12 @@ The link layer and the channel controllers must be balanced to the same 600 ps
 insertion as the block (Crowfoot-RSP Specification, Section 7.4). The port
 budgets count from the mean clock arrival at the block's registers, so any
 difference between that mean and the arrival at the outside flops is taken
-from the budget. On the extracted wires of run T12 the top's free flops
-arrived at a mean of 558.1 ps and its gated flops at 564.6 ps at SS. One of
-the 808 registers on port paths lay 65.1 ps from the mean at SS, against the
-sign-off limit of 52.0 ps (5% of the period).
+from the budget. On the sign-off extraction of run T16 the mean arrival at
+the top's registers is 523.5 ps at SS, 399.4 ps at TT and 329.8 ps at FF;
+the sign-off takes the slices as blocks, so their flops do not enter the
+mean, which over both levels is 530.6 ps at SS (Top Sign-off Record, Section
+10). The registers on port paths lie within 37.2 ps of the mean at SS,
+against the sign-off limit of 52.0 ps (5% of the period).
 
 4. Resets
 =========
@@ -210,8 +210,8 @@ Step  Action
 A core reset alone clears all core state, the key table included, and drops
 everything in flight without a response. A ring reset alone leaves the core
 serving traffic. The cycle bounds at the ports are given in the Crowfoot-RSP
-Interface, Section 8. On the final netlists of run T12 all 20 control outputs
-were known after a 512-cycle core reset.
+Interface, Section 8. On the final netlists of run T16 with the slice of
+run S9 all 20 control outputs were known after a 512-cycle core reset.
 
 5. Configuration Ring
 =====================
@@ -279,7 +279,7 @@ listed below.
 Level  Chains  Result  Run
 =====  ======  ======  =====================================================
 Slice  2       pass    S9, against the chain report of the clock tree stage
-Top    21      pass    T12, with the slice of run S7
+Top    21      pass    T16, with the slice of run S9
 =====  ======  ======  =====================================================
 
 The check simulates two states without delays. It finds connection, order,
@@ -313,13 +313,16 @@ analysed again. The measured drops are listed below.
 Level and feed               Limit  Drop                        Run
 ===========================  =====  ==========================  ==========
 Slice, under the M7 straps   0.5%   0.47%                       S9
-Top, at the bumps            2.5%   2.16% on VDD, 1.90% on VSS  T12
-Both levels                  3%     2.63% on VDD, 2.37% on VSS  T12 and S7
-1.0 GHz revision             same   not yet measured
+Top, at the bumps            2.5%   2.15% on VDD, 1.89% on VSS  T15
+Both levels                  3%     2.62% on VDD, 2.36% on VSS  T15 and S9
+1.0 GHz slice                0.5%   passes (0.486% in S9-1G)    S10-1G
+1.0 GHz top                  2.5%   2.19%                       T16-1G
 ===========================  =====  ==========================  ==========
 
-The top's sign-off run measured 367.05 mW on the workload (run T12), and the
-slice's 41.3 mW (run S9).
+T16, whose swaps keep every cell's footprint, reads 2.15% as T15 did. The
+top's sign-off run measured 365.2 mW on the workload (run T16) and 373.0 mW
+at 1.0 GHz (run T16-1G); the slice's measured 41.3 mW (run S9) and 42.1 mW
+at 1.0 GHz (run S10-1G).
 
 8. Revisions
 ============
@@ -333,10 +336,12 @@ shift period are those of the base. The revisions are listed below.
 ========  ========  ======  ==================================  ======================
 Revision  clk_core  Folder  Sign-off configurations             State
 ========  ========  ======  ==================================  ======================
-962 MHz   1,039.5   962mhz  ``signoff/crowfoot_slice.toml``     Slice signed off (S9),
-(base)    ps                ``signoff/crowfoot.toml``           top not (T12)
-1.0 GHz   1,000 ps  1ghz    ``signoff/crowfoot_slice_1g.toml``  Not yet built or
-                            ``signoff/crowfoot_1g.toml``        measured
+962 MHz   1,039.5   962mhz  ``signoff/crowfoot_slice.toml``     Slice (S9) and top
+(base)    ps                ``signoff/crowfoot.toml``           (T16) SIGNOFF PASS;
+                                                                flat timing open
+1.0 GHz   1,000 ps  1ghz    ``signoff/crowfoot_slice_1g.toml``  Slice SIGNOFF PASS
+                            ``signoff/crowfoot_1g.toml``        (S10-1G); top FAIL
+                                                                on setup (T16-1G)
 ========  ========  ======  ==================================  ======================
 
 A revision is selected by its sign-off configurations and its views folder
@@ -360,6 +365,16 @@ without driving cells, read the extracted parasitics again after the
 constraints, and take 16 ps of clock slew at the pin. Views of the placed
 slice, on estimated wires, serve the top's trial runs.
 
+The Liberty writer leaves the timing derates out, so a plain view's setup
+and hold checks at the slice inputs lack the 5% derates of the slice's own
+data and capture clock paths (29.5 ps of setup at SS on ``mc_cmd_ready``).
+Its delay arcs get the reading level's derates as any cell arc does. A
+derated set, whose input checks carry the derates
+(``flow/common/derated_model.tcl``), is written beside the plain one under
+``abstract/derated``. The top's closing stages and its sign-off read the
+derated set; its placement, clock tree, routing and repair round were made
+on the plain set (Top Sign-off Record, Section 10).
+
 9.2 Hand-off Views
 ------------------
 
@@ -379,26 +394,32 @@ Parasitics   SPEF      corner
 Constraints  SDC       mode, ``func`` and ``shift``
 ===========  ========  ================================
 
-The views of the 1.0 GHz revision come from its ECO databases and have not yet
-been built.
+The Liberty views' input checks carry the level's own derates, as the
+slice's derated set does (Section 9.1). Both levels' views are written from
+the routed databases of each revision.
 
 10. Open Items
 ==============
 
-The block is not yet signed off. The misses below were open at the time of
-writing, each with the run that showed it. The top figures come from run
-T15 (T13's routed database after the repair stage), which read the slice
-views of run S9.
+The block is not yet signed off as a whole. The misses below were open at
+the time of writing, each with the run that showed it. The base top figures
+come from run T16 (T13's routed database after the repair stage and the
+closing threshold swaps), which read the derated slice views of run S9.
 
 ==============================  ==============================================  ==========
 Item                            Figure                                          Run
 ==============================  ==============================================  ==========
-Flat timing, both levels        Setup -7.0 ps at SS in mode func on the media   T15 and S9
-                                ready inputs into slices 4 to 6, which the
-                                top's run on the slice views passes; hold
-                                passes (+2.7 ps at FF)
+Flat timing, both levels        Setup -5.3 ps at SS in mode func on the media   T16 and S9
+                                ready inputs into slices 7 and 4; the top's
+                                sign-off on the derated views reads +1.7 ps
+                                there and counts from a mean 4.3 ps earlier;
+                                hold passes (+2.7 ps at FF)
+Media ready window, base        Setup +1.7 ps at SS and hold +0.9 ps at FF at   T16
+                                the same slice pins: the base slice leaves the
+                                top a few ps between them
 Slice utilization               55.05% against 54%, within the check's 2        S9
                                 points
-1.0 GHz top                     Not yet built or measured; the 1.0 GHz slice    S9-1G
-                                signs off
+1.0 GHz top                     Setup -17.9 ps at SS on six readout and return  T16-1G
+                                buffer endpoints after ECO round 1; a sizing
+                                round is written, not signed off
 ==============================  ==============================================  ==========

@@ -113,7 +113,7 @@ slice-1g-abstract: slice-1g-final
 # The top reads the 1.0 GHz slice's derated views and its GDS.
 ECO_TOP_BASE      = build/crowfoot
 ECO_TOP_BUILD    ?= build/crowfoot_1g
-ECO_TOP_ROUNDS   ?= eco/top_round1.tcl eco/top_round2.tcl eco/top_round3.tcl
+ECO_TOP_ROUNDS   ?= eco/top_round1.tcl
 ECO_TOP_FUNC      = constraints/crowfoot.func_1g.sdc
 ECO_TOP_SDC       = $(ECO_TOP_FUNC) $(TOP_SDC_SHIFT) constraints/crowfoot.common.sdc
 ECO_TOP_VIEWS     = $(ECO_SLICE_BUILD)/abstract/derated
@@ -136,7 +136,7 @@ ECO_TOP_ENV       = FLOW_HOME=$(FLOW_HOME) \
 # guides. A round of threshold swaps must not, since the incremental global
 # route drops the wires of every net whose cells it sees change, and such a
 # round then routes nothing. The rounds that add cells are listed here.
-ECO_GRT_ROUNDS   ?= eco/top_round2.tcl
+ECO_GRT_ROUNDS   ?=
 ECO_TOP_ROUND_ENV = $(ECO_TOP_ENV) ECO_EARLY_GRT=$$grt
 
 ECO_TOP_LEFS      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -1,5 +1,5 @@
-Timing ECO to 1.0 GHz
-=====================
+Timing ECO Record
+=================
 
 1. Revision
 -----------
@@ -88,8 +88,10 @@ on three egress scan inputs (-2.0 to -3.2 ps).
 ---------
 
 The rounds made so far are listed below. Slack is from the recorded sign-off
-run of the round's final layout. TNS and the SLVT share are from ``eco/timing.tcl`` on the
-same layout with the sign-off SPEF, and the cell counts from
+run of the round's final layout. For slice round 1, TNS and the SLVT share
+are from ``eco/timing.tcl`` on the same layout with the sign-off SPEF; for
+the later rounds TNS is the sign-off's total of the misses and the SLVT
+share the round's own count. The cell counts are from
 ``tests/eco_count.tcl``.
 
 =====  =====  =========  =========  ========  ========  =======  =====  =====  =======  ==============
@@ -97,6 +99,8 @@ Round  Level  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Resized  Added  Moved  S
               SS, ps     SS, ps     FF, ps    FF, ps
 =====  =====  =========  =========  ========  ========  =======  =====  =====  =======  ==============
 1      slice  +10.3      0          +13.2     0         6        0      0      20.35%   PASS (S9-1G)
+2      slice  +10.3      0          +13.2     0         28       0      0      20.50%   PASS (S10-1G)
+1      top    -17.9      -44.5      +0.9      0         98       0      0      21.46%   FAIL (T16-1G)
 =====  =====  =========  =========  ========  ========  =======  =====  =====  =======  ==============
 
 4. Slice round 1
@@ -225,7 +229,56 @@ Period                      1.0 ns                        at most 1.0 ns
 The IR drop is 0.014 points under the slice's limit, against 0.47% at the
 base period (S9).
 
-7. Count check
+7. Slice round 2 on the media inputs
+------------------------------------
+
+The slice's views lacked the derates on their input checks (Top Sign-off
+Record, Section 10). On the derated views of round 1 the 1.0 GHz top reads
+the media command ready inputs at -19.5 to -21.9 ps of setup at SS, the
+same as flat timing of the base reads at 962 MHz less the 39.5 ps of period
+and plus the 17.8 ps of budget. The slice alone had 43 ps or so on these
+paths, and the top takes about 72 ps of it: its input buffer, the capture
+clock of each slice against the top's mean, and the derates. The top's only
+cell on such a path is its input buffer.
+
+Round 2 (``eco/slice_round2.tcl``) therefore swaps cells to SLVT on the
+slice's own paths from the media inputs, timed from those inputs alone,
+until every endpoint reached from them has 80 ps at SS (72 ps for the top
+and 8 ps of margin), with the SLVT share under 24% and neither the
+design's worst hold nor a swapped cell's own hold under 3 ps (or lower than
+it was). It found 93 endpoints under 80 ps and made 28 swaps in 113 s, none
+barred by hold; nothing was routed again. The endpoints ended between 80.1
+and 113.7 ps; the largest gains:
+
+::
+
+  slice round 2: swap _21373_   OR3x1_ASAP7_75t_R  -> OR3x1_ASAP7_75t_SL   for u_write_stage.pending_last[0][1]   +23.4 ps
+  slice round 2: swap _20935_   OR3x1_ASAP7_75t_R  -> OR3x1_ASAP7_75t_SL   for u_write_stage.pending_last[0][1]   +22.2 ps
+  slice round 2: swap _27281_   OR3x1_ASAP7_75t_R  -> OR3x1_ASAP7_75t_SL   for u_write_stage.pending_tag[1][0]    +40.8 ps
+  slice round 2: swap place958  BUFx3_ASAP7_75t_L  -> BUFx3_ASAP7_75t_SL   for u_request.mc_cmd_addr[2]           +19.1 ps
+  slice round 2: swap _20637_   NOR2x1_ASAP7_75t_R -> NOR2x1_ASAP7_75t_SL  for u_write_stage.mc_wdata[1]          +26.7 ps
+  slice round 2: 28 swaps, 0 barred by hold, SLVT 20.50 %, setup WNS 10.1 ps, hold WNS 13.2 ps
+
+The eighteen ``NOR2x1`` swaps sit behind ``mc_wdata_ready`` on the write
+data registers. The round's own extraction read setup +7.3 ps and hold +11.7
+ps; its count passed (28 cells resized, 0.16%, no flop).
+
+Round 2's slice was built with ``make slice-1g-abstract`` and judged with
+``signoff run signoff/crowfoot_slice_1g.toml -j 4 --record`` (run S10-1G, 18
+min on four cores beside the top's rounds):
+
+::
+
+  SIGNOFF PASS crowfoot_slice_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +10.3 ps at SS and hold +13.2 ps at FF, as in S9-1G, since the
+worst paths lie elsewhere (the return data outputs). The frozen figures
+over both rounds are 34 cells resized, 0 added, 0 removed and 0 moved.
+Power is 42.1 mW at the workload. The base slice (S9) was not given the same
+round: every stage of the base top hashes the slice's views, so a changed
+base slice rebuilds the top from its floorplan.
+
+8. Count check
 --------------
 
 ``tests/eco_count.tcl`` compares a round's output with its input by instance
@@ -250,15 +303,77 @@ fails that round for the flop. It took 14 min 20 s and gave:
   FAIL  eco-count  1 flops, latches or clock gates touched
   eco-count-test: PASS, the flop move was caught
 
-8. Not run and open
--------------------
+9. Top round 1
+--------------
 
-The top's 1.0 GHz targets (``top-1g-start``, ``top-1g-eco``, ``top-1g-final``)
-and its round ``eco/top_round1.tcl`` were written and not run, since the top is
-being rebuilt. The top round takes SLVT swaps on the worst 200 endpoints, then
-setup repair by sizing, buffering and cloning, slew repair and hold repair,
-with every register set dont_touch. Its incremental route pass over the whole
-top has not been timed. ``signoff/crowfoot_1g.toml`` was validated only.
+The 1.0 GHz top starts from the base top of run T16 (``build/crowfoot/6_final.odb``
+and its SPEF), read with the 1.0 GHz mode file and the derated views of the
+1.0 GHz slice of round 2. It read setup -26.7 ps at SS (TNS -1,566.0 ps) and
+hold -0.1 ps at FF there. Round 1 (``eco/top_round1.tcl``, 21 min on eight
+threads, nothing routed) swaps cells to SLVT on the paths under 5 ps of
+setup, with the SLVT share under 24% and hold above 3 ps over the design
+and at each swapped cell, then swaps cells to slower flavours on the paths
+under 3 ps of hold. It found 140 endpoints and made 96 SLVT swaps (31 in the
+replay unit, 22 in the readout, 18 in the return buffers, 13 in the packer,
+9 in the tracker), none barred, and 2 hold swaps (the input buffers of
+``mc4_cmd_ready`` and ``mc7_cmd_ready``, LVT to RVT):
 
-The six inverters of round 1 shorten the return data at FF by up to 5.0 ps,
-which flat timing of the top with the 1.0 GHz slice has to confirm.
+::
+
+  top round 1: 96 swaps, 0 barred by hold, SLVT 21.46 %, setup WNS -17.9 ps, hold WNS -0.1 ps
+  top round 1 hold: 2 swaps, 0 barred by setup, SLVT 21.46 %, setup WNS -17.9 ps, hold WNS -0.1 ps
+  PASS  eco-count  98 cells changed (0.10 %), no flop touched
+
+The greedy loop stops on an endpoint once no cell of its worst path gains
+0.5 ps from SLVT. On the readout's reservation registers that left -17.9 ps:
+the path from return stage 2 through return buffer 2 and the packer has an
+``OR4x1`` (LVT) driving 6.4 fF at 84.5 ps of slew, two ``BUFx4f`` repeaters
+(LVT) across the hub and a ``NOR2x2`` driving 24.5 fF at 144.5 ps of slew,
+which need a larger drive rather than a lower threshold.
+
+``signoff run signoff/crowfoot_1g.toml -j 8 --record`` on round 1's layout
+(run T16-1G, about 95 min on eight cores beside other runs) ended with slack
+failing alone:
+
+::
+
+  FAIL  slack        35 of 36 items passed, 1343 s
+        fail setup/func/SS: -0.017929 ns (at least 0), gen_return[2].u_return_stage/q[128]$_DFF_P_/QN to u_hub_egress/u_readout_issue/reserved[3][3]$_SDFF_PN0_/D; 6 of 44043 endpoints miss, by 0.04454 ns in all
+  SIGNOFF FAIL crowfoot_1g (not signed off): 29 passed; failed: slack; not applicable: antenna, rebuilt, faults, record
+
+Hold is +0.9 ps at FF (``mc7_wdata_ready``, as in the base), setup at TT
++107.3 ps. The clock pin slew is 58.7 ps at TT and the skew 87.9 ps at SS,
+as in the base, since no clock cell changed. Power is 373.0 mW at the
+workload and the drop 2.19%. Routing, DRC (0 violations), LVS, equivalence,
+the frozen comparison (98 cells resized, none added, removed or moved), the
+gate-level bench and the mutants pass.
+
+A second round that sizes those cells was tried. The resizer's
+``repair_timing`` could not run on this database: with the incremental
+global route started before the edits it stopped on a net whose stored
+guides reached two of its four pins (``RSZ-0074`` on
+``u_readout_issue/_1780_``; the stored guides are those of the base route,
+and the base's repair round changed that net), and without it, its first
+pin swap and then its first resize crashed in the global router's net
+callback (``grt::GlobalRouter::addDirtyNet``, signal 11).
+
+10. Not run and open
+--------------------
+
+The top's 1.0 GHz revision is not signed off: round 1 leaves setup at
+-17.9 ps on six endpoints (run T16-1G). A sizing round,
+``eco/top_round2.tcl``, sizes the cells on each late endpoint's worst path
+one drive step up, same function and threshold, by the swap loop of
+``eco/vt_swap.tcl``; a trial on round 1's database made 9 resizes and read
+setup -0.6 ps and hold -0.1 ps in its session, with 23 nets to route again
+(and the 536 scan enable nets). ``eco/top_round3.tcl`` then swaps
+thresholds on round 2's extraction, both ways. Neither is yet in the list of
+rounds that ``make top-1g-final`` runs, and neither has been signed off.
+
+Flat timing and the clock insertion check of the 1.0 GHz revision read the
+sign-off runs of S10-1G and T16-1G (Section 11 gives their figures where
+they were run).
+
+The six inverters of slice round 1 shorten the return data at FF by up to
+5.0 ps; flat hold of the top with the 1.0 GHz slice passes or fails by the
+figure of Section 11.

@@ -9,48 +9,56 @@ the clock tree on, and at SS before. Area is the standard-cell area without
 taps and macros. The record named in the last column holds the tool's lines,
 the diagnosis and the fix.
 
-=====  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
-Run    Level   Change                                      Stage         WNS ps      TNS ps        Hold ps   Overflow  Area um2    Record
-=====  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
-S1     slice   First RTL, 64 tags, 144 x 111 um core       placement     -82.1       -76,743.7     11.6      n/a       3,021.2     slice_trial_place
-S2     slice   ``slice_id`` registered on entry            placement     +106.9      0             11.7      n/a       n/a         slice_trial_place
-S3     slice   48 tags, core 101.8 x 92.3 um               global route  +77.2       0             12.0      0         n/a         slice_outline
-S4     slice   Core 129.2 x 102.1 um, 54% utilization      global route  +55.9       0             12.0      0         2,634.1     slice_outline
-T1     top     First RTL, 64 tags, placeholder slice       placement     -1,764.6    -874,401.8    12.1      n/a       16,199.7    top_synthesis
-T2     top     ECRC matrix, one-hot egress selects         placement     -74.1       -512.1        11.8      n/a       n/a         top_synthesis
-T3     top     Slice abstract of S3, 558 x 278 um die      placement     -15.4       -23.7         11.8      n/a       n/a         top_trial_place
-T4     top     Slice of S4, 597 x 298 um die, 64 tags      global route  -313.5      -18,760.5     12.4      0         15,680.4    top_spine_route
-T5     top     48 tags, two repair rounds                  global route  -146.8      -994.5        12.4      0         n/a         top_trial_place
-T6     top     SLVT cells with 150 ps slack moved to LVT   placement     +4.9        0             11.9      n/a       n/a         runs (this table)
-S5     slice   Scan chains, clock tree, route, GDS         final         +70.1       0             1.2       0         n/a         slice_signoff
-S6     slice   Macro M5 straps, patches kept, margins      sign-off      +45.3       0             3.2       0         2,890.0     slice_signoff
-S7     slice   Bench test for a queue-count mutant         sign-off      +45.3       0             3.2       0         2,890.0     slice_signoff
-T7     top     Spine stages, chains, tool's own tree       clock tree    -130.6      -381.0        -50.9     n/a       n/a         top_route
-T8     top     Gates and slices balanced, chains by leaf   clock tree    -115.8      -385.1        0.2       n/a       n/a         top_route
-T9     top     Clock rules off, eight congestion rounds    global route  -190.4      -12,864.3     -27.2     710       n/a         top_route
-T10    top     Spine tracks derated 15%, no electrical     global route  -178.0      -3,534.0      -27.6     231       n/a         top_route
-               repair at global route
-T11    top     90 um spine, chain ports beside slices      sign-off      -19.5       -490          -8.5      0         16,014.3    top_route, top_signoff
-T12    top     Finer tree balance, slew repair at global   sign-off      -27.6       -295          -22.5     0         16,189.1    top_route, top_signoff
-               route, corrected chain reordering
-S8     slice   HB hold cells, SRAM clocks one level up,    sign-off      +14.3       0             3.5       0         2,844.3     slice_signoff
-               views without the doubled output load
-S9     slice   Chains by clock leaf, media write ready     sign-off      +6.4        0             13.2      0         2,754.7     slice_signoff
-               repaired 80 ps early
-S9-1G  slice   1.0 GHz, ECO round 1: six inverters on the  sign-off      +10.3       0             13.2      0         2,754.7     eco
-               return data outputs in SLVT
-T13    top     From synthesis on S9 views, register names  sign-off      -33.0       -845.3        -3.5      0         16,294.2    top_route, top_signoff
-               kept, 40% slew margin at global route
-T14    top     T13 repaired after detailed route: clock    sign-off      -42.0       -593.9        +0.4      0         16,309.1    top_route, top_signoff
-               window trimmed, setup, slew and hold; 140
-               new nets left unrouted, not usable
-T15a   top     T13 trimmed in a round of its own; stopped  route         n/a         n/a           n/a       0         n/a         top_route
-               on 39 new nets without guides
-T15    top     T13 trimmed (85 ps window) and repaired in  sign-off      +12.8       0             +3.5      0         16,306.5    top_route, top_signoff
-               one round, then 15 SLVT swaps for setup in
-               a second round that routes nothing;
-               SIGNOFF PASS
-=====  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
+======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
+Run     Level   Change                                      Stage         WNS ps      TNS ps        Hold ps   Overflow  Area um2    Record
+======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
+S1      slice   First RTL, 64 tags, 144 x 111 um core       placement     -82.1       -76,743.7     11.6      n/a       3,021.2     slice_trial_place
+S2      slice   ``slice_id`` registered on entry            placement     +106.9      0             11.7      n/a       n/a         slice_trial_place
+S3      slice   48 tags, core 101.8 x 92.3 um               global route  +77.2       0             12.0      0         n/a         slice_outline
+S4      slice   Core 129.2 x 102.1 um, 54% utilization      global route  +55.9       0             12.0      0         2,634.1     slice_outline
+T1      top     First RTL, 64 tags, placeholder slice       placement     -1,764.6    -874,401.8    12.1      n/a       16,199.7    top_synthesis
+T2      top     ECRC matrix, one-hot egress selects         placement     -74.1       -512.1        11.8      n/a       n/a         top_synthesis
+T3      top     Slice abstract of S3, 558 x 278 um die      placement     -15.4       -23.7         11.8      n/a       n/a         top_trial_place
+T4      top     Slice of S4, 597 x 298 um die, 64 tags      global route  -313.5      -18,760.5     12.4      0         15,680.4    top_spine_route
+T5      top     48 tags, two repair rounds                  global route  -146.8      -994.5        12.4      0         n/a         top_trial_place
+T6      top     SLVT cells with 150 ps slack moved to LVT   placement     +4.9        0             11.9      n/a       n/a         runs (this table)
+S5      slice   Scan chains, clock tree, route, GDS         final         +70.1       0             1.2       0         n/a         slice_signoff
+S6      slice   Macro M5 straps, patches kept, margins      sign-off      +45.3       0             3.2       0         2,890.0     slice_signoff
+S7      slice   Bench test for a queue-count mutant         sign-off      +45.3       0             3.2       0         2,890.0     slice_signoff
+T7      top     Spine stages, chains, tool's own tree       clock tree    -130.6      -381.0        -50.9     n/a       n/a         top_route
+T8      top     Gates and slices balanced, chains by leaf   clock tree    -115.8      -385.1        0.2       n/a       n/a         top_route
+T9      top     Clock rules off, eight congestion rounds    global route  -190.4      -12,864.3     -27.2     710       n/a         top_route
+T10     top     Spine tracks derated 15%, no electrical     global route  -178.0      -3,534.0      -27.6     231       n/a         top_route
+                repair at global route
+T11     top     90 um spine, chain ports beside slices      sign-off      -19.5       -490          -8.5      0         16,014.3    top_route, top_signoff
+T12     top     Finer tree balance, slew repair at global   sign-off      -27.6       -295          -22.5     0         16,189.1    top_route, top_signoff
+                route, corrected chain reordering
+S8      slice   HB hold cells, SRAM clocks one level up,    sign-off      +14.3       0             3.5       0         2,844.3     slice_signoff
+                views without the doubled output load
+S9      slice   Chains by clock leaf, media write ready     sign-off      +6.4        0             13.2      0         2,754.7     slice_signoff
+                repaired 80 ps early
+S9-1G   slice   1.0 GHz, ECO round 1: six inverters on the  sign-off      +10.3       0             13.2      0         2,754.7     eco
+                return data outputs in SLVT
+T13     top     From synthesis on S9 views, register names  sign-off      -33.0       -845.3        -3.5      0         16,294.2    top_route, top_signoff
+                kept, 40% slew margin at global route
+T14     top     T13 repaired after detailed route: clock    sign-off      -42.0       -593.9        +0.4      0         16,309.1    top_route, top_signoff
+                window trimmed, setup, slew and hold; 140
+                new nets left unrouted, not usable
+T15a    top     T13 trimmed in a round of its own; stopped  route         n/a         n/a           n/a       0         n/a         top_route
+                on 39 new nets without guides
+T15     top     T13 trimmed (85 ps window) and repaired in  sign-off      +12.8       0             +3.5      0         16,306.5    top_route, top_signoff
+                one round, then 15 SLVT swaps for setup in
+                a second round that routes nothing;
+                SIGNOFF PASS
+T16     top     T15's repair round, the setup round again   sign-off      +1.7        0             +0.9      0         16,306.5    top_signoff
+                on the derated slice views: 23 SLVT swaps,
+                one hold swap to RVT; SIGNOFF PASS
+S10-1G  slice   1.0 GHz, ECO round 2: 28 cells behind the   sign-off      +10.3       0             13.2      0         2,754.7     eco
+                media inputs in SLVT; SIGNOFF PASS
+T16-1G  top     1.0 GHz on S10-1G's derated views, ECO      sign-off      -17.9       -44.5         +0.9    0         16,306.5      eco
+                round 1: 96 SLVT swaps, 2 hold swaps;
+                SIGNOFF FAIL on slack alone
+======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 T6 moved 2,125 of 21,844 SLVT cells with at least 150 ps of slack to the LVT
 cell of the same footprint, which took the SLVT share from 25.5% to 23.0%

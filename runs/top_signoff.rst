@@ -1,5 +1,5 @@
-Top Sign-off Runs T11 and T12
-=============================
+Top Sign-off Record
+===================
 
 1. Run
 ------
@@ -507,3 +507,50 @@ the derates), so at the slice pin the base revision leaves a window of a
 few ps between setup at SS and hold at FF. The round after the repair now
 swaps threshold flavours both ways, within that window
 (``flow/top/setup_vt.tcl``).
+
+11. Run T16
+-----------
+
+T16 is T15's repair round (``build/crowfoot/5_repair.odb``) with the setup
+round run again on the slice's derated views (``flow/top/setup_vt.tcl``, 11
+min on four threads, nothing routed). Before it the top read setup -27.7 ps
+at SS and hold -2.1 ps at FF on those views. The round made 23 SLVT swaps
+for setup (two cells barred, whose own hold would have fallen: the input
+buffers of ``mc4_cmd_ready`` and ``mc7_cmd_ready``) and one swap to a slower
+flavour for hold (``input898`` on ``mc7_wdata_ready``, LVT to RVT, +2.0
+ps); two more were barred by setup. It ended at setup -0.1 ps and hold
+-0.1 ps in its session, both on the media ready inputs of slices 4 and 7,
+with the SLVT share at 21.36%. The count passed (24 cells resized).
+
+``signoff run signoff/crowfoot.toml -j 8 --record --out
+build/signoff/crowfoot-t16``, DRC included, took 89 minutes and ended::
+
+  SIGNOFF PASS crowfoot: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=================  ==========================================================
+Check              Figure
+=================  ==========================================================
+slack              setup +1.7 ps at SS (``mc7_cmd_ready`` into slice 7), hold
+                   +0.9 ps at FF (``mc7_wdata_ready`` into slice 7); TT
+                   setup +115.9 ps, SS hold +17.0 ps
+clocks             clock pin slew 58.7 ps at TT, port register skew 37.2 ps
+                   at SS, mean arrival 523.5 ps at SS, skew 87.9 ps at SS
+electrical         no slew, capacitance or fanout miss
+power, ir          365.2 mW; drop 2.15%
+routing, drc, lvs  0 router violations; 0 DRC violations; LVS passes
+size               74,495 logic cells, 94,793 placed
+=================  ==========================================================
+
+The media ready inputs now lie within 2 ps of failing at both ends, setup
+at SS and hold at FF, at the top's pins of slices 4 and 7. The window
+between the two comes from the slice: its path from ``mc_cmd_ready`` holds
+a 77 ps hold delay cell and 350 ps of logic, and the slice alone meets its
+45% budget with 64.8 ps to spare, which the top takes almost all of (its
+input buffer, the capture clock against the top's mean arrival and the
+derates). The remedy is in the slice (as the 1.0 GHz slice's round 2 does,
+Timing ECO Record, Section 7); it was not applied to the base slice, since a
+changed base slice rebuilds the top from its floorplan.
+
+The flow's own report after the round reads -20.1 ps on the same inputs,
+because it reads the SDC before the extraction, so that the port delays
+count from the unextracted clock arrival; the sign-off reads +1.7 ps.

@@ -11,24 +11,29 @@ copies of the hardened slice `crowfoot_slice`, each with four SRAM macros. The
 base revision targets 962 MHz (1039.5 ps); a 1.0 GHz revision follows by timing
 ECO.
 
-![Routed top, run T15](runs/top_routed.png)
+![Routed top, run T16](runs/top_routed.png)
 
-**Status.** Not signed off as a whole, and release 1.0 has not been made. At
-962 MHz both levels pass the sign-off tool: the slice `crowfoot_slice` (run
-S9) and the top `crowfoot` (run T15, pictured), both SIGNOFF PASS. T15 is
-T13's routed top after two ECO rounds: a clock trim of the earliest branches
-with setup, slew and hold repair, and 15 SLVT swaps for setup. It has setup
-+12.8 ps at SS, hold +3.5 ps at FF, clock pin slew 58.7 ps at TT, and skew
-across both levels of 87.9 ps at SS. One own check fails on it: flat timing
-across both levels misses setup by 7.0 ps at SS in mode func on the media
-ready inputs into slices 4 to 6, which the top's run on the slice views
-passes. The slice's 1.0 GHz revision signs off (S9-1G). The top's 1.0 GHz
-rounds have not been run: T15 read at 1.0 ns misses by 26.7 ps. These runs
-were made stage by stage, not by one `make signoff` from a clean checkout.
-Every miss is listed in `signoff/pending`, `runs/top_signoff.rst` and
-`runs/top_route.rst`. The RTL is frozen at commit `edc9be0` (Crowfoot-RSP
-Specification, Section 12). Each figure below names the run that made it;
-runs are listed in `runs/runs.rst`.
+**Status.** Not signed off as a whole, and release 1.0 has not been made.
+At 962 MHz both levels pass the sign-off tool: the slice `crowfoot_slice`
+(run S9) and the top `crowfoot` (run T16, pictured), both SIGNOFF PASS. T16
+is T13's routed top after the repair round and a closing round of threshold
+swaps, now timed on slice views whose input checks carry the slice's own
+derates: the plain views left them out and were 29.5 ps optimistic at the
+media ready inputs (Top Sign-off Record, Section 10). On those views T16 has
+setup +1.7 ps at SS and hold +0.9 ps at FF, both on the media ready inputs of
+slice 7, whose window between setup and hold the slice leaves at a few ps.
+Flat timing across both levels, an own check, still misses setup there at
+SS; it counts the port budgets from the mean over both levels' registers,
+4.3 ps later than the sign-off's mean over the top's. At 1.0 GHz the slice
+signs off (run S10-1G, two ECO rounds: six return data inverters and 28
+cells behind the media inputs in SLVT). The top's first ECO round (98
+threshold swaps) leaves setup at -17.9 ps on six readout and return buffer
+endpoints (run T16-1G, SIGNOFF FAIL on slack alone); a sizing round was
+written but not run to the end. These runs were made stage by stage, not by
+one `make signoff` from a clean checkout. Every miss is listed in
+`signoff/pending` and the run records under `runs/`. The RTL is frozen at
+commit `edc9be0` (Crowfoot-RSP Specification, Section 12). Each figure below
+names the run that made it; runs are listed in `runs/runs.rst`.
 
 ## Targets and measured results
 
@@ -39,31 +44,31 @@ The table gives every target with its measured figure for both revisions.
 | Egress payload share, 256-byte reads, random 16-byte alignment | at least 85% | 85.85% (bench test=workload, NUM_TAGS 48, S9) | same RTL |
 | Same, 64-byte alignment | (recorded) | 85.87% (bench test=aligned64, S9) | same RTL |
 | Read request to first media command | at most 10 cycles | 9 (bench test=latency, S9) | same RTL |
-| Bench runs | all pass | 14 of 14 items (S9, T15) | 14 of 14 (S9-1G) |
-| Mutants, top draw: all / control | 26 of 30 / 14 of 20 | 27 / 20 (T13) | not run |
-| Mutants, slice draw: all / control | 26 of 30 / 14 of 20 | 26 / 19 (S9) | 26 / 19 (S9-1G) |
+| Bench runs | all pass | 14 of 14 items (S9, T16) | 13 of 13 (S10-1G); top passes (T16-1G) |
+| Mutants, top draw: all / control | 26 of 30 / 14 of 20 | 27 / 20 (T16: 90%, control 100%) | passes (T16-1G) |
+| Mutants, slice draw: all / control | 26 of 30 / 14 of 20 | 26 / 19 (S9) | passes (S10-1G) |
 | Survivors proved unobservable at the ports | (own check) | 9 of 9, slice 103 under the hub's return word limit, assumed (`tests/formal/run_proofs.sh`) | same RTL |
 | Line and branch coverage, both levels | 90% | 100% / 100% (S9, T13) | same RTL |
-| Slice setup / hold slack, extracted, all corners | at least 0 | +6.4 ps (SS) / +13.2 ps (FF) (S9) | +10.3 ps / +13.2 ps, SIGNOFF PASS (S9-1G, ECO round 1, 6 cells resized) |
-| Slice IR drop, fed under the top's M7 straps | at most 0.5% | 0.47% (S9) | 0.486% (S9-1G) |
-| Slice DRC and router violations | 0 | 0 / 0 (S9) | 0 / 0 (S9-1G) |
-| Slice clock latency / skew | 250 ps / 100 ps | 206 ps / 27 ps at SS (S9) | unchanged tree (S9-1G) |
-| Slice utilization | 54% (check allows 2 points) | 55.05% (S9) | 55.05% (S9-1G) |
-| SLVT share, slice / top | at most 25% | 20.3% / 21.35% (S9 / T15) | 20.3% (S9-1G) / not run |
-| Top setup / hold slack, extracted, all corners | at least 0 | +12.8 ps (SS) / +3.5 ps (FF) (T15) | not run; -26.7 ps at SS on T15 read at 1.0 ns |
-| Top slew, max transition 320 ps | no violation | none (electrical PASS, T15) | not run |
-| Top clock pin slew at TT | at most 60 ps | passes, clocks 16 of 16 (T15; T13: 153.2 ps on 6 pins) | not run |
-| Top final netlist against synthesis / RTL | equal | equal / equal (T15) | not run |
-| Top gate-level bench on the final netlist | all pass | pass (T15) | not run |
+| Slice setup / hold slack, extracted, all corners | at least 0 | +6.4 ps (SS) / +13.2 ps (FF) (S9) | +10.3 ps / +13.2 ps, SIGNOFF PASS (S10-1G, ECO rounds 1 and 2, 34 cells resized) |
+| Slice IR drop, fed under the top's M7 straps | at most 0.5% | 0.47% (S9) | ir passes (S10-1G; 0.486% in S9-1G) |
+| Slice DRC and router violations | 0 | 0 / 0 (S9) | 0 / 0 (S10-1G) |
+| Slice clock latency / skew | 250 ps / 100 ps | 206 ps / 27 ps at SS (S9) | unchanged tree (S10-1G) |
+| Slice utilization | 54% (check allows 2 points) | 55.05% (S9) | 55.05% (S10-1G) |
+| SLVT share, slice / top | at most 25% | 20.3% / 21.36% (S9 / T16) | 20.50% / 21.46% (S10-1G / T16-1G) |
+| Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | +1.7 ps (SS) / +0.9 ps (FF) (T16; T15 on plain views +12.8 / +3.5) | -17.9 ps (SS, 6 endpoints) / +0.9 ps (FF) (T16-1G, round 1); -26.7 ps before the rounds |
+| Top slew, max transition 320 ps | no violation | none (electrical PASS, T16) | none (T16-1G) |
+| Top clock pin slew at TT | at most 60 ps | 58.7 ps, clocks pass (T16; T13: 153.2 ps on 6 pins) | 58.7 ps, clocks pass (T16-1G) |
+| Top final netlist against synthesis / RTL | equal | equal / equal (T16) | equal / equal, frozen passes (T16-1G) |
+| Top gate-level bench on the final netlist | all pass | pass (T16) | pass (T16-1G) |
 | Top global-route overflow / busiest spine cut | 0 / 73% planned | 0 / 75.3% of usable tracks (T13) | frozen |
-| Top detailed-route violations | 0 | 0 (T15) | not run |
-| Top routing / DRC / LVS checks | pass | pass / pass, 258 rules, 0 violations / pass (T15) | not run |
-| Top logic cells | 74,000 planned (limit 148,000) | 74,495 (T15, size PASS) | not run |
-| Placed cells, whole design | about 193,000 (first estimate) | 8 x 17,977 slice (S9) + 94,793 top (T15) = 238,609 (estimate in Specification, Section 10.6) | not run |
-| Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um (T15) | frozen |
-| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | 2.15% / 1.89%, with the slice 2.62% / 2.36% (T15) | not run |
-| Flat timing, both levels, all corners and modes | at least 0 | setup -7.0 ps (SS, func, media ready inputs into slices 4 to 6), hold +2.7 ps (FF); TT, FF and shift pass (T15 with S9) | not run |
-| Clock insertion / skew across both levels | 600 ps / 100 ps | 574.3 ps / 87.9 ps at SS, 74.4 at TT, 72.4 at FF (T15 with S9) | not run |
+| Top detailed-route violations | 0 | 0 (T16) | 0 (T16-1G) |
+| Top routing / DRC / LVS checks | pass | pass / pass, 0 violations / pass (T16) | pass / pass, 0 violations / pass (T16-1G) |
+| Top logic cells | 74,000 planned (limit 148,000) | 74,495 (T16, size PASS) | 74,495 (T16-1G) |
+| Placed cells, whole design | about 193,000 (first estimate) | 8 x 17,977 slice (S9) + 94,793 top (T16) = 238,609 (estimate in Specification, Section 10.6) | the same; 98 top and 34 slice cells resized |
+| Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um (T16) | frozen |
+| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | 2.15% / 1.89%, with the slice 2.62% / 2.36% (T15; T16 2.15%) | 2.19%, ir passes (T16-1G) |
+| Flat timing, both levels, all corners and modes | at least 0 | setup -5.3 ps (SS, func, media ready inputs into slices 7 and 4), hold +2.7 ps (FF); TT, FF and shift pass (T16 with S9) | FLAT1G |
+| Clock insertion / skew across both levels | 600 ps / 100 ps | 574.3 ps / 87.9 ps at SS, 74.4 at TT, 72.4 at FF (T16 with S9) | CLK1G |
 
 ![Top level after the clock tree (run T8)](runs/top_clock_tree.png)
 
@@ -98,10 +103,10 @@ protocol models (`apt-get install rumur`, outside CI).
 |---|---|
 | `make ci` | the test command: bench, coverage, mutants, both levels through placement, early sign-off of both levels, the floorplan check, and the scan shift and X-after-reset checks with their bad inputs |
 | `make signoff` | both levels of both revisions from synthesis to GDS, then `signoff run` of all four configurations and the own checks of both revisions (`tests/run_signoff.sh`) |
-| `make slice-abstract` | slice from synthesis to GDS and its LEF and Liberty views for the top |
-| `make top-final` | top from synthesis to GDS on the slice's views, with the repair on the extracted routed top (`make top-repair`) ahead of fill |
+| `make slice-abstract` | slice from synthesis to GDS and its LEF and Liberty views for the top, plain and derated (`abstract/derated`, whose input checks carry the slice's derates) |
+| `make top-final` | top from synthesis to GDS on the slice's views, with the repair on the extracted routed top (`make top-repair`) ahead of fill; its closing round and final stage read the derated views |
 | `make slice-1g-abstract` | 1.0 GHz slice: a copy of the routed base slice, the ECO rounds with their counts, fill, extraction, GDS and views |
-| `make top-1g-final` | 1.0 GHz top, the same on the 1.0 GHz slice views (not yet run) |
+| `make top-1g-final` | 1.0 GHz top, the same on the 1.0 GHz slice's derated views (round 1 run, T16-1G) |
 | `make eco-count-test` | a bad round that moves a flop, which the ECO count must fail (about 40 min on three threads) |
 | `make views` | hand-off views of both revisions and levels (below) |
 | `make model` | protocol models |
@@ -139,7 +144,7 @@ committed.
 |---|---|
 | `<level>.gds` | layout, the top with the slice layout of its revision |
 | `<level>.lef` | abstract with pins and obstructions |
-| `<level>_<corner>.lib` | timing model at SS, TT and FF, mode `func`, one corner a session |
+| `<level>_<corner>.lib` | timing model at SS, TT and FF, mode `func`, one corner a session, its input checks carrying the level's own derates |
 | `<level>.v` | final netlist |
 | `<level>_<corner>.spef` | parasitics at SS, TT and FF (ASAP7 has one rule set, so they are equal) |
 | `<level>.<mode>.<corner>.sdc` | stand-alone SDC of mode `func` and `shift`, port delays resolved to numbers |
@@ -152,14 +157,27 @@ supply for chip integration.
 ## Open items
 
 See `signoff/pending`, the Crowfoot-RSP Specification, Section 13, and the
-closure findings C-1 to C-9 of the design review. The top's clock gates
-arrive up to 143 ps apart on the routed T13 layout while each gate's flops lie
-within a few ps. The repair stage delays the earliest branches on the
-extracted arrivals and repairs setup, slew and hold in one ECO round; its
-setup repair reads the edited nets without extraction (T15: +10.7 ps there,
--27.7 ps routed), so a second round of threshold swaps, which routes
-nothing, repairs setup on the round's own extraction. The top's 1.0
-GHz revision (`make top-1g-final`, `signoff/crowfoot_1g.toml`) has not been
-run, and no clean-checkout `make signoff` or release run was made. The slice
-meets its utilization check at 55.05% but not 54%. `NUM_TAGS` is 48, the
-smallest count that keeps the payload target.
+closure findings C-1 to C-9 of the design review.
+
+- Flat timing of the base misses setup by 5.3 ps at SS on the media ready
+  inputs. The top's sign-off on the derated views passes them by 1.7 ps, and
+  hold by 0.9 ps: the base slice's path behind these pins leaves the top a
+  window of a few ps, and the slice alone has 64.8 ps of setup there that the
+  top almost all takes. The 1.0 GHz slice's round 2 widens it by SLVT swaps
+  behind the media inputs; the base slice was not given that round, since a
+  changed base slice rebuilds the top from its floorplan.
+- Flat timing counts the port budgets from the mean clock arrival over both
+  levels' registers, the sign-off over the top's alone (4.3 ps apart at SS
+  on T16). The specification's wording does not settle which is meant.
+- The top was placed, clocked, routed and repaired on the plain slice views,
+  whose input checks lack the slice's derates; only its closing round, final
+  stage and sign-off read the derated views.
+- The top's 1.0 GHz revision misses setup by 17.9 ps after round 1 (T16-1G).
+  The resizer could not run on the ECO database (RSZ-0074 with the
+  incremental global route started first, a crash in the global router's
+  callback without it); a sizing round by the project's own swap loop
+  (`eco/top_round2.tcl`) and a closing swap round (`eco/top_round3.tcl`)
+  are written, and are not yet in the rounds that `make top-1g-final` runs.
+- No clean-checkout `make signoff` and no release run was made.
+- The slice meets its utilization check at 55.05% but not 54%.
+- `NUM_TAGS` is 48, the smallest count that keeps the payload target.
