@@ -370,10 +370,31 @@ setup -0.6 ps and hold -0.1 ps in its session, with 23 nets to route again
 thresholds on round 2's extraction, both ways. Neither is yet in the list of
 rounds that ``make top-1g-final`` runs, and neither has been signed off.
 
-Flat timing and the clock insertion check of the 1.0 GHz revision read the
-sign-off runs of S10-1G and T16-1G (Section 11 gives their figures where
-they were run).
+Flat timing of the 1.0 GHz revision fails on the same paths as its
+sign-off (Section 11).
 
-The six inverters of slice round 1 shorten the return data at FF by up to
-5.0 ps; flat hold of the top with the 1.0 GHz slice passes or fails by the
-figure of Section 11.
+11. Own checks of the 1.0 GHz revision
+--------------------------------------
+
+The own checks were run on the layouts of S10-1G and T16-1G, the flat ones
+on their sign-off runs' netlists and parasitics (as ``tests/run_signoff.sh``
+runs them):
+
+==================  ======  =====================================================
+Check               Result  Figure
+==================  ======  =====================================================
+Flat timing         FAIL    setup -17.9 ps at SS in mode func, on the readout's
+                            reservation registers, the paths of the sign-off's
+                            slack miss; TT, FF and mode shift pass; hold +2.7 ps
+                            at FF (slice 6's ``sp_done_tag`` into its return
+                            stage); the media inputs no longer appear
+Clock insertion     PASS    574.3 ps, skew 87.9 ps at SS, 74.4 ps at TT, 72.4 ps
+                            at FF (as the base: no clock cell changed)
+Outline             PASS    die and slice utilization (55.05%) as the base
+SLVT share          PASS    20.50% in the slice, 21.46% in the top
+==================  ======  =====================================================
+
+Flat timing and the top's sign-off on the derated views now agree on the
+1.0 GHz top: both read -17.9 ps on the same hub paths, and the slice inputs
+pass in both. The six inverters of slice round 1 left flat hold at FF at
++2.7 ps, as in the base.

@@ -67,8 +67,8 @@ The table gives every target with its measured figure for both revisions.
 | Placed cells, whole design | about 193,000 (first estimate) | 8 x 17,977 slice (S9) + 94,793 top (T16) = 238,609 (estimate in Specification, Section 10.6) | the same; 98 top and 34 slice cells resized |
 | Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um (T16) | frozen |
 | Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | 2.15% / 1.89%, with the slice 2.62% / 2.36% (T15; T16 2.15%) | 2.19%, ir passes (T16-1G) |
-| Flat timing, both levels, all corners and modes | at least 0 | setup -5.3 ps (SS, func, media ready inputs into slices 7 and 4), hold +2.7 ps (FF); TT, FF and shift pass (T16 with S9) | FLAT1G |
-| Clock insertion / skew across both levels | 600 ps / 100 ps | 574.3 ps / 87.9 ps at SS, 74.4 at TT, 72.4 at FF (T16 with S9) | CLK1G |
+| Flat timing, both levels, all corners and modes | at least 0 | setup -5.3 ps (SS, func, media ready inputs into slices 7 and 4), hold +2.7 ps (FF); TT, FF and shift pass (T16 with S9) | setup -17.9 ps (SS, func, the readout paths of the top's slack miss; the media inputs pass), hold +2.7 ps (FF); TT, FF and shift pass (T16-1G with S10-1G) |
+| Clock insertion / skew across both levels | 600 ps / 100 ps | 574.3 ps / 87.9 ps at SS, 74.4 at TT, 72.4 at FF (T16 with S9) | 574.3 ps / 87.9 ps at SS, 74.4 at TT, 72.4 at FF (T16-1G with S10-1G) |
 
 ![Top level after the clock tree (run T8)](runs/top_clock_tree.png)
 
@@ -101,7 +101,7 @@ protocol models (`apt-get install rumur`, outside CI).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, both levels through placement, early sign-off of both levels, the floorplan check, and the scan shift and X-after-reset checks with their bad inputs |
+| `make ci` | the test command: bench, coverage, mutants, both levels through placement, early sign-off of both levels, the floorplan check, and the scan shift and X-after-reset checks with their bad inputs (`.ci/run` on a clean clone with an empty HOME at commit `774d696`: 9 of 9 steps passed in 35.8 min, niced beside other runs) |
 | `make signoff` | both levels of both revisions from synthesis to GDS, then `signoff run` of all four configurations and the own checks of both revisions (`tests/run_signoff.sh`) |
 | `make slice-abstract` | slice from synthesis to GDS and its LEF and Liberty views for the top, plain and derated (`abstract/derated`, whose input checks carry the slice's derates) |
 | `make top-final` | top from synthesis to GDS on the slice's views, with the repair on the extracted routed top (`make top-repair`) ahead of fill; its closing round and final stage read the derated views |
