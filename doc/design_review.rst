@@ -177,7 +177,11 @@ C-5    Hold -8.5 ps at FF on mc0_wdata_ready into    The slice's 445 ps path beh
        slice 0; flat setup -27.5 ps at SS into       (148 flops) and the reference register    setup at SS and +38.6 ps hold at FF flat;
        slice 7 (T11).                                off the mean. Slice repair with the       mc_wdata_ready no longer misses. T15: top
                                                      input 80 ps late (S9), and C-3; hold      hold +3.5 ps at FF, flat hold +2.7 ps at
-                                                     repair after the route.                   FF; mc0_rdata[51] passes. Fixed.
+                                                     repair after the route.                   FF; mc0_rdata[51] passes. T16 on the
+                                                                                               derated views: +1.7 ps setup and +0.9
+                                                                                               ps hold at slice 7's media ready pins,
+                                                                                               a window the base slice leaves. Fixed,
+                                                                                               narrow.
 C-6    Flat hold -8.7 ps at FF from slice 6's        Views read the SPEF again after the SDC   T15 with S9: slice to top hold +2.7 ps at
        replay_write_data into the top, which the     (the 5 fF load was counted twice, 6.2     FF flat. Flat setup -7.0 ps at SS on
        top passes on the slice views (T11).          ps) and take 16 ps of clock slew; the     mc6_cmd_ready where the views read +29.4

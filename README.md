@@ -22,15 +22,19 @@ derates: the plain views left them out and were 29.5 ps optimistic at the
 media ready inputs (Top Sign-off Record, Section 10). On those views T16 has
 setup +1.7 ps at SS and hold +0.9 ps at FF, both on the media ready inputs of
 slice 7, whose window between setup and hold the slice leaves at a few ps.
-Flat timing across both levels, an own check, still misses setup there at
-SS; it counts the port budgets from the mean over both levels' registers,
-4.3 ps later than the sign-off's mean over the top's. At 1.0 GHz the slice
+Flat timing across both levels, an own check, still misses setup there by
+5.3 ps at SS; it counts the port budgets from the mean over both levels'
+registers, 4.3 ps later than the sign-off's mean over the top's. At 1.0 GHz the slice
 signs off (run S10-1G, two ECO rounds: six return data inverters and 28
 cells behind the media inputs in SLVT). The top's first ECO round (98
 threshold swaps) leaves setup at -17.9 ps on six readout and return buffer
-endpoints (run T16-1G, SIGNOFF FAIL on slack alone); a sizing round was
-written but not run to the end. These runs were made stage by stage, not by
-one `make signoff` from a clean checkout. Every miss is listed in
+endpoints (run T16-1G, SIGNOFF FAIL on slack alone), and flat timing fails on
+the same paths; a sizing round was written but not run to the end. These
+runs were made stage by stage, not by one `make signoff` from a clean
+checkout. Their layouts were built with the flow scripts of commit
+`88cbb65`, T16-1G with top round 1 alone, as the round list of the present
+commit has it; the later commits changed records, that list and one script
+whose re-runs wrote the same databases byte for byte. Every miss is listed in
 `signoff/pending` and the run records under `runs/`. The RTL is frozen at
 commit `edc9be0` (Crowfoot-RSP Specification, Section 12). Each figure below
 names the run that made it; runs are listed in `runs/runs.rst`.
