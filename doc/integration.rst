@@ -395,8 +395,10 @@ Constraints  SDC       mode, ``func`` and ``shift``
 ===========  ========  ================================
 
 The Liberty views' input checks carry the level's own derates, as the
-slice's derated set does (Section 9.1). Both levels' views are written from
-the routed databases of each revision.
+slice's derated set does (Section 9.1): in the top's view of run T16 at SS
+3,568 check values were raised, at most by 43.7 ps (``fab_rsp_ready``).
+Both levels' views are written from the routed databases of each revision:
+T16 with S9, and T16-1G with S10-1G.
 
 10. Open Items
 ==============

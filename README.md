@@ -142,7 +142,10 @@ below. Each was seen to fail on a bad input, kept as a self-test or under
 `make views` builds the views of both levels from the routed databases into
 `build/views/<revision>/<level>/`, with the revision `962mhz` or `1ghz`
 (`make views-1ghz-crowfoot_slice` builds one part). They are built, not
-committed.
+committed. They were built from T16 with S9 and from T16-1G with S10-1G; a
+top's Liberty view took 33 to 42 min a corner on two threads beside other
+runs; its derating searches the worst path of each input eight
+times (rise and fall, setup and hold, with and without the derates).
 
 | File | Contents |
 |---|---|
@@ -182,6 +185,12 @@ closure findings C-1 to C-9 of the design review.
   callback without it); a sizing round by the project's own swap loop
   (`eco/top_round2.tcl`) and a closing swap round (`eco/top_round3.tcl`)
   are written, and are not yet in the rounds that `make top-1g-final` runs.
-- No clean-checkout `make signoff` and no release run was made.
+- No clean-checkout `make signoff` was made. `signoff run --release` was run
+  on the two slice configurations only, into folders of their own: SIGNOFF
+  PASS for `crowfoot_slice` (28 passed) and `crowfoot_slice_1g` (30 passed,
+  its record check comparing 17 figures with S10-1G), about 42 min each on
+  three cores. The top configurations were not run with `--release`: the
+  1.0 GHz top fails, and the base's own flat check is open, so release 1.0
+  is not signed off.
 - The slice meets its utilization check at 55.05% but not 54%.
 - `NUM_TAGS` is 48, the smallest count that keeps the payload target.
