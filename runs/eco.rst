@@ -364,11 +364,23 @@ The top's 1.0 GHz revision is not signed off: round 1 leaves setup at
 -17.9 ps on six endpoints (run T16-1G). A sizing round,
 ``eco/top_round2.tcl``, sizes the cells on each late endpoint's worst path
 one drive step up, same function and threshold, by the swap loop of
-``eco/vt_swap.tcl``; a trial on round 1's database made 9 resizes and read
-setup -0.6 ps and hold -0.1 ps in its session, with 23 nets to route again
-(and the 536 scan enable nets). ``eco/top_round3.tcl`` then swaps
-thresholds on round 2's extraction, both ways. Neither is yet in the list of
-rounds that ``make top-1g-final`` runs, and neither has been signed off.
+``eco/vt_swap.tcl``, and ``eco/top_round3.tcl`` then swaps thresholds on
+round 2's extraction, both ways. Both were run after the records above, by
+``make top-1g-final`` with the three rounds named on its command line:
+
+- Round 2 made 9 resizes on 17 endpoints under 5 ps (``OR4x1`` to ``OR4x2``
+  in the packer, ``BUFx4f``/``BUFx6f`` repeaters one step up, a ``NOR2x1``
+  to ``NOR2x2`` in the readout) and read setup -0.6 ps and hold -0.1 ps in
+  its session; 2 cells moved in legalization (count: 11 cells, 0.01%, no
+  flop). Its 23 changed nets and the 536 scan enable nets were routed again
+  in 129 min on eight threads (one restart on DRT-1231), ending with 0
+  violations.
+- Round 3 read round 2's extraction at setup +1.5 ps and hold +0.2 ps,
+  made 4 SLVT swaps on the 4 endpoints under 5 ps, and read setup +3.2 ps
+  and hold +0.2 ps in its session (SLVT 21.46%).
+
+Neither round has been signed off, and the round list of ``flow/eco.mk``
+still holds round 1 alone.
 
 Flat timing of the 1.0 GHz revision fails on the same paths as its
 sign-off (Section 11).

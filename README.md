@@ -29,7 +29,9 @@ signs off (run S10-1G, two ECO rounds: six return data inverters and 28
 cells behind the media inputs in SLVT). The top's first ECO round (98
 threshold swaps) leaves setup at -17.9 ps on six readout and return buffer
 endpoints (run T16-1G, SIGNOFF FAIL on slack alone), and flat timing fails on
-the same paths; a sizing round was written but not run to the end. These
+the same paths; a sizing round and a closing swap round, run after these
+records, read setup +3.2 ps and hold +0.2 ps in their session and are not
+yet signed off (Timing ECO Record, Section 10). These
 runs were made stage by stage, not by one `make signoff` from a clean
 checkout. Their layouts were built with the flow scripts of commit
 `88cbb65`, T16-1G with top round 1 alone, as the round list of the present
@@ -184,7 +186,9 @@ closure findings C-1 to C-9 of the design review.
   incremental global route started first, a crash in the global router's
   callback without it); a sizing round by the project's own swap loop
   (`eco/top_round2.tcl`) and a closing swap round (`eco/top_round3.tcl`)
-  are written, and are not yet in the rounds that `make top-1g-final` runs.
+  were run (9 resizes, then 4 SLVT swaps; +3.2 ps setup and +0.2 ps hold in
+  the session) but not signed off, and are not yet in the rounds that
+  `make top-1g-final` runs.
 - No clean-checkout `make signoff` was made. `signoff run --release` was run
   on the two slice configurations only, into folders of their own: SIGNOFF
   PASS for `crowfoot_slice` (28 passed) and `crowfoot_slice_1g` (30 passed,
