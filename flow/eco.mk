@@ -113,7 +113,7 @@ slice-1g-abstract: slice-1g-final
 # The top reads the 1.0 GHz slice's derated views and its GDS.
 ECO_TOP_BASE      = build/crowfoot
 ECO_TOP_BUILD    ?= build/crowfoot_1g
-ECO_TOP_ROUNDS   ?= eco/top_round1.tcl
+ECO_TOP_ROUNDS   ?= eco/top_round1.tcl eco/top_round2.tcl eco/top_round3.tcl
 ECO_TOP_FUNC      = constraints/crowfoot.func_1g.sdc
 ECO_TOP_SDC       = $(ECO_TOP_FUNC) $(TOP_SDC_SHIFT) constraints/crowfoot.common.sdc
 ECO_TOP_VIEWS     = $(ECO_SLICE_BUILD)/abstract/derated
