@@ -39,7 +39,7 @@ ECO_SLICE_ENV     = FLOW_HOME=$(FLOW_HOME) \
 
 ECO_SLICE_GDS     = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: slice-1g-start slice-1g-eco slice-1g-final slice-1g-abstract \
+.PHONY: slice-1g-start slice-1g-eco slice-1g-final slice-1g-abstract slice-close \
         top-1g-start top-1g-eco top-1g-final eco-count-test
 
 # ============================================================================
@@ -74,37 +74,83 @@ endef
 # Slice
 # ============================================================================
 
-slice-1g-start:
-	@$(RUN_STAGE) start $(ECO_SLICE_BUILD)/6_0_start.odb $(ECO_SLICE_BUILD)/logs/6_0_start.log \
+# A slice made by rounds starts from a copy of the base slice's routed
+# database and SPEF, goes through the flow's final stage and GDS after its
+# last round, and has views of its own: LEF, the plain Liberty of each
+# corner in a session of its own (with several corners loaded, every view
+# would get the slow corner's clock to output), then the derated set.
+# Arguments: build folder, SDC files, environment.
+define slice_round_start
+	@$(RUN_STAGE) start $(1)/6_0_start.odb $(1)/logs/6_0_start.log \
 	  $(ECO_SLICE_BASE)/6_final.odb $(ECO_SLICE_BASE)/6_final.spef -- \
-	  sh -c 'cp $(ECO_SLICE_BASE)/6_final.spef $(ECO_SLICE_BUILD)/6_0_start.spef && \
-	    cp $(ECO_SLICE_BASE)/6_final.odb $(ECO_SLICE_BUILD)/6_0_start.odb'
+	  sh -c 'cp $(ECO_SLICE_BASE)/6_final.spef $(1)/6_0_start.spef && \
+	    cp $(ECO_SLICE_BASE)/6_final.odb $(1)/6_0_start.odb'
+endef
+
+define slice_round_final
+	@$(RUN_STAGE) final $(1)/6_final.odb $(1)/logs/6_final.log \
+	  $(1)/5_route.odb $(2) $(SLICE_COMMON) flow/common/final.tcl -- \
+	  env $(3) $(ECO_OPENROAD) flow/common/final.tcl
+	@$(RUN_STAGE) gds $(1)/6_final.gds $(1)/logs/6_gds.log \
+	  $(1)/6_final.odb flow/common/stream_gds.sh -- \
+	  flow/common/stream_gds.sh $(SLICE) $(1) "$(SLICE_LEFS)" "$(ECO_SLICE_GDS)"
+endef
+
+define slice_round_views
+	@$(RUN_STAGE) abstract-lef $(1)/abstract/$(SLICE).lef $(1)/logs/7_abstract_lef.log \
+	  $(1)/6_final.odb $(2) $(SLICE_COMMON) flow/slice/abstract.tcl -- \
+	  env $(3) CORNER=SS VIEW=lef ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(1)/abstract \
+	    $(ECO_OPENROAD) flow/slice/abstract.tcl
+	@for corner in SS TT FF; do \
+	  $(RUN_STAGE) abstract-$$corner $(1)/abstract/$(SLICE)_$$corner.lib \
+	    $(1)/logs/7_abstract_$$corner.log \
+	    $(1)/6_final.odb $(2) $(SLICE_COMMON) flow/slice/abstract.tcl -- \
+	    env $(3) CORNER=$$corner VIEW=lib ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(1)/abstract \
+	      $(ECO_OPENROAD) flow/slice/abstract.tcl || exit 1; \
+	done
+	$(call slice_derated_views,$(1),$(2),$(3),$(ECO_OPENROAD),$(1)/abstract)
+endef
+
+slice-1g-start:
+	$(call slice_round_start,$(ECO_SLICE_BUILD))
 
 slice-1g-eco: slice-1g-start
 	$(call eco_rounds,$(ECO_SLICE_BUILD),$(ECO_SLICE_ROUNDS),$(ECO_SLICE_ENV),$(ECO_SLICE_SDC) $(SLICE_COMMON),$(ECO_OPENROAD))
 
 slice-1g-final: slice-1g-eco
-	@$(RUN_STAGE) final $(ECO_SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/logs/6_final.log \
-	  $(ECO_SLICE_BUILD)/5_route.odb $(ECO_SLICE_SDC) $(SLICE_COMMON) flow/common/final.tcl -- \
-	  env $(ECO_SLICE_ENV) $(ECO_OPENROAD) flow/common/final.tcl
-	@$(RUN_STAGE) gds $(ECO_SLICE_BUILD)/6_final.gds $(ECO_SLICE_BUILD)/logs/6_gds.log \
-	  $(ECO_SLICE_BUILD)/6_final.odb flow/common/stream_gds.sh -- \
-	  flow/common/stream_gds.sh $(SLICE) $(ECO_SLICE_BUILD) "$(SLICE_LEFS)" "$(ECO_SLICE_GDS)"
+	$(call slice_round_final,$(ECO_SLICE_BUILD),$(ECO_SLICE_SDC),$(ECO_SLICE_ENV))
 
-# Each corner's timing view in a session of its own, as for the base
 slice-1g-abstract: slice-1g-final
-	@$(RUN_STAGE) abstract-lef $(ECO_SLICE_BUILD)/abstract/$(SLICE).lef $(ECO_SLICE_BUILD)/logs/7_abstract_lef.log \
-	  $(ECO_SLICE_BUILD)/6_final.odb $(ECO_SLICE_SDC) $(SLICE_COMMON) flow/slice/abstract.tcl -- \
-	  env $(ECO_SLICE_ENV) CORNER=SS VIEW=lef ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(ECO_SLICE_BUILD)/abstract \
-	    $(ECO_OPENROAD) flow/slice/abstract.tcl
-	@for corner in SS TT FF; do \
-	  $(RUN_STAGE) abstract-$$corner $(ECO_SLICE_BUILD)/abstract/$(SLICE)_$$corner.lib \
-	    $(ECO_SLICE_BUILD)/logs/7_abstract_$$corner.log \
-	    $(ECO_SLICE_BUILD)/6_final.odb $(ECO_SLICE_SDC) $(SLICE_COMMON) flow/slice/abstract.tcl -- \
-	    env $(ECO_SLICE_ENV) CORNER=$$corner VIEW=lib ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(ECO_SLICE_BUILD)/abstract \
-	      $(ECO_OPENROAD) flow/slice/abstract.tcl || exit 1; \
-	done
-	$(call slice_derated_views,$(ECO_SLICE_BUILD),$(ECO_SLICE_SDC),$(ECO_SLICE_ENV),$(ECO_OPENROAD),$(ECO_SLICE_BUILD)/abstract)
+	$(call slice_round_views,$(ECO_SLICE_BUILD),$(ECO_SLICE_SDC),$(ECO_SLICE_ENV))
+
+# ============================================================================
+# Closing round of the base slice
+# ============================================================================
+
+# The base slice (run S9) leaves the top a window of a few ps on the media
+# ready inputs. Its closing round (eco/slice_close.tcl) swaps thresholds
+# behind those inputs on a copy of the routed slice, with the base's
+# constraints. A threshold swap keeps every pin, footprint and wire, so the
+# slice's LEF is unchanged and the top's placement, tree, routing and
+# closing round, made on the views of the routed slice, stand. The base's
+# sign-off of both levels, the top's GDS and the hand-off views read the
+# closed slice. The 1.0 GHz slice starts from the routed slice before this
+# round; its own round 2 swaps the same cells and more.
+SLICE_CLOSED     ?= build/crowfoot_slice_closed
+SLICE_CLOSE_ENV   = FLOW_HOME=$(FLOW_HOME) \
+                    LEVEL=$(SLICE) \
+                    BUILD_DIR=$(SLICE_CLOSED) \
+                    "VT_LIST=LVT RVT SLVT" \
+                    "MACROS=fakeram_256x128 fakeregfile_64x64" \
+                    FUNC_SDC=$(SLICE_SDC_FUNC) \
+                    SHIFT_SDC=$(SLICE_SDC_SHIFT) \
+                    TOP_ROUTING_LAYER=M6
+
+slice-close: slice-final
+	$(call slice_round_start,$(SLICE_CLOSED))
+	$(call eco_rounds,$(SLICE_CLOSED),eco/slice_close.tcl,$(SLICE_CLOSE_ENV),$(SLICE_SDC) $(SLICE_COMMON),$(ECO_OPENROAD))
+	$(call slice_round_final,$(SLICE_CLOSED),$(SLICE_SDC),$(SLICE_CLOSE_ENV))
+	$(call slice_round_views,$(SLICE_CLOSED),$(SLICE_SDC),$(SLICE_CLOSE_ENV))
 
 # ============================================================================
 # Top

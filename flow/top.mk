@@ -194,8 +194,11 @@ top-repair: top-route
 TOP_LEFS         = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                    $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $$slice_lef
+# The GDS holds the closed slice (the routed slice after its closing round,
+# flow/eco.mk), whose LEF is the routed slice's.
+TOP_SLICE_GDS    = $(SLICE_CLOSED)/6_final.gds
 TOP_GDS          = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-                   build/crowfoot_slice/6_final.gds
+                   $(TOP_SLICE_GDS)
 
 top-final: top-repair
 	@$(TOP_CLOSING_VIEWS); \
@@ -204,7 +207,7 @@ top-final: top-repair
 	  env $(TOP_ENV) ROUTED_DB=$(TOP_BUILD)/5_setup_vt.odb $(OPENROAD) flow/common/final.tcl
 	@$(TOP_SLICE_VIEWS); \
 	$(RUN_STAGE) gds $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/logs/6_gds.log \
-	  $(TOP_BUILD)/6_final.odb build/crowfoot_slice/6_final.gds flow/common/stream_gds.sh -- \
+	  $(TOP_BUILD)/6_final.odb $(TOP_SLICE_GDS) flow/common/stream_gds.sh -- \
 	  flow/common/stream_gds.sh $(TOP) $(TOP_BUILD) "$(TOP_LEFS)" "$(TOP_GDS)"
 
 # Picture of the routed top for the run records

@@ -88,7 +88,8 @@ on three egress scan inputs (-2.0 to -3.2 ps).
 ---------
 
 The rounds made so far are listed below. Slack is from the recorded sign-off
-run of the round's final layout. For slice round 1, TNS and the SLVT share
+run of the round's final layout; top round 2 was not signed off alone, and
+its figures in brackets are read in its own session. For slice round 1, TNS and the SLVT share
 are from ``eco/timing.tcl`` on the same layout with the sign-off SPEF; for
 the later rounds TNS is the sign-off's total of the misses and the SLVT
 share the round's own count. The cell counts are from
@@ -101,6 +102,8 @@ Round  Level  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Resized  Added  Moved  S
 1      slice  +10.3      0          +13.2     0         6        0      0      20.35%   PASS (S9-1G)
 2      slice  +10.3      0          +13.2     0         28       0      0      20.50%   PASS (S10-1G)
 1      top    -17.9      -44.5      +0.9      0         98       0      0      21.46%   FAIL (T16-1G)
+2      top    (-0.6)     (-0.6)     (-0.1)    0         9        0      2      21.46%   not run alone
+3      top    +3.2       0          +1.6      0         4        0      0      21.46%   PASS (T17-1G)
 =====  =====  =========  =========  ========  ========  =======  =====  =====  =======  ==============
 
 4. Slice round 1
@@ -357,16 +360,17 @@ and the base's repair round changed that net), and without it, its first
 pin swap and then its first resize crashed in the global router's net
 callback (``grt::GlobalRouter::addDirtyNet``, signal 11).
 
-10. Not run and open
---------------------
+10. Top rounds 2 and 3, run T17-1G
+----------------------------------
 
-The top's 1.0 GHz revision is not signed off: round 1 leaves setup at
--17.9 ps on six endpoints (run T16-1G). A sizing round,
-``eco/top_round2.tcl``, sizes the cells on each late endpoint's worst path
-one drive step up, same function and threshold, by the swap loop of
-``eco/vt_swap.tcl``, and ``eco/top_round3.tcl`` then swaps thresholds on
-round 2's extraction, both ways. Both were run after the records above, by
-``make top-1g-final`` with the three rounds named on its command line:
+Round 1 left setup at -17.9 ps on six endpoints, which needed a larger drive
+rather than a lower threshold. Round 2 (``eco/top_round2.tcl``) sizes the
+cells on each late endpoint's worst path one drive step up, same function
+and threshold, by the swap loop of ``eco/vt_swap.tcl``, since the resizer
+could not run on the ECO database (Section 9). Round 3
+(``eco/top_round3.tcl``) then swaps thresholds on round 2's routed
+extraction, both ways, and routes nothing. ``make top-1g-final`` runs the
+three rounds (``ECO_TOP_ROUNDS`` in ``flow/eco.mk``).
 
 - Round 2 made 9 resizes on 17 endpoints under 5 ps (``OR4x1`` to ``OR4x2``
   in the packer, ``BUFx4f``/``BUFx6f`` repeaters one step up, a ``NOR2x1``
@@ -375,15 +379,45 @@ round 2's extraction, both ways. Both were run after the records above, by
   flop). Its 23 changed nets and the 536 scan enable nets were routed again
   in 129 min on eight threads (one restart on DRT-1231), ending with 0
   violations.
-- Round 3 read round 2's extraction at setup +1.5 ps and hold +0.2 ps,
-  made 4 SLVT swaps on the 4 endpoints under 5 ps, and read setup +3.2 ps
-  and hold +0.2 ps in its session (SLVT 21.46%).
+- Round 3 read round 2's extraction at setup +1.5 ps and hold +0.2 ps, made
+  4 SLVT swaps on the 4 endpoints under 5 ps, and read setup +3.2 ps and
+  hold +0.2 ps in its session (SLVT 21.46%; count: 4 cells, no flop).
 
-Neither round has been signed off, and the round list of ``flow/eco.mk``
-still holds round 1 alone.
+The route session's own reading after each of the two rounds was setup
+-9.1 ps (TNS -31.9 ps): that session reads the SDC before the extraction,
+so its port paths count from unextracted clock arrivals, as the flow's
+final report does (Top Sign-off Record, Section 11).
 
-Flat timing of the 1.0 GHz revision fails on the same paths as its
-sign-off (Section 11).
+``signoff run signoff/crowfoot_1g.toml -j 8 --record`` on round 3's layout
+(run T17-1G, 161 min on eight cores beside the base's runs, DRC ending
+last) ended with:
+
+::
+
+  SIGNOFF PASS crowfoot_1g: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+========================  ======================================================
+Check                     Figure
+========================  ======================================================
+slack                     setup +3.2 ps at SS (return stage 3's ``q[128]`` to
+                          ``u_readout_issue/reserved[7][3]``), hold +1.6 ps at
+                          FF (``mc7_wdata_ready`` into slice 7); TT setup
+                          +106.3 ps, SS hold +17.4 ps
+clocks                    clock pin slew 58.9 ps at TT, skew 87.8 ps at SS, port
+                          register skew 37.1 ps at SS, mean arrival 523.8 ps
+electrical                no slew, capacitance or fanout miss (worst slew 287 ps
+                          at SS against 320 ps)
+frozen                    ports, logic, clock tree, pins, pin order and outline
+                          unchanged; 111 cells resized, 2 moved, none added or
+                          removed, 2,072 nets routed again (rounds 1 to 3)
+power, ir                 373.0 mW; drop 2.19% on VDD, 1.93% on VSS
+routing, drc, lvs         pass; 0 DRC violations (258 rules); LVS passes
+========================  ======================================================
+
+The 1.0 GHz top is signed off. Its setup margin is thin (+3.2 ps, the
+readout's reservation registers fed from return stage 3), and so is hold
+at FF on the media ready inputs (+1.6 ps), the window that the 1.0 GHz
+slice leaves there.
 
 11. Own checks of the 1.0 GHz revision
 --------------------------------------

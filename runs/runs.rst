@@ -55,9 +55,15 @@ T16     top     T15's repair round, the setup round again   sign-off      +1.7  
                 one hold swap to RVT; SIGNOFF PASS
 S10-1G  slice   1.0 GHz, ECO round 2: 28 cells behind the   sign-off      +10.3       0             13.2      0         2,754.7     eco
                 media inputs in SLVT; SIGNOFF PASS
-T16-1G  top     1.0 GHz on S10-1G's derated views, ECO      sign-off      -17.9       -44.5         +0.9    0         16,306.5      eco
+T16-1G  top     1.0 GHz on S10-1G's derated views, ECO      sign-off      -17.9       -44.5         +0.9      0         16,306.5    eco
                 round 1: 96 SLVT swaps, 2 hold swaps;
                 SIGNOFF FAIL on slack alone
+T17-1G  top     T16-1G with ECO rounds 2 (9 cells one      sign-off      +3.2        0             +1.6      0         16,306.9    eco
+                drive step up, routed) and 3 (4 SLVT
+                swaps); SIGNOFF PASS
+S11     slice   S9 with a closing round: 5 cells behind     sign-off      +6.4        0             13.2      0         2,754.7     slice_signoff
+                the media ready inputs in SLVT; SIGNOFF
+                PASS
 ======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 T6 moved 2,125 of 21,844 SLVT cells with at least 150 ps of slack to the LVT

@@ -255,3 +255,44 @@ cell that the extra hold on the return outputs put there, so the 6.4 ps is
 what the top's hold margin costs the slice. The top's check of the scan
 chains with the S9 slice report was not run, since the top has not been
 built on the S9 views.
+
+7. Closing round on the media ready inputs, run S11
+---------------------------------------------------
+
+S9 meets its own 45% budget on the media ready inputs with about 65 ps to
+spare, but the top takes almost all of it: the die pin, the top's input
+buffers and the capture clock counted against the mean arrival over both
+levels. Flat timing of the base top (run T16 with S9) read setup -5.3 ps at
+SS on ``mc7_cmd_ready`` into ``u_write_stage.pending_last[0][1]``, and the
+top's sign-off on the slice views +1.7 ps (Top Sign-off Record, Section 11).
+
+The closing round (``eco/slice_close.tcl``, ``make slice-close``) runs on a
+copy of the routed slice with the base constraints, as a timing ECO round
+does (``eco/round.tcl``): it swaps cells to SLVT on the paths from the media
+inputs until every endpoint reached from them has 80 ps of setup at SS on
+those paths alone, the cell that gains most first, with the SLVT share under
+24% and the slice's hold above 3 ps. It found 74 endpoints under 80 ps and
+made 5 swaps in 93 s on three threads (extraction and routing check
+included, 3 min)::
+
+  slice closing round: swap _21373_   OR3x1_ASAP7_75t_R  -> OR3x1_ASAP7_75t_SL  for u_write_stage.pending_last[0][1]$_DFFE_PP_/D +23.4 ps
+  slice closing round: swap _20935_   OR3x1_ASAP7_75t_R  -> OR3x1_ASAP7_75t_SL  for u_write_stage.pending_last[0][1]$_DFFE_PP_/D +22.2 ps
+  slice closing round: swap place958  BUFx3_ASAP7_75t_L  -> BUFx3_ASAP7_75t_SL  for u_request.mc_cmd_addr[2]$_DFFE_PP_/D +19.1 ps
+  slice closing round: swap _19805_   OR3x1_ASAP7_75t_R  -> OR3x1_ASAP7_75t_SL  for u_request.mc_cmd_addr[2]$_DFFE_PP_/D +15.2 ps
+  slice closing round: swap place959  BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_SL for u_request.mc_cmd_addr[35]$_DFFE_PP_/D +18.1 ps
+  slice closing round: 5 swaps, 0 barred by hold, SLVT 20.34 %, setup WNS 6.1 ps, hold WNS 13.2 ps
+  PASS  eco-count  5 cells changed (0.03 %), no flop touched
+
+A threshold swap keeps the footprint and pins, so no wire was routed again
+and the slice's LEF is the same file as S9's. The top's placement, tree,
+routing and closing round, made on S9's views, therefore stand; the top's
+sign-off, its GDS and the hand-off views read the closed slice
+(``build/crowfoot_slice_closed``). The 1.0 GHz slice starts from S9, before
+this round; its round 2 swaps the same five cells and 23 more (Timing ECO
+Record, Section 7).
+
+Before the round was made part of the flow, the same five swaps were tried
+on S9's sign-off netlist against T16's: flat timing then read setup +9.3 ps
+at SS (``mc4_wdata_ready`` into slice 4, whose paths in the slice already
+had 80 ps) and hold +2.7 ps at FF, in modes ``func`` at SS and FF, the two
+corners run.

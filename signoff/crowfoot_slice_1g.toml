@@ -6,7 +6,9 @@ include = ["signoff/crowfoot_slice.limits.toml", "flow/slice/power_sources.toml"
 design  = "designs/crowfoot_slice.json"
 
 # The 1.0 GHz slice is the base slice after timing ECO rounds, so the
-# synthesis netlist is the base revision's.
+# synthesis netlist is the base revision's. Its rounds start from the routed
+# base slice, before the base's closing round; round 2 swaps the five cells
+# of that round too.
 [files]
 synth = "build/crowfoot_slice/1_synth.v"
 odb   = "build/crowfoot_slice_1g/6_final.odb"

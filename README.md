@@ -110,6 +110,7 @@ protocol models (`apt-get install rumur`, outside CI).
 | `make ci` | the test command: bench, coverage, mutants, both levels through placement, early sign-off of both levels, the floorplan check, and the scan shift and X-after-reset checks with their bad inputs (`.ci/run` on a clean clone with an empty HOME at commit `774d696`: 9 of 9 steps passed in 35.8 min, niced beside other runs) |
 | `make signoff` | both levels of both revisions from synthesis to GDS, then `signoff run` of all four configurations and the own checks of both revisions (`tests/run_signoff.sh`) |
 | `make slice-abstract` | slice from synthesis to GDS and its LEF and Liberty views for the top, plain and derated (`abstract/derated`, whose input checks carry the slice's derates) |
+| `make slice-close` | the slice's closing round (`eco/slice_close.tcl`) on a copy of the routed slice, then fill, extraction, GDS and views in `build/crowfoot_slice_closed`: the slice that the base signs off and the top's GDS holds |
 | `make top-final` | top from synthesis to GDS on the slice's views, with the repair on the extracted routed top (`make top-repair`) ahead of fill; its closing round and final stage read the derated views |
 | `make slice-1g-abstract` | 1.0 GHz slice: a copy of the routed base slice, the ECO rounds with their counts, fill, extraction, GDS and views |
 | `make top-1g-final` | 1.0 GHz top, the same on the 1.0 GHz slice's derated views (round 1 run, T16-1G) |
@@ -119,9 +120,9 @@ protocol models (`apt-get install rumur`, outside CI).
 
 Every stage is rerun only when the content of its inputs changes; the build
 folder `build/` may be a link to a cache folder. Thread counts are pinned in
-the flow (4, and for detailed routing 8 in the slice and 12 at the top and in
-its repair, 3 in a slice ECO round and 8 in a top round), so a rebuild repeats
-a layout.
+the flow (4, and 12 for the top's detailed routing and its repair, 3 in a
+slice ECO round and in the slice's closing round, 8 in a top ECO round), so a
+rebuild repeats a layout.
 
 The own checks that `make signoff` runs beside the sign-off tool are listed
 below. Each was seen to fail on a bad input, kept as a self-test or under
