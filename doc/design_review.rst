@@ -179,9 +179,11 @@ C-5    Hold -8.5 ps at FF on mc0_wdata_ready into    The slice's 445 ps path beh
                                                      input 80 ps late (S9), and C-3; hold      hold +3.5 ps at FF, flat hold +2.7 ps at
                                                      repair after the route.                   FF; mc0_rdata[51] passes. T16 on the
                                                                                                derated views: +1.7 ps setup and +0.9
-                                                                                               ps hold at slice 7's media ready pins,
-                                                                                               a window the base slice leaves. Fixed,
-                                                                                               narrow.
+                                                                                               ps hold at slice 7's media ready pins.
+                                                                                               The slice's closing round (S11, 5 SLVT
+                                                                                               swaps) widens the window: T17 setup
+                                                                                               +12.8 ps (worst now in the tracker),
+                                                                                               hold +0.9 ps. Fixed; hold narrow.
 C-6    Flat hold -8.7 ps at FF from slice 6's        Views read the SPEF again after the SDC   T15 with S9: slice to top hold +2.7 ps at
        replay_write_data into the top, which the     (the 5 fF load was counted twice, 6.2     FF flat. Flat setup -7.0 ps at SS on
        top passes on the slice views (T11).          ps) and take 16 ps of clock slew; the     mc6_cmd_ready where the views read +29.4
@@ -191,7 +193,9 @@ C-6    Flat hold -8.7 ps at FF from slice 6's        Views read the SPEF again a
                                                      carry the slice's own derates (+29.5 ps   derated views: +1.7 ps setup, +0.9 ps
                                                      on mc_cmd_ready setup at SS); the top's   hold; flat -5.3 ps, of which 4.3 ps is
                                                      closing stages and sign-off read them.    flat timing's mean over both levels.
-                                                                                               Views fixed; the flat miss stays open.
+                                                     The slice's closing round takes the       T17 with S11: flat setup +9.3 ps at SS,
+                                                     setup the top needs on the media ready    hold +2.7 ps at FF, every corner and
+                                                     inputs from the slice (S11), LEF kept.    mode. Fixed.
 C-7    Slice utilization 56.07% against 54% (S7).    The 2,943 hold buffers sat on inputs and  S9: 55.05%, within the check's 2-point
                                                      scan paths, not at the SRAMs: HB delay    tolerance (passes); 54% itself not met.
                                                      cells for hold, chains stitched again by

@@ -17,7 +17,9 @@ Crowfoot-RSP Interface and the design in the Crowfoot-RSP Specification.
 The block comes in two revisions with the same ports, pins and outline. The
 base revision runs ``clk_core`` at 1039.5 ps (962 MHz), and the 1.0 GHz
 revision runs it at 1000 ps (Section 8). Each measured figure below names the
-run that made it. The 1.0 GHz slice is measured (run S9-1G); the 1.0 GHz top is not yet.
+run that made it. Both levels of both revisions are measured and pass the
+sign-off tool: the base slice in run S11 and top in run T17, the 1.0 GHz
+slice in run S10-1G and top in run T17-1G.
 
 2. Ports and Timing Budgets
 ===========================
@@ -312,17 +314,17 @@ analysed again. The measured drops are listed below.
 ===========================  =====  ==========================  ==========
 Level and feed               Limit  Drop                        Run
 ===========================  =====  ==========================  ==========
-Slice, under the M7 straps   0.5%   0.47%                       S9
+Slice, under the M7 straps   0.5%   0.47%                       S11
 Top, at the bumps            2.5%   2.15% on VDD, 1.89% on VSS  T15
 Both levels                  3%     2.62% on VDD, 2.36% on VSS  T15 and S9
 1.0 GHz slice                0.5%   passes (0.486% in S9-1G)    S10-1G
-1.0 GHz top                  2.5%   2.19%                       T16-1G
+1.0 GHz top                  2.5%   2.19% on VDD, 1.93% on VSS  T17-1G
 ===========================  =====  ==========================  ==========
 
 T16, whose swaps keep every cell's footprint, reads 2.15% as T15 did. The
 top's sign-off run measured 365.2 mW on the workload (run T16) and 373.0 mW
-at 1.0 GHz (run T16-1G); the slice's measured 41.3 mW (run S9) and 42.1 mW
-at 1.0 GHz (run S10-1G).
+at 1.0 GHz (runs T16-1G and T17-1G); the slice's measured 41.3 mW (runs S9
+and S11) and 42.1 mW at 1.0 GHz (run S10-1G).
 
 8. Revisions
 ============
@@ -336,12 +338,11 @@ shift period are those of the base. The revisions are listed below.
 ========  ========  ======  ==================================  ======================
 Revision  clk_core  Folder  Sign-off configurations             State
 ========  ========  ======  ==================================  ======================
-962 MHz   1,039.5   962mhz  ``signoff/crowfoot_slice.toml``     Slice (S9) and top
-(base)    ps                ``signoff/crowfoot.toml``           (T16) SIGNOFF PASS;
-                                                                flat timing open
-1.0 GHz   1,000 ps  1ghz    ``signoff/crowfoot_slice_1g.toml``  Slice SIGNOFF PASS
-                            ``signoff/crowfoot_1g.toml``        (S10-1G); top FAIL
-                                                                on setup (T16-1G)
+962 MHz   1,039.5   962mhz  ``signoff/crowfoot_slice.toml``     Slice (S11) and top
+(base)    ps                ``signoff/crowfoot.toml``           (T17) every check but DRC passed, DRC running; slice SIGNOFF PASS
+1.0 GHz   1,000 ps  1ghz    ``signoff/crowfoot_slice_1g.toml``  Slice (S10-1G) and
+                            ``signoff/crowfoot_1g.toml``        top (T17-1G)
+                                                                SIGNOFF PASS
 ========  ========  ======  ==================================  ======================
 
 A revision is selected by its sign-off configurations and its views folder
@@ -375,6 +376,13 @@ derated set, whose input checks carry the derates
 derated set; its placement, clock tree, routing and repair round were made
 on the plain set (Top Sign-off Record, Section 10).
 
+The base slice that the top holds is the closed slice
+(``build/crowfoot_slice_closed``): the routed slice after a closing round of
+five SLVT swaps behind the media ready inputs (run S11). The round keeps
+every pin, footprint and wire, so its LEF is the routed slice's; the top's
+closing round read the routed slice's derated views, and its sign-off, GDS
+and hand-off views read the closed slice's.
+
 9.2 Hand-off Views
 ------------------
 
@@ -398,30 +406,29 @@ The Liberty views' input checks carry the level's own derates, as the
 slice's derated set does (Section 9.1): in the top's view of run T16 at SS
 3,568 check values were raised, at most by 43.7 ps (``fab_rsp_ready``).
 Both levels' views are written from the routed databases of each revision:
-T16 with S9, and T16-1G with S10-1G.
+at 962 MHz from T17's database with the closed slice S11, at 1.0 GHz from
+T16-1G with S10-1G. The 1.0 GHz top's views have not been written again from
+T17-1G's layout.
 
 10. Open Items
 ==============
 
-The block is not yet signed off as a whole. The misses below were open at
-the time of writing, each with the run that showed it. The base top figures
-come from run T16 (T13's routed database after the repair stage and the
-closing threshold swaps), which read the derated slice views of run S9.
+Release 1.0 is not made: no clean-checkout ``make signoff`` has been run.
+The items below were open or narrow at the time of writing, each with the
+run that showed it.
 
 ==============================  ==============================================  ==========
 Item                            Figure                                          Run
 ==============================  ==============================================  ==========
-Flat timing, both levels        Setup -5.3 ps at SS in mode func on the media   T16 and S9
-                                ready inputs into slices 7 and 4; the top's
-                                sign-off on the derated views reads +1.7 ps
-                                there and counts from a mean 4.3 ps earlier;
-                                hold passes (+2.7 ps at FF)
-Media ready window, base        Setup +1.7 ps at SS and hold +0.9 ps at FF at   T16
-                                the same slice pins: the base slice leaves the
-                                top a few ps between them
-Slice utilization               55.05% against 54%, within the check's 2        S9
+Media ready window, base        Setup +9.3 ps at SS on ``mc4_wdata_ready``      T17
+                                (flat timing); hold +0.9 ps at FF on
+                                ``mc7_wdata_ready`` (sign-off)
+Media ready window, 1.0 GHz     Hold +1.6 ps at FF on ``mc7_wdata_ready``       T17-1G
+Readout reservation, 1.0 GHz    Setup +3.2 ps at SS from return stage 3         T17-1G
+Flat timing definition          Flat timing counts port budgets from the mean   T16
+                                over both levels' registers, the sign-off
+                                over the top's (4.3 ps apart at SS)
+Slice utilization               55.05% against 54%, within the check's 2        S11
                                 points
-1.0 GHz top                     Setup -17.9 ps at SS on six readout and return  T16-1G
-                                buffer endpoints after ECO round 1; a sizing
-                                round is written, not signed off
+1.0 GHz top views               Not written again from T17-1G's layout          none
 ==============================  ==============================================  ==========

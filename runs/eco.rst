@@ -422,25 +422,27 @@ slice leaves there.
 11. Own checks of the 1.0 GHz revision
 --------------------------------------
 
-The own checks were run on the layouts of S10-1G and T16-1G, the flat ones
+The own checks were run on the layouts of S10-1G and T17-1G, the flat ones
 on their sign-off runs' netlists and parasitics (as ``tests/run_signoff.sh``
 runs them):
 
 ==================  ======  =====================================================
 Check               Result  Figure
 ==================  ======  =====================================================
-Flat timing         FAIL    setup -17.9 ps at SS in mode func, on the readout's
-                            reservation registers, the paths of the sign-off's
-                            slack miss; TT, FF and mode shift pass; hold +2.7 ps
-                            at FF (slice 6's ``sp_done_tag`` into its return
-                            stage); the media inputs no longer appear
-Clock insertion     PASS    574.3 ps, skew 87.9 ps at SS, 74.4 ps at TT, 72.4 ps
-                            at FF (as the base: no clock cell changed)
+Flat timing         PASS    setup +2.6 ps at SS in mode func (``mc4_wdata_ready``
+                            into slice 4), +3.2 ps on the readout's reservation
+                            registers as in the sign-off; hold +2.6 ps at FF
+                            (slice 6's ``sp_done_tag`` into its return stage);
+                            TT and mode shift pass
+Clock insertion     PASS    574.5 ps, skew 87.8 ps at SS, 74.4 ps at TT, 72.7 ps
+                            at FF (round 2's resizes moved no clock cell; the
+                            0.2 ps against T16-1G is in the loads)
 Outline             PASS    die and slice utilization (55.05%) as the base
 SLVT share          PASS    20.50% in the slice, 21.46% in the top
 ==================  ======  =====================================================
 
-Flat timing and the top's sign-off on the derated views now agree on the
-1.0 GHz top: both read -17.9 ps on the same hub paths, and the slice inputs
-pass in both. The six inverters of slice round 1 left flat hold at FF at
-+2.7 ps, as in the base.
+Flat timing and the top's sign-off on the derated views agree on the
+1.0 GHz top within 0.6 ps at SS: both read the readout paths at +3.2 ps,
+and flat timing reads the media write ready input of slice 4 at +2.6 ps,
+where the sign-off counts from the top's mean arrival alone. On T16-1G,
+after round 1, both read -17.9 ps on the same readout paths.

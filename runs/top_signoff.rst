@@ -548,9 +548,65 @@ a 77 ps hold delay cell and 350 ps of logic, and the slice alone meets its
 45% budget with 64.8 ps to spare, which the top takes almost all of (its
 input buffer, the capture clock against the top's mean arrival and the
 derates). The remedy is in the slice (as the 1.0 GHz slice's round 2 does,
-Timing ECO Record, Section 7); it was not applied to the base slice, since a
-changed base slice rebuilds the top from its floorplan.
+Timing ECO Record, Section 7); it was applied to the base slice after this
+run, by a closing round that keeps the slice's LEF (Section 12).
 
 The flow's own report after the round reads -20.1 ps on the same inputs,
 because it reads the SDC before the extraction, so that the port delays
 count from the unextracted clock arrival; the sign-off reads +1.7 ps.
+
+12. Run T17, the top with the closed slice
+------------------------------------------
+
+The base slice's closing round (Slice Sign-off Record, Section 7) swapped
+five cells behind the media ready inputs to SLVT and kept every pin,
+footprint and wire; its LEF is the same file as S9's. The top's database is
+therefore T16's: ``make top-final`` reran the closing round's stage (its
+stamp predated the refactoring of ``eco/vt_swap.tcl``) and wrote the same
+``5_setup_vt.odb`` byte for byte (sha256 ``8045a33d``), and the final stage
+stayed up to date, so ``6_final.odb`` is T16's (sha256 ``bd784144``). Only
+the GDS stage ran again, to merge the closed slice's layout. Sign-off reads
+the closed slice's derated views and GDS.
+
+A first sign-off run beside the 1.0 GHz top's was stopped by the kernel for
+want of memory 35 min in (two top runs at 13 and 16 GB with their tools);
+it was started again alone with ``signoff run signoff/crowfoot.toml -j 6
+--record``. At this commit every check but DRC had passed and DRC was
+still running.
+
+=================  ==========================================================
+Check              Figure
+=================  ==========================================================
+slack              setup +12.8 ps at SS (``u_replay/state[1]`` to
+                   ``u_tracker/pick_select[29]``, as in T15), hold +0.9 ps at
+                   FF (``mc7_wdata_ready`` into slice 7, as in T16)
+clocks, electrical pass, as in T16 (no clock or signal cell changed)
+power, ir          drop 2.15% on VDD, 1.89% on VSS
+routing, drc, lvs  routing passes, LVS passes; DRC still running at this commit
+=================  ==========================================================
+
+The top's netlist and the SPEF that sign-off extracted are those of T16:
+the netlist is the same file, the SPEF the same but for its date line. With
+the closed slice the media ready inputs no longer bind setup; the worst
+setup path is the tracker's, at T15's figure. Hold on ``mc7_wdata_ready``
+stays at +0.9 ps: the closing round swapped cells on the slice's late paths
+only.
+
+The own checks of the base ran on the same databases (flat timing and clock
+insertion on T16's sign-off netlist and parasitics of the top, which equal
+T17's, and S11's of the slice):
+
+==================  ======  =====================================================
+Check               Result  Figure
+==================  ======  =====================================================
+Flat timing         PASS    setup +9.3 ps at SS in mode func (``mc4_wdata_ready``
+                            into slice 4; T16 with S9: -5.3 ps), hold +2.7 ps at
+                            FF (slice 6's ``sp_done_tag`` into its return stage);
+                            TT and mode shift pass
+Clock insertion     open      still running at this commit
+Outline             PASS    die 617.76 x 308.88 um; slice utilization 55.05%
+SLVT share          PASS    20.34% in the slice, 21.36% in the top
+Floorplan           PASS
+X after reset       PASS    slice and top, on the closed slice's netlist
+Scan shift          PASS    slice and top, on the closed slice's netlist
+==================  ======  =====================================================
