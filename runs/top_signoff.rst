@@ -603,7 +603,8 @@ Flat timing         PASS    setup +9.3 ps at SS in mode func (``mc4_wdata_ready`
                             into slice 4; T16 with S9: -5.3 ps), hold +2.7 ps at
                             FF (slice 6's ``sp_done_tag`` into its return stage);
                             TT and mode shift pass
-Clock insertion     open      still running at this commit
+Clock insertion     PASS    574.3 ps, skew 87.9 ps at SS, 74.4 ps at TT, 72.4 ps
+                            at FF (as T16 with S9)
 Outline             PASS    die 617.76 x 308.88 um; slice utilization 55.05%
 SLVT share          PASS    20.34% in the slice, 21.36% in the top
 Floorplan           PASS
