@@ -339,7 +339,7 @@ shift period are those of the base. The revisions are listed below.
 Revision  clk_core  Folder  Sign-off configurations             State
 ========  ========  ======  ==================================  ======================
 962 MHz   1,039.5   962mhz  ``signoff/crowfoot_slice.toml``     Slice (S11) and top
-(base)    ps                ``signoff/crowfoot.toml``           (T17) every check but DRC passed, DRC running; slice SIGNOFF PASS
+(base)    ps                ``signoff/crowfoot.toml``           (T17) SIGNOFF PASS
 1.0 GHz   1,000 ps  1ghz    ``signoff/crowfoot_slice_1g.toml``  Slice (S10-1G) and
                             ``signoff/crowfoot_1g.toml``        top (T17-1G)
                                                                 SIGNOFF PASS

@@ -59,7 +59,7 @@ T16-1G  top     1.0 GHz on S10-1G's derated views, ECO      sign-off      -17.9 
                 round 1: 96 SLVT swaps, 2 hold swaps;
                 SIGNOFF FAIL on slack alone
 T17     top     T16's database with the closed slice S11    sign-off      +12.8       0             +0.9      0         16,306.5    top_signoff
-                (views and GDS); DRC running
+                (views and GDS); SIGNOFF PASS
 T17-1G  top     T16-1G with ECO rounds 2 (9 cells one      sign-off      +3.2        0             +1.6      0         16,306.9    eco
                 drive step up, routed) and 3 (4 SLVT
                 swaps); SIGNOFF PASS

@@ -10,8 +10,8 @@ crowfoot,exceptions,8
 crowfoot,hold_slack_ns,0.000932
 crowfoot,max_delays_ns,1
 crowfoot,period_ns,1.0395
-crowfoot,power_mw,365.198
-crowfoot,setup_slack_ns,0.001693
+crowfoot,power_mw,365.2
+crowfoot,setup_slack_ns,0.01284
 crowfoot,synth_cells,81191
 crowfoot,timed_endpoints,90456
 crowfoot,wire_length_um,1.40706e+06

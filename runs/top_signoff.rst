@@ -571,8 +571,10 @@ the closed slice's derated views and GDS.
 A first sign-off run beside the 1.0 GHz top's was stopped by the kernel for
 want of memory 35 min in (two top runs at 13 and 16 GB with their tools);
 it was started again alone with ``signoff run signoff/crowfoot.toml -j 6
---record``. At this commit every check but DRC had passed and DRC was
-still running.
+--record``, DRC included, which took 188 min beside the 1.0 GHz top's run
+and the views and ended::
+
+  SIGNOFF PASS crowfoot: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 =================  ==========================================================
 Check              Figure
@@ -580,9 +582,9 @@ Check              Figure
 slack              setup +12.8 ps at SS (``u_replay/state[1]`` to
                    ``u_tracker/pick_select[29]``, as in T15), hold +0.9 ps at
                    FF (``mc7_wdata_ready`` into slice 7, as in T16)
-clocks, electrical pass, as in T16 (no clock or signal cell changed)
-power, ir          drop 2.15% on VDD, 1.89% on VSS
-routing, drc, lvs  routing passes, LVS passes; DRC still running at this commit
+clocks, electrical pass; clock pin slew 58.7 ps at TT, skew 87.9 ps at SS
+power, ir          365.2 mW; drop 2.15% on VDD, 1.89% on VSS
+routing, drc, lvs  0 router violations; 0 DRC violations; LVS passes
 =================  ==========================================================
 
 The top's netlist and the SPEF that sign-off extracted are those of T16:

@@ -13,16 +13,14 @@ ECO.
 
 ![Routed top, run T16 (the layout of T17 and the start of T17-1G)](runs/top_routed.png)
 
-**Status.** Three of the four sign-off configurations pass the sign-off
-tool on the layouts recorded here, and the fourth (the base top) has passed
-every check but DRC, whose run had not ended at this commit. Release 1.0 has
-not been made: no clean-checkout `make signoff` has been run.
+**Status.** All four sign-off configurations pass the sign-off tool on the
+layouts recorded here (SIGNOFF PASS), and every own check passes. Release
+1.0 has not been made: no clean-checkout `make signoff` has been run.
 
 - 962 MHz slice: SIGNOFF PASS (run S11). S11 is the routed slice of run S9
   after a closing round of five SLVT swaps behind the media ready inputs
   (`make slice-close`), which keeps its pins, wires and LEF.
-- 962 MHz top: every check but DRC passed, DRC still running at this
-  commit (run T17, pictured): T16's layout (T13's routed top after the repair round and a closing round of threshold swaps, timed
+- 962 MHz top: SIGNOFF PASS (run T17, pictured): T16's layout (T13's routed top after the repair round and a closing round of threshold swaps, timed
   on slice views whose input checks carry the slice's own derates) with the
   closed slice. Setup +12.8 ps at SS, hold +0.9 ps at FF.
 - 1.0 GHz slice: SIGNOFF PASS (run S10-1G, ECO rounds 1 and 2: six return
@@ -66,16 +64,16 @@ The table gives every target with its measured figure for both revisions.
 | SLVT share, slice / top | at most 25% | 20.34% / 21.36% (S11 / T17) | 20.50% / 21.46% (S10-1G / T17-1G) |
 | Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | +12.8 ps (SS) / +0.9 ps (FF) (T17; T16 on S9 +1.7 / +0.9) | +3.2 ps (SS) / +1.6 ps (FF) (T17-1G, rounds 1 to 3); -26.7 ps before the rounds, -17.9 ps after round 1 (T16-1G) |
 | Top slew, max transition 320 ps | no violation | none (electrical PASS, T17) | none, worst 287 ps at SS (T17-1G) |
-| Top clock pin slew at TT | at most 60 ps | clocks pass (T17; T13: 153.2 ps on 6 pins) | 58.9 ps, clocks pass (T17-1G) |
+| Top clock pin slew at TT | at most 60 ps | 58.7 ps, clocks pass (T17; T13: 153.2 ps on 6 pins) | 58.9 ps, clocks pass (T17-1G) |
 | Top final netlist against synthesis / RTL | equal | equal / equal (T17) | equal / equal, frozen passes (T17-1G) |
 | Top gate-level bench on the final netlist | all pass | pass (T17) | pass (T17-1G) |
 | Top global-route overflow / busiest spine cut | 0 / 73% planned | 0 / 75.3% of usable tracks (T13) | frozen |
 | Top detailed-route violations | 0 | 0 (T16; T17 the same database) | 0 (T17-1G) |
-| Top routing / DRC / LVS checks | pass | routing pass / DRC running / LVS pass (T17) | pass / pass, 0 violations / pass (T17-1G) |
+| Top routing / DRC / LVS checks | pass | pass / pass, 0 violations / pass (T17) | pass / pass, 0 violations / pass (T17-1G) |
 | Top logic cells | 74,000 planned (limit 148,000) | 74,495 (T17, size PASS) | 74,495 (T17-1G) |
 | Placed cells, whole design | about 193,000 (first estimate) | 8 x 17,977 slice (S11) + 94,793 top (T17) = 238,609 (estimate in Specification, Section 10.6) | the same; 111 top and 34 slice cells resized |
 | Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um (T17) | frozen |
-| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | 2.15% / 1.89% (T17), with the slice's 0.47% at most 2.62% / 2.36% (T15 and S9) | 2.19% / 1.93% (T17-1G) |
+| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | 2.15% / 1.89%, 365.2 mW (T17), with the slice's 0.47% at most 2.62% / 2.36% (T15 and S9) | 2.19% / 1.93% (T17-1G) |
 | Flat timing, both levels, all corners and modes | at least 0 | setup +9.3 ps (SS, func, `mc4_wdata_ready` into slice 4), hold +2.7 ps (FF); all corners and modes pass (T17 with S11; T16 with S9: -5.3 ps) | setup +2.6 ps (SS, func, `mc4_wdata_ready` into slice 4; the readout paths +3.2 ps), hold +2.6 ps (FF); all corners and modes pass (T17-1G with S10-1G) |
 | Clock insertion / skew across both levels | 600 ps / 100 ps | 574.3 ps / 87.9 ps at SS, 74.4 at TT, 72.4 at FF (T17 with S11) | 574.5 ps / 87.8 ps at SS, 74.4 at TT, 72.7 at FF (T17-1G with S10-1G) |
 
