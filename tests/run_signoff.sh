@@ -8,6 +8,8 @@ cd "$(dirname "$0")/.."
 mkdir -p build/signoff-checks
 jobs=${SIGNOFF_JOBS:-8}
 record=${RECORD:+--record}
+# RELEASE=1 applies the release bars to each level's run as well.
+release=${RELEASE:+--release}
 passed=0
 failed=0
 
@@ -31,10 +33,10 @@ step() {
 # ============================================================================
 
 # The slice first, since the top's levels check reads the slice's run.
-step slice    signoff run signoff/crowfoot_slice.toml -j "$jobs" $record
-step slice-1g signoff run signoff/crowfoot_slice_1g.toml -j "$jobs" $record
-step top      signoff run signoff/crowfoot.toml -j "$jobs" $record
-step top-1g   signoff run signoff/crowfoot_1g.toml -j "$jobs" $record
+step slice    signoff run signoff/crowfoot_slice.toml -j "$jobs" $record $release
+step slice-1g signoff run signoff/crowfoot_slice_1g.toml -j "$jobs" $record $release
+step top      signoff run signoff/crowfoot.toml -j "$jobs" $record $release
+step top-1g   signoff run signoff/crowfoot_1g.toml -j "$jobs" $record $release
 
 # ============================================================================
 # Own checks
