@@ -147,10 +147,10 @@ below. Each was seen to fail on a bad input, kept as a self-test or under
 `build/views/<revision>/<level>/`, with the revision `962mhz` or `1ghz`
 (`make views-1ghz-crowfoot_slice` builds one part). They are built, not
 committed. The 962 MHz views were built again from T17's database with the
-closed slice S11 (the top's Liberty 60 to 67 min a corner); the 1.0 GHz views were built from T16-1G with
-S10-1G, and those of the 1.0 GHz top have not been built again from
-T17-1G's layout (rounds 2 and 3), which `make views` would do. A top's
-Liberty view took 33 to 67 min a corner on two threads beside other runs;
+closed slice S11 (the top's Liberty 60 to 67 min a corner); the 1.0 GHz views
+from T17-1G's layout (rounds 1 to 3) with S10-1G, the top's three corners
+side by side (61 min a corner). A top's Liberty view took 33 to 67 min a
+corner on two threads beside other runs;
 its derating searches the worst path of each input eight times (rise and
 fall, setup and hold, with and without the derates).
 
@@ -191,6 +191,5 @@ closure findings C-1 to C-9 of the design review.
   (RSZ-0074 with the incremental global route started first, a crash in the
   global router's callback without it); round 2 sizes by the project's own
   swap loop instead.
-- The hand-off views of the 1.0 GHz top were not built again from T17-1G.
 - The slice meets its utilization check at 55.05% but not 54%.
 - `NUM_TAGS` is 48, the smallest count that keeps the payload target.
