@@ -60,13 +60,16 @@ T16-1G  top     1.0 GHz on S10-1G's derated views, ECO      sign-off      -17.9 
                 SIGNOFF FAIL on slack alone
 T17     top     T16's database with the closed slice S11    sign-off      +12.8       0             +0.9      0         16,306.5    top_signoff
                 (views and GDS); SIGNOFF PASS
-T17-1G  top     T16-1G with ECO rounds 2 (9 cells one      sign-off      +3.2        0             +1.6      0         16,306.9    eco
+T17-1G  top     T16-1G with ECO rounds 2 (9 cells one       sign-off      +3.2        0             +1.6      0         16,306.9    eco
                 drive step up, routed) and 3 (4 SLVT
                 swaps); SIGNOFF PASS
 S11     slice   S9 with a closing round: 5 cells behind     sign-off      +6.4        0             13.2      0         2,754.7     slice_signoff
                 the media ready inputs in SLVT; SIGNOFF
                 PASS
 ======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
+
+R1, the clean-checkout build of the release, and the release runs of the
+recorded layouts are in the Release Build Record.
 
 T6 moved 2,125 of 21,844 SLVT cells with at least 150 ps of slack to the LVT
 cell of the same footprint, which took the SLVT share from 25.5% to 23.0%

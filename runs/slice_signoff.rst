@@ -151,13 +151,13 @@ near the mean and the capture flop sits on a late leaf (slice flops span 176
 to 236 ps at SS), and scan SI pins where a chain crosses from one leaf to the
 next.
 
-=============================  =========  ====================  ===========
+==============================  =========  ====================  ============
 Paths below 15 ps of hold       Endpoints  Shortfall, sum (ps)   Worst corner
-=============================  =========  ====================  ===========
+==============================  =========  ====================  ============
 Input port to flop D            431        18,225                SS (352)
 Scan QN to SI                   942        5,058                 FF
 Flop to SRAM input              105        813                   FF
-=============================  =========  ====================  ===========
+==============================  =========  ====================  ============
 
 An input path of S7 before repair shows the mechanism.
 

@@ -576,16 +576,16 @@ and the views and ended::
 
   SIGNOFF PASS crowfoot: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-=================  ==========================================================
-Check              Figure
-=================  ==========================================================
-slack              setup +12.8 ps at SS (``u_replay/state[1]`` to
-                   ``u_tracker/pick_select[29]``, as in T15), hold +0.9 ps at
-                   FF (``mc7_wdata_ready`` into slice 7, as in T16)
-clocks, electrical pass; clock pin slew 58.7 ps at TT, skew 87.9 ps at SS
-power, ir          365.2 mW; drop 2.15% on VDD, 1.89% on VSS
-routing, drc, lvs  0 router violations; 0 DRC violations; LVS passes
-=================  ==========================================================
+==================  ==========================================================
+Check               Figure
+==================  ==========================================================
+slack               setup +12.8 ps at SS (``u_replay/state[1]`` to
+                    ``u_tracker/pick_select[29]``, as in T15), hold +0.9 ps at
+                    FF (``mc7_wdata_ready`` into slice 7, as in T16)
+clocks, electrical  pass; clock pin slew 58.7 ps at TT, skew 87.9 ps at SS
+power, ir           365.2 mW; drop 2.15% on VDD, 1.89% on VSS
+routing, drc, lvs   0 router violations; 0 DRC violations; LVS passes
+==================  ==========================================================
 
 The top's netlist and the SPEF that sign-off extracted are those of T16:
 the netlist is the same file, the SPEF the same but for its date line. With

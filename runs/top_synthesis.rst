@@ -57,7 +57,7 @@ Flops                                21,062       19,558
 Buffers                              10,354       6,728
 Return buffers (8 copies)            39,848       23,992
 Tracker                              16,929       11,806
-Area                                 14,664.9 um² 12,132.3 um²
+Area, um²                            14,664.9     12,132.3
 SLVT share                           26.4%        26.5%
 Worst setup slack, synthesis         -1,698 ps    not run
 ===================================  ===========  ===========

@@ -1,0 +1,99 @@
+Release Build Record
+====================
+
+1. Release build
+----------------
+
+Release 1.0 is one ``make signoff`` from a clean checkout with ``build/``
+linked to an empty cache folder, run as ``RECORD=1 RELEASE=1 make signoff``.
+``tests/run_signoff.sh`` then runs each of the four sign-off configurations
+with ``--record`` and ``--release``, so the sign-off runs of the build are
+also its release runs, and then the own checks of both revisions.
+
+The serial build takes about 13 h: the slice with its closing round and its
+1.0 GHz rounds about 1.5 h, the top from synthesis to GDS about 7 h (detailed
+route and repair on 12 threads about 3.5 h of it), the 1.0 GHz top's rounds
+about 3 h, and the four sign-off runs 45 to 190 min each. A build that stops
+is continued by running the same command again on the same build folder:
+every stage is stamped by the content of its inputs and its command line,
+with the checkout's folder taken out, so finished stages are kept.
+
+2. Run R1
+---------
+
+R1 began in a fresh clone of commit ``f673d6e`` in a folder other than the
+checkout that made the recorded runs, with an empty build folder, at
+09:36 UTC on 27 December 2026. The slice (``make slice-abstract``) and the
+top's synthesis ran side by side, then ``make signoff``.
+
+Every database, netlist, view and parasitics file of the three slice builds
+was compared with the recorded one (``cmp``; SPEF without its ``*DATE`` line;
+GDS record by record without the dates of the library and its structures):
+
+==========================  ==================  =====================================
+Folder                      Files compared      Result
+==========================  ==================  =====================================
+``crowfoot_slice``          23                  equal (S9)
+``crowfoot_slice_closed``   19                  equal (S11)
+``crowfoot_slice_1g``       22                  equal (S10-1G)
+==========================  ==================  =====================================
+
+The top did not repeat. Its synthesised netlist differed in 160 source
+attributes, which hold the absolute path of ``flow/top/flop_map.v``. The
+floorplan's DEF was the same, but OpenROAD keeps the attribute in the
+database. At placement the mirroring step then decided one flop differently
+(``DPL-0020 Mirrored 35992 instances`` against 35,993 in the recorded run;
+HPWL 1,125,126.8 um against 1,125,127.4 um):
+``u_hub_egress/u_tracker/pick_select[33]`` was placed in orientation ``N``
+instead of ``FN``. From the clock tree on the two layouts part (22,237 lines of
+the clock-tree DEF differ).
+
+To tell the path from a change of threads or of the run's folder, the
+recorded floorplan database was placed again with ``flow/top/place.tcl`` on
+four threads from a third clone at yet another path. It wrote the recorded
+``3_place.odb`` byte for byte. So the path held in the database decides the
+placement, not the folder that the run starts in or the threads.
+
+R1 was then continued with the top's folder removed from the build folder and
+the clone mounted at the recorded checkout's path (a bind mount in a private
+mount namespace), from 12:26 UTC at commit ``8a5faf0``, which changes only
+records against ``f673d6e``. The slice's stages were kept. Compared with the
+recorded files byte for byte, the top's synthesised netlist, floorplan,
+placement and clock-tree databases are equal.
+
+3. Release runs of the recorded layouts
+---------------------------------------
+
+Beside R1, ``signoff run --release`` was run on the recorded layouts, each
+with a folder of its own:
+
+======  ========================  ============  =========  ============
+Run     Configuration             Verdict       Checks     Time
+======  ========================  ============  =========  ============
+S9      ``crowfoot_slice``        SIGNOFF PASS  28 passed  about 42 min
+S10-1G  ``crowfoot_slice_1g``     SIGNOFF PASS  30 passed  about 42 min
+S11     ``crowfoot_slice``        SIGNOFF PASS  29 passed  65 min
+T17-1G  ``crowfoot_1g``           SIGNOFF PASS  31 passed  195 min
+======  ========================  ============  =========  ============
+
+S9 and S10-1G were run in an earlier session. S11 ran on two cores and
+T17-1G on six, beside R1 and the 1.0 GHz top's view runs; T17-1G's last
+check to end was DRC, 11,677 s after the run's start.
+Their record checks passed: 17 of 17 figures of S11 and 18 of 18 of T17-1G
+within 2% of ``runs/signoff.csv`` (a slack within 2% of the period).
+
+T17, the base top, was not run with ``--release`` beside R1: a top sign-off
+run holds 13 to 16 GB, and R1's detailed route and repair of the top reach
+27.5 and 33.8 GB (their peaks in the recorded runs), on a machine of 47 GB.
+R1's own sign-off runs of both tops carry the release bars.
+
+4. Weakness
+-----------
+
+The top's layout repeats only from a checkout at the path that made the
+recorded runs, since the synthesised netlist carries the absolute path of
+the flop map into the database. Taking the attribute out in the top's
+synthesis stage would make the build independent of the path, but it changes
+every top stage's input and, as R1 showed, may change the layout, so that
+every top result would have to be made and signed off again. It was not done
+for release 1.0.

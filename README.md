@@ -15,7 +15,8 @@ ECO.
 
 **Status.** All four sign-off configurations pass the sign-off tool on the
 layouts recorded here (SIGNOFF PASS), and every own check passes. Release
-1.0 has not been made: no clean-checkout `make signoff` has been run.
+1.0 has not been made: the clean-checkout `make signoff` (run R1, Release
+Build Record) has been started and not finished.
 
 - 962 MHz slice: SIGNOFF PASS (run S11). S11 is the routed slice of run S9
   after a closing round of five SLVT swaps behind the media ready inputs
@@ -173,10 +174,19 @@ supply for chip integration.
 See `signoff/pending`, the Crowfoot-RSP Specification, Section 13, and the
 closure findings C-1 to C-9 of the design review.
 
-- No clean-checkout `make signoff` has been run; the layouts were built
-  stage by stage through make. So release 1.0 is not made. `signoff run
-  --release` was run on the two slice configurations of S9 and S10-1G
-  (SIGNOFF PASS, 28 and 30 passed), not on S11 or either top.
+- The clean-checkout `RECORD=1 RELEASE=1 make signoff` (run R1,
+  Release Build Record) has not finished, so release 1.0 is not made. Its
+  slice, closed slice and 1.0 GHz slice came out equal to the recorded ones
+  (apart from dates), and the top equal through the clock tree and global
+  route, where compared; the top's detailed route was running at this
+  commit. `signoff run --release` passed on the recorded layouts of S9,
+  S10-1G, S11 (29 passed) and T17-1G (31 passed), not on T17.
+- The top's layout repeats only from a checkout at the path that made the
+  recorded runs: the synthesised netlist keeps the absolute path of
+  `flow/top/flop_map.v` in source attributes, which OpenROAD stores, and a
+  clone at another path placed one flop in another orientation (Release
+  Build Record, Section 2). R1's top runs with its clone mounted at that
+  path.
 - Margins are thin at both rates: the media ready inputs (hold at FF,
   +0.9 ps at 962 MHz, +1.6 ps at 1.0 GHz) and the readout's
   reservation registers at 1.0 GHz (+3.2 ps setup).
