@@ -6,7 +6,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-checks
-jobs=${SIGNOFF_JOBS:-8}
+jobs=${SIGNOFF_JOBS:-14}
 record=${RECORD:+--record}
 # RELEASE=1 applies the release bars to each level's run as well.
 release=${RELEASE:+--release}
@@ -28,14 +28,43 @@ step() {
   grep -E "^SIGNOFF |^(PASS|FAIL) " "build/signoff-checks/$name.log" | tail -12
 }
 
+# A step in the background, and its end
+background() {
+  local name=$1
+  shift
+  echo "signoff: $name (in the background)"
+  ( "$@" > "build/signoff-checks/$name.log" 2>&1; echo $? > "build/signoff-checks/$name.rc" ) &
+}
+
+finish() {
+  local name=$1 pid=$2
+  wait "$pid"
+  if [ "$(cat "build/signoff-checks/$name.rc" 2>/dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed"
+  else
+    failed=$((failed + 1))
+    echo "signoff: $name FAILED, last lines of build/signoff-checks/$name.log:"
+    tail -15 "build/signoff-checks/$name.log"
+  fi
+  grep -E "^SIGNOFF |^(PASS|FAIL) " "build/signoff-checks/$name.log" | tail -12
+}
+
 # ============================================================================
 # Sign-off of each level
 # ============================================================================
 
-# The slice first, since the top's levels check reads the slice's run.
+# Each top's levels check reads its slice's run, so a slice runs first. The
+# 1.0 GHz slice runs beside the base top, whose run lasts far longer, so the
+# two never write runs/signoff.csv at once. The tops run one at a time, since
+# a top's run holds 13 to 16 GB.
+top_jobs=$((jobs > 4 ? jobs - 4 : 1))
 step slice    signoff run signoff/crowfoot_slice.toml -j "$jobs" $record $release
-step slice-1g signoff run signoff/crowfoot_slice_1g.toml -j "$jobs" $record $release
-step top      signoff run signoff/crowfoot.toml -j "$jobs" $record $release
+rm -f build/signoff-checks/slice-1g.rc
+background slice-1g signoff run signoff/crowfoot_slice_1g.toml -j 4 $record $release
+slice_1g_pid=$!
+step top      signoff run signoff/crowfoot.toml -j "$top_jobs" $record $release
+finish slice-1g "$slice_1g_pid"
 step top-1g   signoff run signoff/crowfoot_1g.toml -j "$jobs" $record $release
 
 # ============================================================================
