@@ -14,7 +14,8 @@ The serial build takes about 13 h: the slice with its closing round and its
 1.0 GHz rounds about 1.5 h, the top from synthesis to GDS about 7 h (detailed
 route and repair on 12 threads about 3.5 h of it), the 1.0 GHz top's rounds
 about 3 h, and the four sign-off runs 45 to 190 min each. The sign-off runs
-take about 4 h on 14 cores: the slice first, then the base top with the
+are expected to take about 4 h on 14 cores (an estimate from the recorded
+runs' times, not yet measured): the slice first, then the base top with the
 1.0 GHz slice beside it, then the 1.0 GHz top, since each top's levels check
 reads its slice's run and a top's run holds 13 to 16 GB. A build that stops
 is continued by running the same command again on the same build folder:
