@@ -62,8 +62,13 @@ R1 was then continued with the top's folder removed from the build folder and
 the clone mounted at the recorded checkout's path (a bind mount in a private
 mount namespace), from 12:26 UTC at commit ``8a5faf0``, which changes only
 records against ``f673d6e``. The slice's stages were kept. Compared with the
-recorded files byte for byte, the top's synthesised netlist, floorplan,
-placement and clock-tree databases are equal.
+recorded files byte for byte, the top's synthesised netlist and its
+floorplan, placement, clock-tree and global-route databases are equal. The
+detailed route (12 threads) was running when this record was written: its
+log, without times and memory, matched the recorded route's line for line
+through the 269 lines that it had written of 834. The repair, the closing
+round, the final stage and GDS, the 1.0 GHz top's rounds, the four sign-off
+runs and the own checks are left, about 10 h at the recorded stage times.
 
 3. Release runs of the recorded layouts
 ---------------------------------------
