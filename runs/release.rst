@@ -64,11 +64,18 @@ mount namespace), from 12:26 UTC at commit ``8a5faf0``, which changes only
 records against ``f673d6e``. The slice's stages were kept. Compared with the
 recorded files byte for byte, the top's synthesised netlist and its
 floorplan, placement, clock-tree and global-route databases are equal. The
-detailed route (12 threads) was running when this record was written: its
-log, without times and memory, matched the recorded route's line for line
-through the 269 lines that it had written of 834. The repair, the closing
-round, the final stage and GDS, the 1.0 GHz top's rounds, the four sign-off
-runs and the own checks are left, about 10 h at the recorded stage times.
+detailed route (12 threads) took 11,742 s beside the release runs of
+Section 3, against 7,932 s in the recorded run, and its database is equal
+byte for byte; so is the extracted SPEF without its ``*DATE`` line.
+
+The session that ran R1 stopped during the repair. R1 was continued at
+17:14 UTC with the same command on the same build folder, in the clone
+brought to commit ``33e4928``, whose changes against ``8a5faf0`` are records
+and the order of the sign-off runs in ``tests/run_signoff.sh``, none of them
+an input of a stage. Every finished stage was kept, and the repair started
+again from the routed database. The repair, the closing round, the final
+stage and GDS, the 1.0 GHz top's rounds, the four sign-off runs and the own
+checks are left, about 9 h at the recorded stage times.
 
 3. Release runs of the recorded layouts
 ---------------------------------------
