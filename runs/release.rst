@@ -73,9 +73,13 @@ The session that ran R1 stopped during the repair. R1 was continued at
 brought to commit ``33e4928``, whose changes against ``8a5faf0`` are records
 and the order of the sign-off runs in ``tests/run_signoff.sh``, none of them
 an input of a stage. Every finished stage was kept, and the repair started
-again from the routed database. The repair, the closing round, the final
-stage and GDS, the 1.0 GHz top's rounds, the four sign-off runs and the own
-checks are left, about 9 h at the recorded stage times.
+again from the routed database. Compared with the recorded files, the
+repair (5,896 s), the closing round of threshold swaps (775 s), the final
+stage, GDS and the layout picture wrote the recorded databases, SPEF,
+netlist, DEF, GDS and picture, apart from dates; so R1's base top is T17's
+layout. The stamps of the stages after extraction differ from the recorded
+ones, since each hashes its input SPEF and that holds the date. The 1.0 GHz
+top's rounds, the four sign-off runs and the own checks are left.
 
 3. Release runs of the recorded layouts
 ---------------------------------------

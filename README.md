@@ -177,9 +177,8 @@ closure findings C-1 to C-9 of the design review.
 - The clean-checkout `RECORD=1 RELEASE=1 make signoff` (run R1,
   Release Build Record) has not finished, so release 1.0 is not made. Its
   slice, closed slice and 1.0 GHz slice came out equal to the recorded ones
-  (apart from dates), and the top equal through global route, detailed
-  route and extraction, where compared; the top's repair was running at
-  this commit. `signoff run --release` passed on the recorded layouts of S9,
+  (apart from dates), and so did the base top from synthesis to GDS, where
+  compared; the 1.0 GHz top's rounds were running at this commit. `signoff run --release` passed on the recorded layouts of S9,
   S10-1G, S11 (29 passed) and T17-1G (31 passed), not on T17.
 - The top's layout repeats only from a checkout at the path that made the
   recorded runs: the synthesised netlist keeps the absolute path of
