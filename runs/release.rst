@@ -5,10 +5,16 @@ Release Build Record
 ----------------
 
 Release 1.0 is one ``make signoff`` from a clean checkout with ``build/``
-linked to an empty cache folder, run as ``RECORD=1 RELEASE=1 make signoff``.
+linked to an empty cache folder, run as ``RELEASE=1 make signoff``.
 ``tests/run_signoff.sh`` then runs each of the four sign-off configurations
-with ``--record`` and ``--release``, so the sign-off runs of the build are
-also its release runs, and then the own checks of both revisions.
+with ``--release``, which applies the release bars and compares each run's
+figures with ``runs/signoff.csv``, the record that ``--record`` runs of the
+recorded layouts wrote. So the sign-off runs of the build are also its
+release runs, and they show whether the build repeats the recorded
+figures. Then come the own checks of both revisions. The sign-off tool
+writes the record only in a run of its own, so ``RECORD=1`` and
+``RELEASE=1`` are not combined; ``tests/run_signoff.sh`` stops with an
+error when both are set.
 
 The serial build takes about 13 h: the slice with its closing round and its
 1.0 GHz rounds about 1.5 h, the top from synthesis to GDS about 7 h (detailed
@@ -77,9 +83,20 @@ again from the routed database. Compared with the recorded files, the
 repair (5,896 s), the closing round of threshold swaps (775 s), the final
 stage, GDS and the layout picture wrote the recorded databases, SPEF,
 netlist, DEF, GDS and picture, apart from dates; so R1's base top is T17's
-layout. The stamps of the stages after extraction differ from the recorded
-ones, since each hashes its input SPEF and that holds the date. The 1.0 GHz
-top's rounds, the four sign-off runs and the own checks are left.
+layout. So did the 1.0 GHz top's three rounds (1,155 s, 6,964 s and 555 s)
+and its final stage and GDS: R1's 1.0 GHz top is T17-1G's layout. The stamps
+of the stages after extraction differ from the recorded ones, since each
+hashes its input SPEF and that holds the date.
+
+R1 was started as ``RECORD=1 RELEASE=1 make signoff``. Its build ended at
+21:46 UTC, and each of its four sign-off runs then stopped at once with
+``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``. The own checks that read only the build (outlines,
+SLVT shares, floorplan, the slice's X after reset) passed before the run
+was stopped. ``tests/run_signoff.sh`` had been tried on stub commands only,
+which accepted both options. It now refuses the pair, and R1's sign-off
+runs and own checks are left, to be run as ``RELEASE=1 make signoff`` on
+the same build folder, where every stage is up to date.
 
 3. Release runs of the recorded layouts
 ---------------------------------------

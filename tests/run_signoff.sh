@@ -8,8 +8,14 @@ cd "$(dirname "$0")/.."
 mkdir -p build/signoff-checks
 jobs=${SIGNOFF_JOBS:-14}
 record=${RECORD:+--record}
-# RELEASE=1 applies the release bars to each level's run as well.
+# RELEASE=1 applies the release bars to each level's run: its figures are
+# compared with runs/signoff.csv. The sign-off tool refuses to write the
+# record in a release run, so the two are not combined.
 release=${RELEASE:+--release}
+if [ -n "$record" ] && [ -n "$release" ]; then
+  echo "signoff: RECORD=1 and RELEASE=1 together: the tool writes the record only in a run of its own" >&2
+  exit 2
+fi
 passed=0
 failed=0
 

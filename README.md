@@ -110,7 +110,7 @@ protocol models (`apt-get install rumur`, outside CI).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage, mutants, both levels through placement, early sign-off of both levels, the floorplan check, and the scan shift and X-after-reset checks with their bad inputs (`.ci/run` on a clean clone with an empty HOME at commit `8a8040b`: 9 of 9 steps passed in 16.7 min, niced beside an ECO round on eight threads) |
-| `make signoff` | both levels of both revisions from synthesis to GDS, then `signoff run` of all four configurations and the own checks of both revisions (`tests/run_signoff.sh`); `RECORD=1` writes the runs' figures to `runs/signoff.csv` and `RELEASE=1` applies the release bars |
+| `make signoff` | both levels of both revisions from synthesis to GDS, then `signoff run` of all four configurations and the own checks of both revisions (`tests/run_signoff.sh`); `RECORD=1` writes the runs' figures to `runs/signoff.csv`; `RELEASE=1` applies the release bars, which compare the figures with that record (the tool refuses both in one run, so the two are not combined) |
 | `make slice-abstract` | slice from synthesis to GDS and its LEF and Liberty views for the top, plain and derated (`abstract/derated`, whose input checks carry the slice's derates) |
 | `make slice-close` | the slice's closing round (`eco/slice_close.tcl`) on a copy of the routed slice, then fill, extraction, GDS and views in `build/crowfoot_slice_closed`: the slice that the base signs off and the top's GDS holds |
 | `make top-final` | top from synthesis to GDS on the slice's views, with the repair on the extracted routed top (`make top-repair`) ahead of fill; its closing round and final stage read the derated views |
@@ -174,11 +174,13 @@ supply for chip integration.
 See `signoff/pending`, the Crowfoot-RSP Specification, Section 13, and the
 closure findings C-1 to C-9 of the design review.
 
-- The clean-checkout `RECORD=1 RELEASE=1 make signoff` (run R1,
-  Release Build Record) has not finished, so release 1.0 is not made. Its
-  slice, closed slice and 1.0 GHz slice came out equal to the recorded ones
-  (apart from dates), and so did the base top from synthesis to GDS, where
-  compared; the 1.0 GHz top's rounds were running at this commit. `signoff run --release` passed on the recorded layouts of S9,
+- The clean-checkout `RELEASE=1 make signoff` (run R1, Release Build
+  Record) has not finished, so release 1.0 is not made. Its slice, closed
+  slice, 1.0 GHz slice, base top and 1.0 GHz top came out equal to the
+  recorded ones from synthesis to GDS (apart from dates). Its four sign-off
+  runs are left: started as `RECORD=1 RELEASE=1`, each ended at once in
+  SIGNOFF ERROR, since the tool writes the record only in a run of its
+  own. `signoff run --release` passed on the recorded layouts of S9,
   S10-1G, S11 (29 passed) and T17-1G (31 passed), not on T17.
 - The top's layout repeats only from a checkout at the path that made the
   recorded runs: the synthesised netlist keeps the absolute path of
