@@ -19,11 +19,15 @@ error when both are set.
 The serial build takes about 13 h: the slice with its closing round and its
 1.0 GHz rounds about 1.5 h, the top from synthesis to GDS about 7 h (detailed
 route and repair on 12 threads about 3.5 h of it), the 1.0 GHz top's rounds
-about 3 h, and the four sign-off runs 45 to 190 min each. The sign-off runs
-are expected to take about 4 h on 14 cores (an estimate from the recorded
-runs' times, not yet measured): the slice first, then the base top with the
-1.0 GHz slice beside it, then the 1.0 GHz top, since each top's levels check
-reads its slice's run and a top's run holds 13 to 16 GB. A build that stops
+about 3 h, and the four sign-off runs 8 to 195 min each. In a release
+run, which writes no record, ``tests/run_signoff.sh`` runs the two revisions
+side by side on seven cores each: the slices, then the tops, since each
+top's levels check reads its slice's run; a top's run holds 13 to 16 GB, so
+the two tops fit beside nothing else. A recording run keeps one writer of
+``runs/signoff.csv`` at a time: the slice, then the base top with the
+1.0 GHz slice beside it, then the 1.0 GHz top. The sign-off part of a
+release run is expected to take about 3.5 h (an estimate from the recorded
+runs' check times, not yet measured). A build that stops
 is continued by running the same command again on the same build folder:
 every stage is stamped by the content of its inputs and its command line,
 with the checkout's folder taken out, so finished stages are kept.
@@ -97,6 +101,23 @@ was stopped. ``tests/run_signoff.sh`` had been tried on stub commands only,
 which accepted both options. It now refuses the pair, and R1's sign-off
 runs and own checks are left, to be run as ``RELEASE=1 make signoff`` on
 the same build folder, where every stage is up to date.
+
+R1 was continued as ``RELEASE=1 make signoff`` at 21:48 UTC, at commit
+``c02fc33``, which changes only ``tests/run_signoff.sh`` and records against
+``33e4928``. Every stage was up to date. Two release runs passed:
+
+======================  ============  =========  ==========  =====================
+Configuration           Verdict       Checks     Record      Time
+======================  ============  =========  ==========  =====================
+``crowfoot_slice``      SIGNOFF PASS  29 passed  17 of 17    about 8 min, 14 cores
+``crowfoot_slice_1g``   SIGNOFF PASS  30 passed  17 of 17    about 28 min, 4 cores
+======================  ============  =========  ==========  =====================
+
+The base top's release run was then running on ten cores, with 19 checks
+passed after 32 min (IR drop the last, at 1,916 s), when this record was
+written; the build's session ends before it can finish, so it, the 1.0 GHz
+top's run and the own checks are left. When R1 is continued, all four
+sign-off runs are run again in full, since a sign-off run is not stamped.
 
 3. Release runs of the recorded layouts
 ---------------------------------------

@@ -177,10 +177,12 @@ closure findings C-1 to C-9 of the design review.
 - The clean-checkout `RELEASE=1 make signoff` (run R1, Release Build
   Record) has not finished, so release 1.0 is not made. Its slice, closed
   slice, 1.0 GHz slice, base top and 1.0 GHz top came out equal to the
-  recorded ones from synthesis to GDS (apart from dates). Its four sign-off
-  runs are left: started as `RECORD=1 RELEASE=1`, each ended at once in
-  SIGNOFF ERROR, since the tool writes the record only in a run of its
-  own. `signoff run --release` passed on the recorded layouts of S9,
+  recorded ones from synthesis to GDS (apart from dates). Started as
+  `RECORD=1 RELEASE=1`, its four sign-off runs ended at once in SIGNOFF
+  ERROR, since the tool writes the record only in a run of its own; as
+  `RELEASE=1`, the release runs of both slices passed (29 and 30 passed,
+  record 17 of 17 each). The tops' release runs and the own checks are
+  left. `signoff run --release` passed on the recorded layouts of S9,
   S10-1G, S11 (29 passed) and T17-1G (31 passed), not on T17.
 - The top's layout repeats only from a checkout at the path that made the
   recorded runs: the synthesised netlist keeps the absolute path of
