@@ -78,7 +78,7 @@ detailed route (12 threads) took 11,742 s beside the release runs of
 Section 3, against 7,932 s in the recorded run, and its database is equal
 byte for byte; so is the extracted SPEF without its ``*DATE`` line.
 
-The session that ran R1 stopped during the repair. R1 was continued at
+The build was stopped during the repair. R1 was continued at
 17:14 UTC with the same command on the same build folder, in the clone
 brought to commit ``33e4928``, whose changes against ``8a5faf0`` are records
 and the order of the sign-off runs in ``tests/run_signoff.sh``, none of them
@@ -115,7 +115,7 @@ Configuration           Verdict       Checks     Record      Time
 
 The base top's release run was then running on ten cores, with 19 checks
 passed after 32 min (IR drop the last, at 1,916 s), when this record was
-written; the build's session ends before it can finish, so it, the 1.0 GHz
+written; the build is stopped before it can finish, so it, the 1.0 GHz
 top's run and the own checks are left. When R1 is continued, all four
 sign-off runs are run again in full, since a sign-off run is not stamped.
 
