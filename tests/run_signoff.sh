@@ -61,32 +61,20 @@ finish() {
 # ============================================================================
 
 # Each top's levels check reads its slice's run, so the slices run first.
-# A release run writes no record, so the two revisions run side by side, each
-# on half the cores: the slices, then the tops (a top's run holds 13 to 16 GB,
-# so two fit beside nothing else). A recording run writes runs/signoff.csv,
-# so no two of those run at once: the 1.0 GHz slice runs beside the base top,
-# whose run lasts far longer, and the tops one after the other.
-if [ -n "$release" ]; then
-  half=$((jobs > 1 ? jobs / 2 : 1))
-  rm -f build/signoff-checks/slice-1g.rc build/signoff-checks/top-1g.rc
-  background slice-1g signoff run signoff/crowfoot_slice_1g.toml -j "$half" $release
-  slice_1g_pid=$!
-  step slice    signoff run signoff/crowfoot_slice.toml -j "$half" $release
-  finish slice-1g "$slice_1g_pid"
-  background top-1g signoff run signoff/crowfoot_1g.toml -j "$half" $release
-  top_1g_pid=$!
-  step top      signoff run signoff/crowfoot.toml -j "$half" $release
-  finish top-1g "$top_1g_pid"
-else
-  top_jobs=$((jobs > 4 ? jobs - 4 : 1))
-  step slice    signoff run signoff/crowfoot_slice.toml -j "$jobs" $record
-  rm -f build/signoff-checks/slice-1g.rc
-  background slice-1g signoff run signoff/crowfoot_slice_1g.toml -j 4 $record
-  slice_1g_pid=$!
-  step top      signoff run signoff/crowfoot.toml -j "$top_jobs" $record
-  finish slice-1g "$slice_1g_pid"
-  step top-1g   signoff run signoff/crowfoot_1g.toml -j "$jobs" $record
-fi
+# No two top runs go side by side: a top's run holds up to 22 GB, and two of
+# them on 47 GB ran out of memory (a release run of both tops, side by side on
+# seven cores each, lost the base top's run to the kernel's OOM killer).
+# The 1.0 GHz slice runs beside the base top, whose run lasts far longer, and
+# the tops run one after the other. The same order serves a recording run,
+# which keeps one writer of runs/signoff.csv at a time.
+top_jobs=$((jobs > 4 ? jobs - 4 : 1))
+step slice    signoff run signoff/crowfoot_slice.toml -j "$jobs" $record $release
+rm -f build/signoff-checks/slice-1g.rc
+background slice-1g signoff run signoff/crowfoot_slice_1g.toml -j 4 $record $release
+slice_1g_pid=$!
+step top      signoff run signoff/crowfoot.toml -j "$top_jobs" $record $release
+finish slice-1g "$slice_1g_pid"
+step top-1g   signoff run signoff/crowfoot_1g.toml -j "$jobs" $record $release
 
 # ============================================================================
 # Own checks
