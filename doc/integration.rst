@@ -413,9 +413,9 @@ values were raised, at most by 43.7 ps (``fab_rsp_ready``).
 10. Open Items
 ==============
 
-Release 1.0 is not made: the clean-checkout ``make signoff`` has built
-both levels of both revisions and has not yet run its sign-off runs
-(Release Build Record, Section 2).
+Release 1.0 is signed off: the clean-checkout ``make signoff`` built both
+levels of both revisions, and its four sign-off runs passed with the
+release bars, as did every own check (Release Build Record, Section 2).
 The items below were open or narrow at the time of writing, each with the
 run that showed it.
 

@@ -19,15 +19,13 @@ error when both are set.
 The serial build takes about 13 h: the slice with its closing round and its
 1.0 GHz rounds about 1.5 h, the top from synthesis to GDS about 7 h (detailed
 route and repair on 12 threads about 3.5 h of it), the 1.0 GHz top's rounds
-about 3 h, and the four sign-off runs 8 to 195 min each. In a release
-run, which writes no record, ``tests/run_signoff.sh`` runs the two revisions
-side by side on seven cores each: the slices, then the tops, since each
-top's levels check reads its slice's run; a top's run holds 13 to 16 GB, so
-the two tops fit beside nothing else. A recording run keeps one writer of
-``runs/signoff.csv`` at a time: the slice, then the base top with the
-1.0 GHz slice beside it, then the 1.0 GHz top. The sign-off part of a
-release run is expected to take about 3.5 h (an estimate from the recorded
-runs' check times, not yet measured). A build that stops
+about 3 h, and the four sign-off runs 8 to 195 min each. The sign-off runs
+go in one order in a release and in a recording run: the slice on 14
+cores, then the base top on ten with the 1.0 GHz slice beside it on four,
+then the 1.0 GHz top on 14. Each top's levels check reads its slice's run,
+and no two top runs go side by side, since a top's run holds up to 22 GB
+(Section 2). A recording run so also keeps one writer of
+``runs/signoff.csv`` at a time. A build that stops
 is continued by running the same command again on the same build folder:
 every stage is stamped by the content of its inputs and its command line,
 with the checkout's folder taken out, so finished stages are kept.
@@ -118,6 +116,70 @@ passed after 32 min (IR drop the last, at 1,916 s), when this record was
 written; the build is stopped before it can finish, so it, the 1.0 GHz
 top's run and the own checks are left. When R1 is continued, all four
 sign-off runs are run again in full, since a sign-off run is not stamped.
+
+R1 was continued at 23:04 UTC at commit ``2721542``, which ran the release
+runs of the two revisions side by side on seven cores each, first the
+slices, then the tops. Every stage was up to date. Both slices' release
+runs passed again (29 and 30 passed, record 17 of 17), in about 12 min
+each. About 23 min into the two tops' runs, the machine's 47 GB were used
+up, and the kernel's OOM killer ended
+the base top's run (its process held 19.7 GB resident; 18 checks had passed).
+The side-by-side order had been tried on stub commands only, and the
+figure of 13 to 16 GB a top run, from the recorded runs, was low. The build
+was stopped, and ``tests/run_signoff.sh`` now runs the sign-off in one order
+for both kinds of run (Section 1).
+
+R1 was continued as ``RELEASE=1 make signoff`` at 23:41 UTC at commit
+``1ea5607``, which changes only that order and records.
+Every stage was up to date, and the four sign-off runs were run again in
+full, each with ``--release``:
+
+======================  ============  =========  ==========  =======================
+Configuration           Verdict       Checks     Record      Time
+======================  ============  =========  ==========  =======================
+``crowfoot_slice``      SIGNOFF PASS  29 passed  17 of 17    7.6 min, 14 cores
+``crowfoot_slice_1g``   SIGNOFF PASS  30 passed  17 of 17    about 19 min, 4 cores
+``crowfoot``            SIGNOFF PASS  30 passed  18 of 18    76 min, 10 cores
+``crowfoot_1g``         SIGNOFF PASS  31 passed  18 of 18    65.5 min, 14 cores
+======================  ============  =========  ==========  =======================
+
+Their slack figures are the recorded ones: setup +6.4 ps and hold +13.2 ps
+(slice), +10.3 ps and +13.2 ps (1.0 GHz slice), +12.8 ps and +0.9 ps (top)
+and +3.2 ps and +1.6 ps (1.0 GHz top), setup at SS and hold at FF. The
+longest checks of the tops were DRC (4,567 s) and routing (3,902 s).
+The own checks followed:
+
+==============================  ============  ==============================================
+Own check                       Result        Figure
+==============================  ============  ==============================================
+Outline and utilization, base   pass          top 617.760 x 308.880 um; slice 55.05%
+Outline and utilization, 1 GHz  pass          the same
+SLVT share, base                pass          slice 20.34%, top 21.36%
+SLVT share, 1.0 GHz             pass          slice 20.50%, top 21.46%
+Floorplan                       pass          both levels, 13 items
+X after reset, slice            pass          no unknown control output in 300 cycles
+X after reset, top              pass          no unknown control output in 300 cycles
+Scan shift, slice and top       pass          2 slice chains, 21 top chains flushed
+Flat timing, base               pass          setup +9.3 ps (SS), hold +2.7 ps (FF)
+Clock insertion, base           pass          574.3 ps, skew 87.9 / 74.4 / 72.4 ps (SS/TT/FF)
+Flat timing, 1.0 GHz            pass          setup +2.6 ps (SS), hold +2.6 ps (FF)
+Clock insertion, 1.0 GHz        pass          574.5 ps, skew 87.8 / 74.4 / 72.7 ps (SS/TT/FF)
+==============================  ============  ==============================================
+
+``make signoff`` ended with exit status 0 at 03:27 UTC on 28 December 2026
+(``17 passed, 0 failed`` from ``tests/run_signoff.sh``). The own checks took
+77 min, from 02:11 to 03:27 UTC, of which flat timing took 18 to 20 min and
+clock insertion 13 to 14 min a revision. The last start of R1 so took
+3 h 46 min, sign-off runs and own checks together, with every build stage
+up to date; its memory use, sampled every 30 s, peaked at 33.5 GB of 47, during the 1.0 GHz top's
+run on 14 cores. With the build stages (about 13 h serial, Section 1), a
+release build from an empty folder is estimated at about 17 h; R1's
+build was not timed in one piece.
+
+So R1 is one ``RELEASE=1 make signoff`` from a clean checkout, started six
+times on the one build folder, whose every stage and run passed: release
+1.0 is signed off. Its last start was at commit ``1ea5607``; the commit
+that records it changes only records and documents against that commit.
 
 3. Release runs of the recorded layouts
 ---------------------------------------

@@ -66,10 +66,19 @@ T17-1G  top     T16-1G with ECO rounds 2 (9 cells one       sign-off      +3.2  
 S11     slice   S9 with a closing round: 5 cells behind     sign-off      +6.4        0             13.2      0         2,754.7     slice_signoff
                 the media ready inputs in SLVT; SIGNOFF
                 PASS
+R1      both    Clean-checkout ``RELEASE=1 make signoff``   release       +12.8       0             +0.9      0         16,306.5    release
+                at ``1ea5607``: every layout equals the
+                recorded one; four SIGNOFF PASS (the base
+                top's figures shown)
 ======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 R1, the clean-checkout build of the release, and the release runs of the
-recorded layouts are in the Release Build Record.
+recorded layouts are in the Release Build Record; the record name
+``release`` in the table stands for it. R1's last start, at commit
+``1ea5607`` with every build stage up to date, ran the four sign-off runs
+with ``--release`` (SIGNOFF PASS, record 17 of 17 at each slice, 18 of 18
+at each top) and every own check of both revisions in 3 h 46 min, ending
+with exit status 0.
 
 T6 moved 2,125 of 21,844 SLVT cells with at least 150 ps of slack to the LVT
 cell of the same footprint, which took the SLVT share from 25.5% to 23.0%

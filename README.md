@@ -13,10 +13,16 @@ ECO.
 
 ![Routed top, run T16 (the layout of T17 and the start of T17-1G)](runs/top_routed.png)
 
-**Status.** All four sign-off configurations pass the sign-off tool on the
-layouts recorded here (SIGNOFF PASS), and every own check passes. Release
-1.0 has not been made: the clean-checkout `make signoff` (run R1, Release
-Build Record) has been started and not finished.
+**Status.** Release 1.0 is signed off. `RELEASE=1 make signoff` from a
+clean checkout, with `build/` linked to an empty cache folder (run R1,
+Release Build Record; the command was started six times on the one build
+folder, see below), built both levels of both revisions from synthesis to
+GDS, each layout equal to the recorded one apart from dates. Its four
+sign-off runs, each with `--release`, gave SIGNOFF PASS, and their record
+checks passed (17 of 17 figures at each slice and 18 of 18 at each top
+within 2% of `runs/signoff.csv`; the slack figures the same to 0.1 ps).
+Every own check passed. R1 finished at commit `1ea5607`; the figures below
+come from the runs named beside them, whose layouts R1 built again.
 
 - 962 MHz slice: SIGNOFF PASS (run S11). S11 is the routed slice of run S9
   after a closing round of five SLVT swaps behind the media ready inputs
@@ -34,14 +40,14 @@ Build Record) has been started and not finished.
   S11: setup +9.3 ps, hold +2.7 ps; 1.0 GHz, T17-1G with S10-1G: setup
   +2.6 ps, hold +2.6 ps).
 
-The runs were made stage by stage through make, not by one `make signoff`
-from a clean checkout. The layouts come from the flow scripts of this
-commit; each stage that ran again here wrote the database it had written
-before, byte for byte, where it was compared (the top's closing round).
-Every miss is listed in `signoff/pending` and the run records under
-`runs/`. The RTL is frozen at commit `edc9be0` (Crowfoot-RSP
-Specification, Section 12). Each figure below names the run that made it;
-runs are listed in `runs/runs.rst`.
+The recorded runs were made stage by stage through make. R1 made them
+again with the one command, started six times on the same build folder: it
+began in a clone at another path and, for the top, went on with the clone
+mounted at the recorded checkout's path (see Open items). `signoff/pending`
+is empty, since no sign-off item is open; the run records are under
+`runs/`. The RTL is frozen at commit `edc9be0` (Crowfoot-RSP Specification,
+Section 12). Each figure below names the run that made it; runs are listed
+in `runs/runs.rst`.
 
 ## Targets and measured results
 
@@ -171,24 +177,23 @@ supply for chip integration.
 
 ## Open items
 
-See `signoff/pending`, the Crowfoot-RSP Specification, Section 13, and the
-closure findings C-1 to C-9 of the design review.
+No sign-off item is open (`signoff/pending` is empty). See the
+Crowfoot-RSP Specification, Section 13, and the closure findings C-1 to C-9
+of the design review for the narrow and unmet items below.
 
-- The clean-checkout `RELEASE=1 make signoff` (run R1, Release Build
-  Record) has not finished, so release 1.0 is not made. Its slice, closed
-  slice, 1.0 GHz slice, base top and 1.0 GHz top came out equal to the
-  recorded ones from synthesis to GDS (apart from dates). Started as
-  `RECORD=1 RELEASE=1`, its four sign-off runs ended at once in SIGNOFF
-  ERROR, since the tool writes the record only in a run of its own; as
-  `RELEASE=1`, the release runs of both slices passed (29 and 30 passed,
-  record 17 of 17 each). The tops' release runs and the own checks are
-  left. `signoff run --release` passed on the recorded layouts of S9,
-  S10-1G, S11 (29 passed) and T17-1G (31 passed), not on T17.
+- R1 was started six times on the same build folder (Release Build
+  Record, Section 2). At the clone's own path the top did not repeat, and
+  was built again with the clone mounted at the recorded path. Two starts
+  were stopped before they finished, one ended in sign-off runs that the tool
+  refused with the record and release options combined, and one when the
+  two tops' sign-off runs, side by side, ran out of memory. The last start,
+  with every stage up to date, took 3 h 46 min for the four sign-off runs
+  and the own checks.
 - The top's layout repeats only from a checkout at the path that made the
   recorded runs: the synthesised netlist keeps the absolute path of
   `flow/top/flop_map.v` in source attributes, which OpenROAD stores, and a
   clone at another path placed one flop in another orientation (Release
-  Build Record, Section 2). R1's top runs with its clone mounted at that
+  Build Record, Section 2). R1's top ran with its clone mounted at that
   path.
 - Margins are thin at both rates: the media ready inputs (hold at FF,
   +0.9 ps at 962 MHz, +1.6 ps at 1.0 GHz) and the readout's
