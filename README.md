@@ -115,7 +115,7 @@ protocol models (`apt-get install rumur`, outside CI).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, both levels through placement, early sign-off of both levels, the floorplan check, and the scan shift and X-after-reset checks with their bad inputs (`.ci/run` on a clean clone with an empty HOME at commit `8a8040b`: 9 of 9 steps passed in 16.7 min, niced beside an ECO round on eight threads) |
+| `make ci` | the test command: bench, coverage, mutants, both levels through placement, early sign-off of both levels, the floorplan check, and the scan shift and X-after-reset checks with their bad inputs (`.ci/run` on a clean clone with an empty HOME at commit `b28ab70`: 9 of 9 steps passed in 15.6 min, niced, with nothing else running) |
 | `make signoff` | both levels of both revisions from synthesis to GDS, then `signoff run` of all four configurations and the own checks of both revisions (`tests/run_signoff.sh`); `RECORD=1` writes the runs' figures to `runs/signoff.csv`; `RELEASE=1` applies the release bars, which compare the figures with that record (the tool refuses both in one run, so the two are not combined) |
 | `make slice-abstract` | slice from synthesis to GDS and its LEF and Liberty views for the top, plain and derated (`abstract/derated`, whose input checks carry the slice's derates) |
 | `make slice-close` | the slice's closing round (`eco/slice_close.tcl`) on a copy of the routed slice, then fill, extraction, GDS and views in `build/crowfoot_slice_closed`: the slice that the base signs off and the top's GDS holds |
