@@ -123,8 +123,10 @@ throughput figures of DR-1, which come from the top-level testbench at
 2. Cases that Held
 ==================
 
-The read path held, also behind a write to the same channel. It loads the
-media command register at edge 7, which the testbench sees at edge 8. The
+The read path held for a read of an idle channel. It loads the media
+command register at edge 7, which the testbench sees at edge 8. Behind
+writes to its own channel a read waits for their data (Crowfoot-RSP
+Specification, Section 10.5). The
 one-cycle pick, the completion memory's size and bandwidth and packing in
 address order held as well. The 596 x 298 um die, derived again from the
 resized slice, the SRAM clock-to-output with derate, one cycle for about 310

@@ -643,8 +643,11 @@ Figure                  Limit        Definition
                                      both included
 ======================  ===========  ==========================================
 
-The latency run (test=latency) sends ``NUM_TAGS`` + 8 back-to-back reads, and
-reads that follow 64-byte writes to one channel. The workload (test=workload)
+The latency run (test=latency) sends ``NUM_TAGS`` + 8 back-to-back reads,
+reads of idle channels behind 64-byte writes to other channels, reads of a
+channel right after 4, 12 and 40 back-to-back 64-byte writes to it, and reads
+of channel 4 behind 12 one-word writes whose data its controller holds off
+for 280 cycles. The workload (test=workload)
 streams 256-byte reads to random 16-byte-aligned addresses with ``NUM_TAGS``
 outstanding, a media latency of 400 cycles from command acceptance to the
 first read beat, and every ready and acknowledge prompt. A second workload
@@ -655,8 +658,9 @@ The measured figures are listed below.
 ======================  ==============  ========  ============================
 Figure                  Run             Measured  Conditions
 ======================  ==============  ========  ============================
-``read_to_cmd_cycles``  test=latency    9         ``NUM_TAGS`` 48, bench run
-                                                  under the sign-off tool
+``read_to_cmd_cycles``  test=latency    278       ``NUM_TAGS`` 48, bench run
+                                                  under the sign-off tool,
+                                                  limit missed
 ``egress_payload_pct``  test=workload   85.85     ``NUM_TAGS`` 48, bench run
                                                   under the sign-off tool
 ``egress_payload_pct``  test=aligned64  85.87     ``NUM_TAGS`` 48, bench run

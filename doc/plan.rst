@@ -988,10 +988,14 @@ Completion, staging  256 words  The macro's size, 64 tags x 4 words, of which
 -----------------
 
 The read path of Section 3.2 loads the ``mc_cmd`` register of an idle channel
-at edge 8, and the testbench sees ``mcK_cmd_valid`` high one edge later. The
-measured ``read_to_cmd_cycles`` is 9 (test=latency, bench run under the
-sign-off tool at ``NUM_TAGS`` 48), also for reads behind writes to the same
-channel, against the limit of 10. One of the spine stages allowed by the limit
+at edge 8, and the testbench sees ``mcK_cmd_valid`` high one edge later, so a
+read of an idle channel measures 9 cycles against the limit of 10. A write
+command waits at the head of its channel's queue while the 4-deep write-data
+queue is full (Section 5.2), so a read queued behind writes to its own channel
+waits for their data. The bench's latency run (test=latency, ``NUM_TAGS`` 48)
+measures 43 cycles behind 12 back-to-back 64-byte writes, 201 behind 40, and
+278 behind 12 one-word writes whose data the controller holds off, so the
+limit is missed. One of the spine stages allowed by the limit
 is taken by the request stage of Section 5.3, which leaves one cycle for
 further stages.
 

@@ -70,6 +70,9 @@ R1      both    Clean-checkout ``RELEASE=1 make signoff``   release       +12.8 
                 at ``1ea5607``: every layout equals the
                 recorded one; four SIGNOFF PASS (the base
                 top's figures shown)
+F1      top     Latency run behind same-channel writes, on  function      n/a         n/a           n/a       n/a       n/a         rtl_repair
+                the release 1.0 RTL: read_to_cmd_cycles
+                278
 ======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 R1, the clean-checkout build of the release, and the release runs of the

@@ -195,6 +195,7 @@ package cf_bench_pkg;
   int replay_pct_x10   = 0;       // chance per response, in tenths of a percent, of a replay request
   int stale_ack_pct    = 0;
   bit [7:0] cmd_hold   = '0;       // channels whose controller keeps cmd_ready low
+  bit [7:0] wdata_hold = '0;       // channels whose controller keeps wdata_ready low
 
   // ==========================================================================
   // Reference model state
@@ -231,6 +232,11 @@ package cf_bench_pkg;
 
   int         latency_max     = 0;
   int         latency_count   = 0;
+
+  // Accepted write commands of one channel still waiting for their first data beat
+  int         write_wait_limit = NUM_TAGS;  // +write_wait_limit=N
+  int         write_wait_now[8];
+  int         write_wait_peak[8];
 
   bit         tag_read_seen[64];
   bit         tag_write_seen[64];

@@ -275,6 +275,21 @@ package cf_bench_tests;
       return r;
     endfunction
 
+    function void note_write_wait();
+      string counts  = "";
+      int    worst   = 0;
+      int    channel = 0;
+      for (int k = 0; k < 8; k++) begin
+        counts = {counts, $sformatf(" %0d", write_wait_peak[k])};
+        if (write_wait_peak[k] > worst) begin
+          worst   = write_wait_peak[k];
+          channel = k;
+        end
+      end
+      note($sformatf("write commands waiting for their first data beat: largest %0d on mc%0d, limit %0d, per channel:%s",
+                     worst, channel, write_wait_limit, counts));
+    endfunction
+
     task finish_run();
       drain();
       for (int k = 0; k < 8; k++) begin
@@ -286,6 +301,7 @@ package cf_bench_tests;
       if (!replay_settled()) begin
         fail($sformatf("replay never completed: state %0d at held index %0d", replay_state, replay_pointer));
       end
+      note_write_wait();
       note($sformatf("%0d requests, %0d responses, %0d replayed, %0d replays, %0d core resets", request_count,
                      response_count, replayed_count, replays_done, core_reset_count));
       if (error_count == 0) begin
@@ -1365,6 +1381,27 @@ package cf_bench_tests;
     // Run latency: back-to-back reads and reads behind same-channel writes
     // ========================================================================
 
+    cf_request measured[$];
+
+    function cf_request measured_read(bit [35:0] addr, int words, int key_index);
+      cf_request r = make_read(addr, words, key_index);
+      r.measure_latency = 1;
+      measured.push_back(r);
+      return r;
+    endfunction
+
+    // Largest read_to_cmd_cycles of the reads measured since the last note
+    function void note_measured(string block);
+      int worst = -1;
+      foreach (measured[i]) begin
+        if (measured[i].first_cmd_cycle >= 0 && measured[i].first_cmd_cycle - measured[i].accept_cycle > worst) begin
+          worst = int'(measured[i].first_cmd_cycle - measured[i].accept_cycle);
+        end
+      end
+      note($sformatf("read_to_cmd_cycles %0d over %0d reads: %s", worst, measured.size(), block));
+      measured.delete();
+    endfunction
+
     task test_latency();
       cf_request r;
       deadline_ns     = 60000.0;
@@ -1376,24 +1413,70 @@ package cf_bench_tests;
       ack_mode        = 1;
       start_run(4);
 
-      for (int round = 0; round < 2; round++) begin
-        for (int i = 0; i < NUM_TAGS + 8; i++) begin
-          r = make_read(36'(rand64()), rand_range(1, 16), i % 4);
-          r.measure_latency = 1;
-          send(r);
+      // Reads on channel 4 while its write data is held off
+      begin
+        int hold = 280;
+        int waiting;
+        wdata_hold = 8'h10;
+        for (int i = 0; i < 12; i++) begin
+          send(make_write(36'h0_0570_0000 + 36'(i * 32 + 16 + i % 4), 1, i % 4));
         end
+        send(measured_read(36'h0_0570_0000 + 36'd16, 1, 0));
+        send(measured_read(36'h0_0570_0400 + 36'd17, 1, 1));
+        send(measured_read(36'h0_0570_0400 + 36'd50, 1, 2));
+        wait_cycles(hold);
+        foreach (measured[i]) begin
+          if (measured[i].first_cmd_cycle < 0) begin
+            fail($sformatf("%s has no media command %0d cycles into the hold of mc4 write data", measured[i].name(),
+                           hold));
+          end
+        end
+        waiting    = write_wait_now[4];
+        wdata_hold = '0;
         drain();
+        note_measured($sformatf("one-word reads on mc4 behind 12 one-word writes with mc4_wdata_ready low, %0d waiting for data at the release",
+                                waiting));
       end
 
-      // Same-channel 64-byte writes right before a read to an idle channel
+      // Back-to-back reads
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < NUM_TAGS + 8; i++) begin
+          send(measured_read(36'(rand64()), rand_range(1, 16), i % 4));
+        end
+        drain();
+        note_measured($sformatf("back-to-back reads, round %0d", round));
+      end
+
+      // Reads on an idle channel behind 64-byte writes to channel 0
       for (int round = 0; round < 6; round++) begin
         for (int i = 0; i < 4 + round; i++) begin
           send(make_write(36'h0_0500_0000 + 36'(i * 32 + round * 1024), 4, i % 4));
         end
-        r = make_read(36'h0_0500_0000 + 36'(5 * 4 + round * 1024) + 36'(round % 4), 1, 0);
-        r.measure_latency = 1;
-        send(r);
+        send(measured_read(36'h0_0500_0000 + 36'(5 * 4 + round * 1024) + 36'(round % 4), 1, 0));
         drain();
+      end
+      note_measured("one-word reads on mc5 behind 4 to 9 64-byte writes to mc0");
+
+      // Reads behind back-to-back 64-byte writes to their own channel
+      for (int round = 0; round < 9; round++) begin
+        int        count   = (round < 3) ? 4 : (round < 6) ? 12 : 40;
+        int        channel = (3 * round) % 8;
+        bit [35:0] base    = 36'h0_0560_0000 + 36'(round * 2048 + channel * 4);
+        int        waiting;
+        cf_request last;
+        for (int i = 0; i < count; i++) begin
+          last = make_write(base + 36'(i * 32), 4, i % 4);
+          send(last);
+        end
+        r = measured_read(base + 36'((count - 1) * 32 + round % 4), 1, round % 4);
+        send(r);
+        while (!r.header_accepted) begin
+          @(core_edge);
+        end
+        waiting = write_wait_now[channel];
+        drain();
+        note_measured($sformatf("one-word read on mc%0d behind %0d 64-byte writes there, accepted %0d cycles after their last beat with about %0d still waiting for data",
+                                channel, count, r.accept_cycle - last.end_cycle, waiting));
       end
 
       // Full-length writes on four channels, then reads elsewhere
@@ -1402,24 +1485,22 @@ package cf_bench_tests;
           send(make_write(36'h0_0510_0000 + 36'(i * 32 + round * 1024), 16, i % 4));
         end
         for (int i = 0; i < 4; i++) begin
-          r = make_read(36'h0_0510_0000 + 36'(16 + i * 32 + round * 1024), 4, i % 4);
-          r.measure_latency = 1;
-          send(r);
+          send(measured_read(36'h0_0510_0000 + 36'(16 + i * 32 + round * 1024), 4, i % 4));
         end
         drain();
       end
+      note_measured("four-word reads on mc4 behind 256-byte writes to mc0 to mc3");
 
       // Reads mixed with writes, back to back
       for (int i = 0; i < NUM_TAGS + 8; i++) begin
         if (i % 3 == 0) begin
           send(make_write(36'h0_0520_0000 + 36'(rand_below(1024)), rand_range(1, 16), i % 4));
         end else begin
-          r = make_read(36'h0_0520_0000 + 36'(rand_below(1024)), rand_range(1, 16), i % 4);
-          r.measure_latency = 1;
-          send(r);
+          send(measured_read(36'h0_0520_0000 + 36'(rand_below(1024)), rand_range(1, 16), i % 4));
         end
       end
       drain();
+      note_measured("reads mixed with writes");
 
       // Every tag outstanding at once, first with reads, then with writes whose verdict comes late
       latency_low  = 150;

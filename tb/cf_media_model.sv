@@ -49,6 +49,11 @@ module cf_media_model #(
   media_read  current;
   bit         current_high   = 0;
 
+  // Writes whose first data beat has not been offered, as beat counts
+  int         unstarted_beats[$];
+  int         offer_beats_left = 0;
+  bit         wait_over_limit  = 0;
+
   int         reset_cycles   = 0;
   int         drain_left     = 0;
   bit         cmd_seen_prev  = 0;
@@ -128,6 +133,10 @@ module cf_media_model #(
         order_addr.delete();
         data_wait.delete();
         data_addr.delete();
+        unstarted_beats.delete();
+        offer_beats_left        = 0;
+        wait_over_limit         = 0;
+        write_wait_now[CHANNEL] = 0;
       end
       if (reset_cycles > 8 && (cmd_valid || wdata_valid)) begin
         cf_ref::fail($sformatf("mc%0d: cmd_valid %0d wdata_valid %0d during core reset", CHANNEL, cmd_valid, wdata_valid));
@@ -211,6 +220,26 @@ module cf_media_model #(
         end
       end
 
+      // Writes waiting for their first data beat
+      if (cmd_valid && cmd_ready && cmd_write) begin
+        unstarted_beats.push_back(2 * (int'(cmd_len) + 1));
+      end
+      if (wdata_valid && offer_beats_left == 0 && unstarted_beats.size() > 0) begin
+        offer_beats_left = unstarted_beats.pop_front();
+      end
+      if (wdata_valid && wdata_ready && offer_beats_left > 0) begin
+        offer_beats_left = offer_beats_left - 1;
+      end
+      write_wait_now[CHANNEL] = unstarted_beats.size();
+      if (unstarted_beats.size() > write_wait_peak[CHANNEL]) begin
+        write_wait_peak[CHANNEL] = unstarted_beats.size();
+      end
+      if (unstarted_beats.size() > write_wait_limit && !wait_over_limit) begin
+        cf_ref::fail($sformatf("mc%0d: %0d accepted write commands wait for their first data beat, more than the limit of %0d",
+                               CHANNEL, unstarted_beats.size(), write_wait_limit));
+      end
+      wait_over_limit = unstarted_beats.size() > write_wait_limit;
+
       execute();
     end
   end
@@ -221,7 +250,7 @@ module cf_media_model #(
 
   always @(negedge clk_core) begin
     ready_cmd   = cf_ref::chance(cmd_ready_pct) && !cmd_hold[CHANNEL];
-    ready_wdata = cf_ref::chance(wdata_ready_pct);
+    ready_wdata = cf_ref::chance(wdata_ready_pct) && !wdata_hold[CHANNEL];
 
     if (!rst_core_n) begin
       if (drain_left > 0) begin

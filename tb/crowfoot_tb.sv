@@ -377,6 +377,9 @@ module crowfoot_tb;
       seed = 1;
     end
     trace = $test$plusargs("trace");
+    if ($value$plusargs("write_wait_limit=%d", write_wait_limit) && write_wait_limit < 0) begin
+      cf_ref::fail($sformatf("write_wait_limit %0d is negative", write_wait_limit));
+    end
     cf_ref::rng_seed(longint'(seed) * 1000 + longint'(test_name.len()));
     cf_ref::model_clear();
     if (!cf_ref::crc_selftest()) begin

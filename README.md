@@ -13,7 +13,10 @@ ECO.
 
 ![Routed top, run T16 (the layout of T17 and the start of T17-1G)](runs/top_routed.png)
 
-**Status.** Release 1.0 is signed off. `RELEASE=1 make signoff` from a
+**Status.** Release 1.0 is signed off. Its latency run has since been
+extended to reads behind writes to their own channel, and on the release 1.0
+RTL it misses the limit of 10 cycles with 278 (run F1, listed in
+`signoff/pending`). `RELEASE=1 make signoff` from a
 clean checkout, with `build/` linked to an empty cache folder (run R1,
 Release Build Record; the command was started six times on the one build
 folder, see below), built both levels of both revisions from synthesis to
@@ -43,10 +46,9 @@ come from the runs named beside them, whose layouts R1 built again.
 The recorded runs were made stage by stage through make. R1 made them
 again with the one command, started six times on the same build folder: it
 began in a clone at another path and, for the top, went on with the clone
-mounted at the recorded checkout's path (see Open items). `signoff/pending`
-is empty, since no sign-off item is open; the run records are under
-`runs/`. The RTL is frozen at commit `edc9be0` (Crowfoot-RSP Specification,
-Section 12). Each figure below names the run that made it; runs are listed
+mounted at the recorded checkout's path (see Open items). The run records
+are under `runs/`. The RTL is frozen at commit `edc9be0` (Crowfoot-RSP
+Specification, Section 12). Each figure below names the run that made it; runs are listed
 in `runs/runs.rst`.
 
 ## Targets and measured results
@@ -57,7 +59,7 @@ The table gives every target with its measured figure for both revisions.
 |---|---|---|---|
 | Egress payload share, 256-byte reads, random 16-byte alignment | at least 85% | 85.85% (bench test=workload, NUM_TAGS 48, S9) | same RTL |
 | Same, 64-byte alignment | (recorded) | 85.87% (bench test=aligned64, S9) | same RTL |
-| Read request to first media command | at most 10 cycles | 9 (bench test=latency, S9) | same RTL |
+| Read request to first media command | at most 10 cycles | 278, missed (bench test=latency, function run F1 on the release 1.0 RTL): 9 on an idle channel, 43 behind 12 back-to-back 64-byte writes to the read's channel, 201 behind 40, 278 behind 12 writes whose data is held off | same RTL |
 | Bench runs | all pass | 14 of 14 items (S11, T17) | 13 of 13 (S10-1G); top passes (T17-1G) |
 | Mutants, top draw: all / control | 26 of 30 / 14 of 20 | 27 / 20 (T16: 90%, control 100%) | passes (T17-1G: 90%, control 100%) |
 | Mutants, slice draw: all / control | 26 of 30 / 14 of 20 | 26 / 19 (S11) | passes (S10-1G) |
@@ -177,7 +179,9 @@ supply for chip integration.
 
 ## Open items
 
-No sign-off item is open (`signoff/pending` is empty). See the
+Two sign-off items are open in `signoff/pending`: the latency run's bench
+failure and its figure of 278 cycles against the limit of 10 (run F1, RTL
+Repair Record, Section 1). See the
 Crowfoot-RSP Specification, Section 13, and the closure findings C-1 to C-9
 of the design review for the narrow and unmet items below.
 
