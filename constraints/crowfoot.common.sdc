@@ -95,7 +95,9 @@ set_output_delay {*}$ring_clock -min 0                            $scan_ring_out
 
 # Both resets are asserted asynchronously and reach only their reset
 # synchronizers. The wire is bounded to 1 ns and hold is not checked, because
-# the synchronizer settles the release.
+# the synchronizer settles the release. A synchronizer in the other domain's
+# clock feeds one register of that clock, and only that register's output is
+# read by logic, since the synchronizer's output falls at any time.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

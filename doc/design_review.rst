@@ -125,8 +125,9 @@ throughput figures of DR-1, which come from the top-level testbench at
 
 The read path held for a read of an idle channel. It loads the media
 command register at edge 7, which the testbench sees at edge 8. Behind
-writes to its own channel a read waits for their data (Crowfoot-RSP
-Specification, Section 10.5). The
+writes to its own channel a read waited for their data until the RTL
+repair of the write-data queue (Crowfoot-RSP Specification, Sections 10.5
+and 12), after which it measures the same 9 cycles. The
 one-cycle pick, the completion memory's size and bandwidth and packing in
 address order held as well. The 596 x 298 um die, derived again from the
 resized slice, the SRAM clock-to-output with derate, one cycle for about 310
@@ -208,5 +209,8 @@ C-8    Top IR drop not measured (DR-12).             Power runs again with C-1; 
 C-9    Mutant survivors, top 3 and slice 4 (and 1    Miter proofs of each against the          tests/formal: 9 of 9 proved, 6 negative
        of the slice's control draw), argued          original unit under the specified reset   cases fail as expected, in CI. Slice 103
        unobservable.                                 (abc pdr, k-induction for slice 103),     rests on the hub's limit of 8 return
-                                                     each with an observable negative case.    words a slice, assumed. Fixed.
+                                                     each with an observable negative case.    words a slice, assumed. The repaired
+                                                                                               RTL's draws leave top 5 and 8 and slice
+                                                                                               13, 18, 19, 29 and 103, all proved (run
+                                                                                               F2). Fixed.
 =====  ============================================  ========================================  ============================================

@@ -291,8 +291,9 @@ counted.
 A read with a good ECRC and a matching key is split into commands for the
 channels that hold its words (Section 5.1). The first command is offered
 within 10 cycles of cycle 0 while the controllers keep ``mcK_cmd_ready`` high
-(``read_to_cmd_cycles``, Section 10). The response leaves after all its words
-have returned, with status 3 if any of its beats carried ``mcK_rdata_error``.
+(``read_to_cmd_cycles``, Section 10), also behind earlier writes of the same
+channel whose data has not yet been taken. The response leaves after all its
+words have returned, with status 3 if any of its beats carried ``mcK_rdata_error``.
 
 4.4 Writes
 ----------
@@ -357,10 +358,12 @@ Each write command is followed on ``mcK_wdata`` by 2 x (``mcK_cmd_len`` + 1)
 beats, the low 64 bits of each 16-byte word first, and the data of successive
 write commands follows in command order. A write's data is offered only after
 its command has been accepted, and it may lag the command by any number of
-cycles. Up to four accepted write commands of a channel can wait for their data
-to start, so the controller must take commands without waiting for data. In the
-write example, channel 7 receives 0x0706050403020100 and then
-0x0F0E0D0C0B0A0908.
+cycles. A command never waits for the data of an earlier write, so every
+command that a channel has outstanding, up to ``NUM_TAGS``, can be an accepted
+write whose data has not started. The controller must therefore take commands
+without waiting for data, and hold up to ``NUM_TAGS`` write commands ahead of
+their data. In the write example, channel 7 receives 0x0706050403020100 and
+then 0x0F0E0D0C0B0A0908.
 
 5.4 Read Data
 -------------
@@ -658,9 +661,8 @@ The measured figures are listed below.
 ======================  ==============  ========  ============================
 Figure                  Run             Measured  Conditions
 ======================  ==============  ========  ============================
-``read_to_cmd_cycles``  test=latency    278       ``NUM_TAGS`` 48, bench run
-                                                  under the sign-off tool,
-                                                  limit missed
+``read_to_cmd_cycles``  test=latency    9         ``NUM_TAGS`` 48, bench run
+                                                  under the sign-off tool
 ``egress_payload_pct``  test=workload   85.85     ``NUM_TAGS`` 48, bench run
                                                   under the sign-off tool
 ``egress_payload_pct``  test=aligned64  85.87     ``NUM_TAGS`` 48, bench run

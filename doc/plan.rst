@@ -481,9 +481,10 @@ Command issue  The queue head's fields are loaded into the ``mc_cmd`` output
                register. With one entry queued they come straight from a
                register filled at queue entry, and with two or more they are
                read from the tag context, so commands then leave at most one
-               every two cycles. A write command waits at the head while the
-               4-deep write-data queue is full, and enters that queue when the
-               controller accepts it.
+               every two cycles. A write command never waits for write data.
+               It enters the ``NUM_TAGS``-deep write-data queue when the
+               controller accepts it, and each entry holds a tag that is not
+               yet free, so the queue cannot overflow.
 Data engine    When the data engine picks up a write, it counts the words then
                in the input buffer and waits until they have drained into
                staging. It then reads staging words s to e and sends the low
@@ -565,9 +566,15 @@ through a 2-flop synchronizer in the reset's domain (``cf_reset_sync``). Flops
 use synchronous reset from there, because the ASAP7 scan flops have no
 asynchronous reset. The core reset then passes two registered stages in the
 hub, and ``sp_rst_n`` is registered in the hub beside each slice and again
-inside it. Each reset is also synchronized into the other domain. The core
-side of the crossing is reset by the core synchronizer output or by the
-synchronized ring reset, and the ring side by either reset. Held crossing
+inside it. Each reset is also synchronized into the other domain, and that
+synchronizer feeds one register of the reading clock before any logic uses
+it. Its output falls at any time against that clock, so flops that read it
+directly at one edge could disagree, and the register lets only one flop
+sample the fall. The ring node and the ring side of the crossing read the
+registered core reset, and the core side of the crossing reads the
+registered ring reset. The core side of the crossing is reset by the core
+synchronizer output or by the registered ring reset, and the ring side by
+either reset. Held crossing
 data, the ``cf_sync`` flops and the spine stages have no reset.
 
 The effect of each reset is listed below.
@@ -609,7 +616,7 @@ Core   512 cycles  Longer than the 400-cycle media latency, so that no read
                    and, at 532 ns or about 53 ring cycles, the ring side of the
                    crossing behind its synchronizer.
 Ring   8 cycles    The node's synchronizer, the core side of the crossing
-                   (cleared within about 3 ns) and the ring-side synchronizers
+                   (cleared within about 4 ns) and the ring-side synchronizers
                    of the core's toggles are clear after at most 3 ring cycles.
                    Eight cycles give more than twice that and equal one frame
                    time.
@@ -978,6 +985,10 @@ Command queue        48         ``NUM_TAGS``. A tag has at most one piece in a
                                 ready toward the hub. An entry is a tag and a
                                 write flag, and the command fields stay in the
                                 tag context.
+Write-data queue     48         ``NUM_TAGS``. It holds each accepted write
+                                command until the data engine takes it, so that
+                                no command waits for write data. An entry is a
+                                tag with its first and last word, 10 bits.
 Return queue         8          At most 8 return words are outstanding, at
                                 least one per command
 Completion, staging  256 words  The macro's size, 64 tags x 4 words, of which
@@ -990,12 +1001,12 @@ Completion, staging  256 words  The macro's size, 64 tags x 4 words, of which
 The read path of Section 3.2 loads the ``mc_cmd`` register of an idle channel
 at edge 8, and the testbench sees ``mcK_cmd_valid`` high one edge later, so a
 read of an idle channel measures 9 cycles against the limit of 10. A write
-command waits at the head of its channel's queue while the 4-deep write-data
-queue is full (Section 5.2), so a read queued behind writes to its own channel
-waits for their data. The bench's latency run (test=latency, ``NUM_TAGS`` 48)
-measures 43 cycles behind 12 back-to-back 64-byte writes, 201 behind 40, and
-278 behind 12 one-word writes whose data the controller holds off, so the
-limit is missed. One of the spine stages allowed by the limit
+command never waits for write data (Section 5.2), so a read queued behind
+writes to its own channel leaves as soon as their commands have left. The
+bench's latency run (test=latency, ``NUM_TAGS`` 48) measures 9 cycles for
+every read, behind 4, 12 and 40 back-to-back 64-byte writes to the read's
+channel and behind 12 one-word writes whose data the controller holds off
+included. One of the spine stages allowed by the limit
 is taken by the request stage of Section 5.3, which leaves one cycle for
 further stages.
 
@@ -1193,12 +1204,31 @@ recovery of most of the return buffers' cells is described in Section 13.
 12. RTL Freeze
 ==============
 
-The RTL is frozen at commit ``edc9be0`` (spine stages for the request and
-write-data broadcast). Both levels are routed to GDS from that RTL, with
-100% line and branch coverage at both levels. After freeze, an RTL change
+The RTL was frozen at commit ``edc9be0`` (spine stages for the request and
+write-data broadcast), with 100% line and branch coverage at both levels.
+After freeze, an RTL change
 needs a reason from a report, a review or a failing test, and its commit
 gives that reason. Changes to the testbench, the constraints and the flow are
 not RTL changes.
+
+Release 1.0 was built from the frozen RTL. The RTL was then changed once,
+for the three faults below, each found by a test that fails on release 1.0
+(RTL Repair Record), and both levels are laid out again from the repaired
+RTL.
+
+==============================  ===============================================
+Change                          Reason
+==============================  ===============================================
+Write commands no longer wait   A read behind writes to its own channel missed
+for write-data room, and the    the 10-cycle limit (43 cycles behind 12 writes,
+write-data queue holds          278 behind writes whose data was held off), and
+``NUM_TAGS`` commands           a fifth write command could wait for data
+                                against the bound of four
+Cross-domain reset              The ring node and the crossing read the
+synchronizers feed one          synchronizer of the other domain's reset in
+register of the reading clock   several flops at one edge, where its
+                                asynchronous fall could leave them disagreeing
+==============================  ===============================================
 
 13. Open Items
 ==============

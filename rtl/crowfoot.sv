@@ -187,6 +187,20 @@ module crowfoot
     slice_rst_n_q   <= {8{core_stage_q}};
   end
 
+  // The other domain's reset falls at any time against the clock that reads
+  // it, so it passes one register of the reading clock before the ring node
+  // and the crossing, where several flops use it at one edge.
+  logic core_in_ring_q;
+  logic ring_in_core_q;
+
+  always_ff @(posedge clk_ring) begin
+    core_in_ring_q <= core_in_ring_n;
+  end
+
+  always_ff @(posedge clk_core) begin
+    ring_in_core_q <= ring_in_core_n;
+  end
+
   // ==========================================================================
   // Hub, request side
   // ==========================================================================
@@ -358,7 +372,7 @@ module crowfoot
   cf_ring_node u_ring_node (
     .clk_ring       (clk_ring),
     .rst_n          (ring_sync_n),
-    .core_rst_n     (core_in_ring_n),
+    .core_rst_n     (core_in_ring_q),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -374,10 +388,10 @@ module crowfoot
   cf_ring_cdc u_ring_cdc (
     .clk_ring        (clk_ring),
     .ring_rst_n      (ring_sync_n),
-    .core_rst_ring_n (core_in_ring_n),
+    .core_rst_ring_n (core_in_ring_q),
     .clk_core        (clk_core),
     .core_rst_n      (core_sync_n),
-    .ring_rst_core_n (ring_in_core_n),
+    .ring_rst_core_n (ring_in_core_q),
     .req_valid       (ring_req_valid),
     .req_write       (ring_req_write),
     .req_addr        (ring_req_addr),

@@ -153,7 +153,6 @@ module crowfoot_slice
   // Requests and media commands
   // ==========================================================================
 
-  logic               write_room;
   logic               context_write;
   logic [TAG_W-1:0]   context_write_tag;
   logic [39:0]        context_write_data;
@@ -172,7 +171,6 @@ module crowfoot_slice
     .req_tag              (req_tag),
     .req_addr             (req_addr),
     .req_len              (req_len),
-    .write_room           (write_room),
     .context_write        (context_write),
     .context_write_tag    (context_write_tag),
     .context_write_data   (context_write_data),
@@ -217,7 +215,6 @@ module crowfoot_slice
     .mc_cmd_first       (mc_cmd_addr[1:0]),
     .mc_cmd_len         (mc_cmd_len),
     .mc_cmd_tag         (mc_cmd_tag),
-    .write_room         (write_room),
     .staging_enable     (staging_enable),
     .staging_write      (staging_write),
     .staging_address    (staging_address),

@@ -15,8 +15,6 @@ module sl_request
   input  logic [35:0]        req_addr,
   input  logic [3:0]         req_len,
 
-  input  logic               write_room,
-
   output logic               context_write,
   output logic [TAG_W-1:0]   context_write_tag,
   output logic [39:0]        context_write_data,
@@ -120,8 +118,7 @@ module sl_request
   logic               fetched;
   logic               load;
 
-  // A write command waits at the head until the write data queue has room for it.
-  assign head_ready = (!mc_cmd_valid || mc_cmd_ready) && (!head_write || write_room);
+  assign head_ready = !mc_cmd_valid || mc_cmd_ready;
 
   // A lone entry is always the newest, so it loads from the newest-entry
   // register and skips the context read. This keeps an idle read at one cycle

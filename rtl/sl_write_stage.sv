@@ -22,7 +22,6 @@ module sl_write_stage
   input  logic [1:0]         mc_cmd_first,
   input  logic [1:0]         mc_cmd_len,
   input  logic [TAG_W-1:0]   mc_cmd_tag,
-  output logic               write_room,
 
   output logic               staging_enable,
   output logic               staging_write,
@@ -39,7 +38,9 @@ module sl_write_stage
 );
 
   localparam int BUFFER_DEPTH = 16;
-  localparam int QUEUE_DEPTH  = 4;
+  localparam int QUEUE_DEPTH  = NUM_TAGS;
+  localparam int QUEUE_PTR_W  = $clog2(QUEUE_DEPTH);
+  localparam int QUEUE_CNT_W  = $clog2(QUEUE_DEPTH + 1);
 
   // ==========================================================================
   // Input buffer
@@ -131,37 +132,63 @@ module sl_write_stage
   // Write data queue
   // ==========================================================================
 
-  logic [TAG_W-1:0] pending_tag   [QUEUE_DEPTH];
-  logic [1:0]       pending_first [QUEUE_DEPTH];
-  logic [1:0]       pending_last  [QUEUE_DEPTH];
-  logic [1:0]       pending_head;
-  logic [1:0]       pending_tail;
-  logic [2:0]       pending_count;
-  logic             pending_push;
-  logic             engine_start;
+  logic [TAG_W-1:0]       pending_tag   [QUEUE_DEPTH];
+  logic [1:0]             pending_first [QUEUE_DEPTH];
+  logic [1:0]             pending_last  [QUEUE_DEPTH];
+  logic [QUEUE_PTR_W-1:0] pending_head;
+  logic [QUEUE_PTR_W-1:0] pending_tail;
+  logic [QUEUE_CNT_W-1:0] pending_count;
+  logic                   accepted;
+  logic                   pending_push;
+  logic [TAG_W-1:0]       push_tag;
+  logic [1:0]             push_first;
+  logic [1:0]             push_last;
+  logic                   engine_start;
 
-  assign pending_push = mc_cmd_valid && mc_cmd_ready && mc_cmd_write;
+  // The queue holds a write command from its acceptance until the data
+  // engine takes it. Each entry has a tag of its own that is not yet free,
+  // so NUM_TAGS entries never overflow and commands need no room check.
+  assign accepted = mc_cmd_valid && mc_cmd_ready && mc_cmd_write;
 
-  // Room counts the write command still waiting in the output register
-  assign write_room = (pending_count + {2'd0, mc_cmd_valid && mc_cmd_write}) < 3'(QUEUE_DEPTH);
+  // The accepted command is registered before it enters the queue, so that
+  // mc_cmd_ready, a late input, drives a few flops and not the whole queue.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      pending_push <= 1'b0;
+    end else begin
+      pending_push <= accepted;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (accepted) begin
+      push_tag   <= mc_cmd_tag;
+      push_first <= mc_cmd_first;
+      push_last  <= mc_cmd_first + mc_cmd_len;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (pending_push) begin
-      pending_tag[pending_tail]   <= mc_cmd_tag;
-      pending_first[pending_tail] <= mc_cmd_first;
-      pending_last[pending_tail]  <= mc_cmd_first + mc_cmd_len;
+      pending_tag[pending_tail]   <= push_tag;
+      pending_first[pending_tail] <= push_first;
+      pending_last[pending_tail]  <= push_last;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      pending_head  <= 2'd0;
-      pending_tail  <= 2'd0;
-      pending_count <= 3'd0;
+      pending_head  <= '0;
+      pending_tail  <= '0;
+      pending_count <= '0;
     end else begin
-      pending_tail  <= pending_tail + {1'b0, pending_push};
-      pending_head  <= pending_head + {1'b0, engine_start};
-      pending_count <= pending_count + {2'd0, pending_push} - {2'd0, engine_start};
+      if (pending_push) begin
+        pending_tail <= (pending_tail == QUEUE_PTR_W'(QUEUE_DEPTH - 1)) ? '0 : pending_tail + 1'b1;
+      end
+      if (engine_start) begin
+        pending_head <= (pending_head == QUEUE_PTR_W'(QUEUE_DEPTH - 1)) ? '0 : pending_head + 1'b1;
+      end
+      pending_count <= pending_count + QUEUE_CNT_W'(pending_push) - QUEUE_CNT_W'(engine_start);
     end
   end
 
@@ -181,7 +208,7 @@ module sl_write_stage
   logic             high_last;
   logic             beat_last;
 
-  assign engine_start = !engine_busy && (pending_count != 3'd0);
+  assign engine_start = !engine_busy && (pending_count != '0);
 
   // Staging snapshot
   // A write starts by counting the words now held in the input buffer and reads

@@ -59,3 +59,107 @@ write commands of a channel wait for their data.
 
    ERROR at 2100.279 ns (cycle 2019): mc4: 5 accepted write commands wait for their first data beat, more than the limit of 4
    BENCH FAIL: 20 errors, stopped at the limit
+
+2. Write Commands Waiting for Data
+----------------------------------
+
+The slice's write stage counted, as room in its 4-deep write-data queue,
+the queued commands and the write command in the output register, but not
+the command that its data engine had already taken from the queue. The
+engine takes the next command as soon as the previous write's last word is
+captured, while that write's beats still fill the output stage, so the
+taken command has no beat offered and its queue slot is free again. A
+fifth, and in the latency run's held-off block a sixth, command was so
+released to the controller without data (Section 1).
+
+A bound on waiting write commands cannot by itself keep the read limit.
+The channel's data port takes 8 cycles for a 64-byte write and the fabric
+brings one every 3 cycles, so a stream of writes to one channel leaves
+more and more commands waiting for data, up to the tags that the block
+has. A read queued behind the first command that waits for room then waits
+for the data of all but the bound's worth of them (43 cycles behind 12,
+201 behind 40, Section 1), and without bound while the controller holds
+``mcK_wdata_ready`` low.
+
+The repair therefore removes the wait. A write command leaves the queue
+like a read, and its tag with its first and last word enters a write-data
+queue of ``NUM_TAGS`` entries when the controller accepts it. Each entry
+holds a tag that is not free until the write's response has left, so the
+queue cannot overflow and needs no room signal. The accepted command is
+registered before it enters the queue, so that ``mc_cmd_ready`` drives 11
+flops and not the 480 of the queue. The controller must take commands
+without waiting for data and hold up to ``NUM_TAGS`` write commands ahead of
+their data, as Interface Section 5.3 now states. Section 4.3 of that
+specification adds that the read limit also holds behind waiting writes.
+
+The other counted queues were read for the same cause: the slice's readout
+queue, the hub's return buffers with their reservation, and the packer's
+response queue. None of them frees an entry before its work has started.
+The readout queue pops an entry when its last word is read, the reservation
+keeps a response's words until they are popped, and the readout issues into
+the packer's queue only while that queue is not full. The other bounds at
+the ports, tags in use and held responses, are checked by the testbench in
+every run.
+
+3. Resets Read Across Domains
+-----------------------------
+
+``core_in_ring_n``, the ``clk_ring`` synchronizer of ``rst_core_n``, and
+``ring_in_core_n``, the ``clk_core`` synchronizer of ``rst_ring_n``, are
+cleared asynchronously, so each falls at any time against the clock that
+reads it. The ring node read ``core_in_ring_n`` in ``state_q``,
+``req_valid_q`` and ``frame_q[6]`` at one edge, and the ring side of the
+crossing in the reset of three flops. A fall inside the setup window could
+leave these flops disagreeing, for example ``state_q`` in its unused code,
+so that a frame for this node never leaves. On the core side
+``ring_in_core_n`` reset ``access_valid_q``, whose output enables all 32
+bits of a key entry or all 16 bits of KEY_VALID.
+
+Each synchronizer now feeds one register of its reading clock
+(``core_in_ring_q``, ``ring_in_core_q``), and the ring node and both sides
+of the crossing read that register. The core reset's path already had
+such stages (``core_stage_q``). A ring frame for this node now sees a core
+reset at most one ring cycle later, within the 4 cycles of Interface
+Section 8.
+
+A simulation cannot show a metastable fall, and the sign-off's crossing
+check judges where the raw reset goes, not what its synchronizer feeds. The
+check ``tests/reset_crossing/run.sh`` elaborates the top's RTL with Yosys,
+with the slice as a black box, finds each reset synchronizer whose clock
+is not its reset's domain, and counts the flop bits that its last stage
+reaches through logic. One is allowed. It runs in CI, with a bad case of
+two readers that it must fail. On the release 1.0 RTL it failed as below,
+and on the repaired RTL it passes with one flop bit for each synchronizer.
+
+.. code-block:: text
+
+   FAIL $driver$u_core_in_ring_sync.sync_q: rst_core_n in clk_ring reaches 30 flop bits in 8 cells
+   FAIL $driver$u_ring_in_core_sync.sync_q: rst_ring_n in clk_core reaches 3 flop bits in 3 cells
+   2 synchronizers checked, 2 failed
+
+4. Function Runs of the Repaired RTL
+------------------------------------
+
+Run F2 is ``signoff run --only lock,design,bench,coverage,mutants`` of both
+levels on the repaired RTL with the testbench of Section 1, and
+``tests/formal/run_proofs.sh``. Its results are listed below.
+
+=============================  ========================  ===================
+Item                           Top                       Slice
+=============================  ========================  ===================
+Bench                          14 of 14 items pass       13 of 13 items pass
+``read_to_cmd_cycles``         9 over 183 reads          9
+Egress payload, two draws      85.85% / 85.87%           85.85% / 85.87%
+Line and branch coverage       100% / 100%               100% / 100%
+Mutants caught, all / control  28 of 30 / 20 of 20       26 of 30 / 19 of 20
+Survivors                      5, 8                      13, 18, 19, 29, 103
+=============================  ========================  ===================
+
+In the latency run every read now measures 9 cycles, the reads behind 40
+same-channel writes and behind the held-off writes included, with up to 26
+write commands of one channel waiting for their data (limit ``NUM_TAGS``).
+The waiting count of the other runs stays at 4 or below. The survivors are
+the same edits as in release 1.0's draws under other numbers, since the
+draw counts the changed write stage. The proofs of ``tests/formal``, with
+the write stage's line numbers and the draw numbers brought up to date,
+passed 9 of 9 with their 6 negative cases failing as expected (10.8 min).

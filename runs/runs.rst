@@ -73,6 +73,10 @@ R1      both    Clean-checkout ``RELEASE=1 make signoff``   release       +12.8 
 F1      top     Latency run behind same-channel writes, on  function      n/a         n/a           n/a       n/a       n/a         rtl_repair
                 the release 1.0 RTL: read_to_cmd_cycles
                 278
+F2      both    Repaired RTL (write-data queue of           function      n/a         n/a           n/a       n/a       n/a         rtl_repair
+                ``NUM_TAGS``, registered cross-domain
+                resets): bench passes, read_to_cmd_cycles
+                9
 ======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 R1, the clean-checkout build of the release, and the release runs of the

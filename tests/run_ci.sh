@@ -47,6 +47,7 @@ step scan-shift tests/scan_shift/run.sh crowfoot_slice build/crowfoot_slice/3_pl
   build/crowfoot_slice/reports/3_place.scan_chains.rpt --out build/scan_shift/ci --self-test
 step x-after-reset python3 tests/x_after_reset/x_after_reset.py --design designs/crowfoot_slice.json \
   build/crowfoot_slice/1_synth.v --out build/x_after_reset/ci --self-test
+step reset-crossing tests/reset_crossing/run.sh build/reset_crossing/ci
 
 # The top is placed against the placed slice's views, since CI stops short
 # of routing the slice.

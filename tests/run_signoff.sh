@@ -87,6 +87,7 @@ step outline-1g       env SLICE_DB=build/crowfoot_slice_1g/6_final.odb TOP_DB=bu
 step slvt-share-1g    env SLICE_DB=build/crowfoot_slice_1g/6_final.odb TOP_DB=build/crowfoot_1g/6_final.odb \
   openroad -exit -no_splash -threads 2 flow/common/check_vt_share.tcl
 step floorplan        openroad -exit -no_splash -threads 1 tests/check_floorplan.tcl
+step reset-crossing  tests/reset_crossing/run.sh build/reset_crossing/signoff
 step x-after-reset-slice python3 tests/x_after_reset/x_after_reset.py --design designs/crowfoot_slice.json \
   build/crowfoot_slice_closed/6_final.v
 step x-after-reset-top   python3 tests/x_after_reset/x_after_reset.py --design designs/crowfoot.json \

@@ -146,14 +146,14 @@ pkg=rtl/crowfoot_pkg.sv
 # high beat. It is compared while mc_wdata_valid is high, the only time that
 # write_done reads it.
 stage=rtl/sl_write_stage.sv
-mutate $stage 264 "      beat_last      <= high_last;" \
-  "264a\\    end else if (1'b1 \&\& (!mc_wdata_valid || mc_wdata_ready)) begin\n      beat_last      <= high_last;" \
+mutate $stage 291 "      beat_last      <= high_last;" \
+  "291a\\    end else if (1'b1 \&\& (!mc_wdata_valid || mc_wdata_ready)) begin\n      beat_last      <= high_last;" \
   $mutants/write_stage_13.sv || failed=$((failed + 1))
 run slice_13 PASS "abc pdr" off tests/formal/write_stage_miter.sv $mutants/write_stage_13.sv \
   $pkg $stage -- --when beat_last=mc_wdata_valid
 
 # Negative: the low beat marked last, so write_done comes a beat early
-mutate $stage 258 "      beat_last      <= 1'b0;" "258s/1'b0/1'b1/" \
+mutate $stage 285 "      beat_last      <= 1'b0;" "285s/1'b0/1'b1/" \
   $mutants/write_stage_negative.sv || failed=$((failed + 1))
 run slice_13_negative FAIL "abc pdr" off tests/formal/write_stage_miter.sv $mutants/write_stage_negative.sv \
   $pkg $stage -- --when beat_last=mc_wdata_valid
@@ -172,7 +172,7 @@ mutate $completion 111 "      context_fetched <= context_read;" "111s/context_re
 run slice_18 PASS "abc pdr" off tests/formal/completion_miter.sv $mutants/completion_18.sv \
   $pkg $completion -- --differ context_fetched --when first_word=word_valid --when last_word=word_valid
 
-# Slice mutants 19 and 28: a reset sets failed of tag 20 (19) or tag 10 (28).
+# Slice mutants 19 and 29: a reset sets failed of tag 20 (19) or tag 10 (29).
 # The entry is compared once the tag's context has been written.
 mutate $completion 139 "        failed[t]   <= 1'b0;" "139s/1'b0/1'(t == 20)/" \
   $mutants/completion_19.sv || failed=$((failed + 1))
@@ -180,8 +180,8 @@ run slice_19 PASS "abc pdr" off tests/formal/completion_miter.sv $mutants/comple
   $pkg $completion -- "--when=failed[20]=@cleared [20]"
 
 mutate $completion 139 "        failed[t]   <= 1'b0;" "139s/1'b0/1'(t == 10)/" \
-  $mutants/completion_28.sv || failed=$((failed + 1))
-run slice_28 PASS "abc pdr" off tests/formal/completion_miter.sv $mutants/completion_28.sv \
+  $mutants/completion_29.sv || failed=$((failed + 1))
+run slice_29 PASS "abc pdr" off tests/formal/completion_miter.sv $mutants/completion_29.sv \
   $pkg $completion -- "--when=failed[10]=@cleared [10]"
 
 # Negative: the context is never fetched, so words land at stale addresses
@@ -263,19 +263,19 @@ for register in skid_data skid_free skid_last skid_tag; do
   packer_pairs+=(--when "$register=skid_valid")
 done
 
-# Top mutant 6: next_valid loses its reset. Within two reset cycles the
+# Top mutant 5: next_valid loses its reset. Within two reset cycles the
 # stale record is taken and next_valid clears, but the record can reach the
 # current-response registers, so fab_rsp_data is compared only while
 # fab_rsp_valid is high (Crowfoot-RSP Interface, Section 1).
 mutate $packer 159 "    if (!rst_n) begin" "159s/!rst_n/!1'b1/" \
-  $mutants/packer_6.sv || failed=$((failed + 1))
-run top_6 PASS "abc pdr" off tests/formal/packer_miter.sv $mutants/packer_6.sv \
+  $mutants/packer_5.sv || failed=$((failed + 1))
+run top_5 PASS "abc pdr" off tests/formal/packer_miter.sv $mutants/packer_5.sv \
   $pkg $ecrc $packer -- "${packer_pairs[@]}"
 
 # Negative: every beat marked last
 mutate $packer 346 "        fab_rsp_last  <= beat_push && beat_last_q;" "346s/beat_push \&\& beat_last_q/beat_push/" \
   $mutants/packer_negative.sv || failed=$((failed + 1))
-run top_6_negative FAIL "abc pdr" off tests/formal/packer_miter.sv $mutants/packer_negative.sv \
+run top_5_negative FAIL "abc pdr" off tests/formal/packer_miter.sv $mutants/packer_negative.sv \
   $pkg $ecrc $packer -- "${packer_pairs[@]}"
 
 # ============================================================================
@@ -290,7 +290,8 @@ ring_miter="tests/formal/ring_path.sv tests/formal/ring_miter.sv"
 rename $cdc $mutants/ring_cdc_unchanged.sv
 rename $regs $mutants/regs_unchanged.sv
 
-# Top mutant 29: regs_rst_n_q stuck at 1. Its only load is the reset of
+# Top mutant 29 of release 1.0's draw, which the repaired RTL's draw does
+# not leave: regs_rst_n_q stuck at 1. Its only load is the reset of
 # cf_regs, so the copy of cf_regs without reset is the same mutant. done_valid
 # is compared once the first resets have acted.
 mutate $regs 70 "    if (!rst_n) begin" "70s/!rst_n/!1'b1/" \
@@ -304,13 +305,13 @@ mutate $regs 73 "      done_valid_q <= access_valid;" "73s/access_valid;/1'b0;/"
 run top_29_negative FAIL "abc pdr" on "$ring_miter" "$mutants/regs_negative.sv $mutants/ring_cdc_unchanged.sv" \
   "${ring_rtl[@]}" -- --when g_gate.u_regs.done_valid_q=@checking
 
-# Top mutant 9: held_addr_q loads in every ring cycle without a request and
+# Top mutant 8: held_addr_q loads in every ring cycle without a request and
 # holds in the request cycle. Its copy in the core domain is compared while
 # access_valid is high.
 mutate $cdc 63 "      held_addr_q  <= req_addr;" \
   "63d;66a\\\n\n  always_ff @(posedge clk_ring) begin\n    if (!req_valid) begin\n      held_addr_q  <= req_addr;\n    end\n  end" \
-  $mutants/ring_cdc_9.sv || failed=$((failed + 1))
-run top_9 PASS "abc pdr" on "$ring_miter" "$mutants/ring_cdc_9.sv $mutants/regs_unchanged.sv" \
+  $mutants/ring_cdc_8.sv || failed=$((failed + 1))
+run top_8 PASS "abc pdr" on "$ring_miter" "$mutants/ring_cdc_8.sv $mutants/regs_unchanged.sv" \
   "${ring_rtl[@]}" -- --differ g_gate.u_ring_cdc.held_addr_q \
   --when g_gate.u_ring_cdc.access_addr_q=g_gate.u_ring_cdc.access_valid_q
 
@@ -318,7 +319,7 @@ run top_9 PASS "abc pdr" on "$ring_miter" "$mutants/ring_cdc_9.sv $mutants/regs_
 # neighbouring entry
 mutate $cdc 63 "      held_addr_q  <= req_addr;" "63s/req_addr;/req_addr ^ 7'd1;/" \
   $mutants/ring_cdc_negative.sv || failed=$((failed + 1))
-run top_9_negative FAIL "abc pdr" on "$ring_miter" "$mutants/ring_cdc_negative.sv $mutants/regs_unchanged.sv" \
+run top_8_negative FAIL "abc pdr" on "$ring_miter" "$mutants/ring_cdc_negative.sv $mutants/regs_unchanged.sv" \
   "${ring_rtl[@]}" -- --differ g_gate.u_ring_cdc.held_addr_q \
   --when g_gate.u_ring_cdc.access_addr_q=g_gate.u_ring_cdc.access_valid_q
 

@@ -42,7 +42,6 @@ module write_stage_miter (
 
   // Both copies
   wire         gold_credit, gate_credit;
-  wire         gold_room, gate_room;
   wire         gold_staging_enable, gate_staging_enable;
   wire         gold_staging_write, gate_staging_write;
   wire [7:0]   gold_staging_address, gate_staging_address;
@@ -58,7 +57,6 @@ module write_stage_miter (
     .sp_wd_credit (gold_credit),
     .mc_cmd_valid (mc_cmd_valid), .mc_cmd_ready (mc_cmd_ready), .mc_cmd_write (mc_cmd_write),
     .mc_cmd_first (mc_cmd_first), .mc_cmd_len (mc_cmd_len), .mc_cmd_tag (mc_cmd_tag),
-    .write_room (gold_room),
     .staging_enable (gold_staging_enable), .staging_write (gold_staging_write),
     .staging_address (gold_staging_address), .staging_write_data (gold_staging_data),
     .staging_read_data (staging_read_data),
@@ -72,7 +70,6 @@ module write_stage_miter (
     .sp_wd_credit (gate_credit),
     .mc_cmd_valid (mc_cmd_valid), .mc_cmd_ready (mc_cmd_ready), .mc_cmd_write (mc_cmd_write),
     .mc_cmd_first (mc_cmd_first), .mc_cmd_len (mc_cmd_len), .mc_cmd_tag (mc_cmd_tag),
-    .write_room (gate_room),
     .staging_enable (gate_staging_enable), .staging_write (gate_staging_write),
     .staging_address (gate_staging_address), .staging_write_data (gate_staging_data),
     .staging_read_data (staging_read_data),
@@ -94,7 +91,6 @@ module write_stage_miter (
 
   always @* if (checking) begin
     assert (gold_credit == gate_credit);
-    assert (gold_room == gate_room);
     assert (gold_staging_enable == gate_staging_enable);
     assert (gold_wdata_valid == gate_wdata_valid);
     assert (gold_done == gate_done);

@@ -1,0 +1,11 @@
+// ============================================================================
+// icg_stub.sv    Port stub of the kit's clock gate cell
+// ============================================================================
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+endmodule

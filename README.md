@@ -13,10 +13,16 @@ ECO.
 
 ![Routed top, run T16 (the layout of T17 and the start of T17-1G)](runs/top_routed.png)
 
-**Status.** Release 1.0 is signed off. Its latency run has since been
-extended to reads behind writes to their own channel, and on the release 1.0
-RTL it misses the limit of 10 cycles with 278 (run F1, listed in
-`signoff/pending`). `RELEASE=1 make signoff` from a
+**Status.** The design is not signed off. Release 1.0, at commit
+`1bf4dad`, was signed off on its RTL, which has since been repaired for
+three faults (RTL Repair Record): write commands waited for write-data
+room, so a read behind writes to its own channel missed the 10-cycle limit
+(278 cycles, run F1) and more write commands waited for data than the
+interface allowed, and two reset synchronizers were read by several flops
+of the other clock at once. The repaired RTL passes the testbench at both
+levels with 9 cycles (run F2). Its layouts are being built again from
+synthesis, and `signoff/pending` lists what is not yet built or signed off.
+The rest of this section describes release 1.0. `RELEASE=1 make signoff` from a
 clean checkout, with `build/` linked to an empty cache folder (run R1,
 Release Build Record; the command was started six times on the one build
 folder, see below), built both levels of both revisions from synthesis to
@@ -59,7 +65,7 @@ The table gives every target with its measured figure for both revisions.
 |---|---|---|---|
 | Egress payload share, 256-byte reads, random 16-byte alignment | at least 85% | 85.85% (bench test=workload, NUM_TAGS 48, S9) | same RTL |
 | Same, 64-byte alignment | (recorded) | 85.87% (bench test=aligned64, S9) | same RTL |
-| Read request to first media command | at most 10 cycles | 278, missed (bench test=latency, function run F1 on the release 1.0 RTL): 9 on an idle channel, 43 behind 12 back-to-back 64-byte writes to the read's channel, 201 behind 40, 278 behind 12 writes whose data is held off | same RTL |
+| Read request to first media command | at most 10 cycles | 9, also behind 4, 12 and 40 back-to-back 64-byte writes to the read's channel and behind 12 writes whose data is held off (bench test=latency, run F2 on the repaired RTL; 278 on the release 1.0 RTL, run F1) | same RTL |
 | Bench runs | all pass | 14 of 14 items (S11, T17) | 13 of 13 (S10-1G); top passes (T17-1G) |
 | Mutants, top draw: all / control | 26 of 30 / 14 of 20 | 27 / 20 (T16: 90%, control 100%) | passes (T17-1G: 90%, control 100%) |
 | Mutants, slice draw: all / control | 26 of 30 / 14 of 20 | 26 / 19 (S11) | passes (S10-1G) |
@@ -179,9 +185,8 @@ supply for chip integration.
 
 ## Open items
 
-Two sign-off items are open in `signoff/pending`: the latency run's bench
-failure and its figure of 278 cycles against the limit of 10 (run F1, RTL
-Repair Record, Section 1). See the
+The repaired RTL is not yet laid out and signed off, which
+`signoff/pending` lists. See the
 Crowfoot-RSP Specification, Section 13, and the closure findings C-1 to C-9
 of the design review for the narrow and unmet items below.
 
