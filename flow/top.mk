@@ -33,11 +33,12 @@ TOP_ORFS_STAT   := $(TOP_ORFS)/reports/asap7/$(TOP)/base/synth_stat.txt
 # Slice views
 # ============================================================================
 
-# The slice abstract is used once it exists. Until then a placeholder of the
-# planned size, with pins on the planned sides, stands in for it. The choice is
-# made when a recipe runs, so that a slice abstract built earlier in the same
-# make run is picked up.
-TOP_ABSTRACT    := build/crowfoot_slice/abstract
+# The closed slice's abstract is used once it exists, so that the top is
+# placed, routed and repaired against the slice that it signs off with. Until
+# then a placeholder of the planned size, with pins on the planned sides,
+# stands in for it. The choice is made when a recipe runs, so that an
+# abstract built earlier in the same make run is picked up.
+TOP_ABSTRACT    := build/crowfoot_slice_closed/abstract
 TOP_PLACEHOLDER := $(TOP_BUILD)/placeholder
 TOP_SLICE_VIEWS  = if [ -f $(TOP_ABSTRACT)/crowfoot_slice.lef ] && [ -f $(TOP_ABSTRACT)/crowfoot_slice_SS.lib ]; then \
                      slice_lef=$(TOP_ABSTRACT)/crowfoot_slice.lef; slice_lib=$(TOP_ABSTRACT)/crowfoot_slice_SS.lib; \
@@ -50,9 +51,9 @@ TOP_SLICE_VIEWS  = if [ -f $(TOP_ABSTRACT)/crowfoot_slice.lef ] && [ -f $(TOP_AB
 # The closing stages (the setup round after the repair, and the final
 # stage) read the slice's derated views, whose check arcs carry the slice's
 # own derates (flow/common/derated_model.tcl). Placement, the tree, routing
-# and the repair round were made against the plain views (runs T13 to T15);
-# the derates change only the checks at the slice inputs, of which only the
-# media ready inputs lie within 100 ps of failing (flat timing of T15).
+# and the repair round are made against the plain views; the derates change
+# only the checks at the slice inputs, of which only the media ready inputs
+# lie within 100 ps of failing (flat timing of T15).
 TOP_DERATED      := $(TOP_ABSTRACT)/derated
 TOP_CLOSING_VIEWS = $(TOP_SLICE_VIEWS); \
                    slice_lib=$(TOP_DERATED)/crowfoot_slice_SS.lib; slice_lib_ff=$(TOP_DERATED)/crowfoot_slice_FF.lib; \

@@ -163,3 +163,52 @@ the same edits as in release 1.0's draws under other numbers, since the
 draw counts the changed write stage. The proofs of ``tests/formal``, with
 the write stage's line numbers and the draw numbers brought up to date,
 passed 9 of 9 with their 6 negative cases failing as expected (10.8 min).
+
+5. Slice Layout of the Repaired RTL
+-----------------------------------
+
+The slice was built again from synthesis with the flow of release 1.0 (run
+S12). The write-data queue adds 468 flops and their selects, so the slice
+grew as listed below.
+
+===========================  ==================  ==================
+Figure                       S9 and S11 (1.0)    S13
+===========================  ==================  ==================
+Synthesis cells              16,779              19,492
+Scan flops                   3,825               4,293
+Standard-cell area           2,754.7 um2         3,132.8 um2
+Utilization (own check)      55.05%              57.91%
+Placed cells, taps aside     17,977              20,560
+Detailed route               1,269 s, 0          1,702 s, 0
+                             violations          violations
+Closing round                5 SLVT swaps        1 SLVT swap
+Setup / hold, sign-off       +6.4 / +13.2 ps     +6.4 / +12.4 ps
+IR drop VDD / VSS            0.47% / n/a         0.47% / 0.45%
+Power                        41.3 mW             42.1 mW
+===========================  ==================  ==================
+
+S12's sign-off failed on IR drop alone, with the rest passing:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 859 s
+           fail drop/VDD: 0.59414 % (at most 0.5), 4.16 mV at clkbuf_sram_u_replay_u_macro (18.117, 84.51)
+
+The eight cells under 0.5% sat together at the start of a row beside the
+replay memory's halo, with the memory's clock buffer and a leaf buffer of
+the tree side by side. The core grid's M5 straps, 5.4 um apart, stop at the
+halo, so that row end was fed along the M1 and M2 rails from one strap
+about 4 um away. Power had risen only 2% over S11, so the drop came from
+where the two clock buffers were placed. The fix is at the grid: the M5
+straps of the core grid are 2.7 um apart (``flow/slice/pdn.tcl``), so no row
+end lies more than 2.7 um from a strap. M5 carries 6.3% of its tracks at
+global route with the denser grid, and the worst drop moved to the context
+memory's pins at 0.47%. Run S13 is that slice, placed and routed again. Its
+pins moved (360 lines of the LEF differ from S12's), so the top was started
+again on S13's views.
+
+S13's closing round made one swap and S12's made 95, on the paths from
+the media ready inputs into the request unit's command register. S13 gives SIGNOFF PASS (28 passed), with setup +6.4 ps at SS on
+the return data outputs and hold +12.4 ps at FF. The utilization check
+fails at 57.91% against 54% with its 2-point band, and stands in
+``signoff/pending``.

@@ -77,6 +77,14 @@ F2      both    Repaired RTL (write-data queue of           function      n/a   
                 ``NUM_TAGS``, registered cross-domain
                 resets): bench passes, read_to_cmd_cycles
                 9
+S12     slice   Repaired RTL from synthesis, release 1.0    sign-off      +10.1       0             13.3      0         3,139.0     rtl_repair
+                flow; closing round of 95 SLVT swaps;
+                SIGNOFF FAIL on IR drop (0.594%)
+S13     slice   S12 with the core grid's M5 straps 2.7 um   sign-off      +6.4        0             12.4      0         3,132.8     rtl_repair
+                apart; IR drop 0.472%; SIGNOFF PASS
+T18     top     Repaired RTL on S12's closed views; setup   route         -2.8        -5.3          -3.9      n/a       16,317.3    rtl_repair
+                and hold at global route, stopped in
+                detailed route when S12 was replaced
 ======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 R1, the clean-checkout build of the release, and the release runs of the

@@ -34,18 +34,18 @@ crowfoot_1g,wire_length_um,1.4072e+06
 crowfoot_slice,bench_egress_payload_aligned64_pct,85.87
 crowfoot_slice,bench_egress_payload_pct,85.85
 crowfoot_slice,bench_read_to_cmd_cycles,9
-crowfoot_slice,cell_area_um2,2754.72
+crowfoot_slice,cell_area_um2,3132.83
 crowfoot_slice,core_area_um2,13182.9
 crowfoot_slice,die_area_um2,13437.3
 crowfoot_slice,excepted_endpoints,0
 crowfoot_slice,exceptions,1
-crowfoot_slice,hold_slack_ns,0.013181
+crowfoot_slice,hold_slack_ns,0.012355
 crowfoot_slice,period_ns,1.0395
-crowfoot_slice,power_mw,41.3171
-crowfoot_slice,setup_slack_ns,0.006389
-crowfoot_slice,synth_cells,16779
-crowfoot_slice,timed_endpoints,16738
-crowfoot_slice,wire_length_um,127214
+crowfoot_slice,power_mw,42.1466
+crowfoot_slice,setup_slack_ns,0.0064
+crowfoot_slice,synth_cells,19492
+crowfoot_slice,timed_endpoints,18610
+crowfoot_slice,wire_length_um,139041
 crowfoot_slice_1g,bench_egress_payload_aligned64_pct,85.87
 crowfoot_slice_1g,bench_egress_payload_pct,85.85
 crowfoot_slice_1g,bench_read_to_cmd_cycles,9
