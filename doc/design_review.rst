@@ -201,8 +201,9 @@ C-6    Flat hold -8.7 ps at FF from slice 6's        Views read the SPEF again a
                                                      inputs from the slice (S11), LEF kept.    mode. Fixed.
 C-7    Slice utilization 56.07% against 54% (S7).    The 2,943 hold buffers sat on inputs and  S9: 55.05%, within the check's 2-point
                                                      scan paths, not at the SRAMs: HB delay    tolerance (passes); 54% itself not met.
-                                                     cells for hold, chains stitched again by
-                                                     clock leaf after the tree.
+                                                     cells for hold, chains stitched again by  S13, the repaired RTL with its
+                                                     clock leaf after the tree.                ``NUM_TAGS``-deep write-data queue:
+                                                                                               57.91%, outside the tolerance. Open.
 C-8    Top IR drop not measured (DR-12).             Power runs again with C-1; drop at the    T12: 2.16% on VDD, 1.90% on VSS; with the
                                                      bump-like feed points on M9 with the 6    slice's 0.47%, 2.63% and 2.37% against 3%.
                                                      mW and 2 mW macro figures.                T13: ir passes. Fixed.

@@ -17,9 +17,14 @@ Crowfoot-RSP Interface and the design in the Crowfoot-RSP Specification.
 The block comes in two revisions with the same ports, pins and outline. The
 base revision runs ``clk_core`` at 1039.5 ps (962 MHz), and the 1.0 GHz
 revision runs it at 1000 ps (Section 8). Each measured figure below names the
-run that made it. Both levels of both revisions are measured and pass the
-sign-off tool: the base slice in run S11 and top in run T17, the 1.0 GHz
-slice in run S10-1G and top in run T17-1G.
+run that made it. Release 1.0 passed the sign-off tool at both levels of
+both revisions (slice S11 and top T17, 1.0 GHz slice S10-1G and top
+T17-1G), and the figures of those runs describe release 1.0. The RTL has
+since been repaired (Crowfoot-RSP Specification, Section 12). A channel
+controller must now hold up to ``NUM_TAGS`` write commands ahead of their
+data (Crowfoot-RSP Interface, Section 5.3). The repaired slice passes the
+sign-off tool (run S13), and the repaired top is not yet laid out
+(Section 10).
 
 2. Ports and Timing Budgets
 ===========================
@@ -314,7 +319,7 @@ analysed again. The measured drops are listed below.
 ===========================  =====  ==========================  ==========
 Level and feed               Limit  Drop                        Run
 ===========================  =====  ==========================  ==========
-Slice, under the M7 straps   0.5%   0.47%                       S11
+Slice, under the M7 straps   0.5%   0.47% on VDD, 0.45% on VSS  S13
 Top, at the bumps            2.5%   2.15% on VDD, 1.89% on VSS  T15
 Both levels                  3%     2.62% on VDD, 2.36% on VSS  T15 and S9
 1.0 GHz slice                0.5%   passes (0.486% in S9-1G)    S10-1G
@@ -324,7 +329,8 @@ Both levels                  3%     2.62% on VDD, 2.36% on VSS  T15 and S9
 T16, whose swaps keep every cell's footprint, reads 2.15% as T15 did. The
 top's sign-off run measured 365.2 mW on the workload (run T16) and 373.0 mW
 at 1.0 GHz (runs T16-1G and T17-1G); the slice's measured 41.3 mW (runs S9
-and S11) and 42.1 mW at 1.0 GHz (run S10-1G).
+and S11) and 42.1 mW at 1.0 GHz (run S10-1G), and the repaired slice 42.1 mW
+(run S13).
 
 8. Revisions
 ============
@@ -413,11 +419,12 @@ values were raised, at most by 43.7 ps (``fab_rsp_ready``).
 10. Open Items
 ==============
 
-Release 1.0 is signed off: the clean-checkout ``make signoff`` built both
-levels of both revisions, and its four sign-off runs passed with the
-release bars, as did every own check (Release Build Record, Section 2).
-The items below were open or narrow at the time of writing, each with the
-run that showed it.
+The repaired design is not signed off. Its slice passes the sign-off tool
+(run S13), and its base top (run T19) and 1.0 GHz top are still being laid
+out, so the top's figures in this document, its views and the flat timing
+and clock insertion across both levels are those of release 1.0. The items
+below were open or narrow in release 1.0 or in the repaired slice, each
+with the run that showed it.
 
 ==============================  ==============================================  ==========
 Item                            Figure                                          Run
@@ -430,6 +437,7 @@ Readout reservation, 1.0 GHz    Setup +3.2 ps at SS from return stage 3         
 Flat timing definition          Flat timing counts port budgets from the mean   T16
                                 over both levels' registers, the sign-off
                                 over the top's (4.3 ps apart at SS)
-Slice utilization               55.05% against 54%, within the check's 2        S11
-                                points
+Slice utilization               57.91% against 54%, outside the check's 2       S13
+                                points (55.05% in S11)
+Slice IR drop                   0.47% on VDD against 0.5%                       S13
 ==============================  ==============================================  ==========

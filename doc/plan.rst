@@ -1142,6 +1142,10 @@ Present RTL, placed  16,942 and 1,529 taps, with 3,825   Slice trial placement
                      scan flops
 Present RTL, routed  20,141 and 1,865 taps, with 3,825   Slice sign-off run S7
                      scan flops and 4,681 buffers
+Repaired RTL         19,492                              Slice sign-off run S13
+                                                         (synthesis count)
+Repaired, routed     20,560 and 1,865 taps, with 4,293   Slice sign-off run S13
+                     scan flops
 ===================  ==================================  ======================
 
 The routed slice holds 15,458 logic cells (buffers and tie cells aside), in
@@ -1244,8 +1248,9 @@ The items below are not yet decided or measured.
   its tree in run T12, against the 100 ps skew across both levels.
 * Setup and hold of the top and its slew misses (run T12), and the hold
   window of ``mc_wdata_ready`` at the slice pins, with the S9 slice views.
-* The slice's utilization, 55.1% against 54% (run S9), mostly hold cells on
-  inputs at SS, where the slice's flops spread 60 ps.
+* The slice's utilization, 57.9% against 54% (run S13). The write-data
+  queue of the repaired RTL (Section 12) added 468 flops to the 55.1% of
+  run S9, which was mostly over 54% through hold cells on inputs at SS.
 * Any figure that rests on the typical-only SRAM views remains an estimate.
 
 The hub area reduction would read the completion memories at a fixed time

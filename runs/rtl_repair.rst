@@ -212,3 +212,15 @@ the media ready inputs into the request unit's command register. S13 gives SIGNO
 the return data outputs and hold +12.4 ps at FF. The utilization check
 fails at 57.91% against 54% with its 2-point band, and stands in
 ``signoff/pending``.
+
+The 1.0 GHz slice (run S13-1G) comes from S13 by the rounds of release 1.0,
+which choose their cells by slack: round 1 made 11 SLVT swaps on the
+return data outputs and round 2 made 13 behind the media inputs (0.05% and
+0.06% of the cells, no flop touched). It gives SIGNOFF PASS (29 passed),
+with setup +10.7 ps, hold +12.4 ps and IR drop 0.486%, and SLVT at 17.70%.
+
+.. image:: slice_s13_routed.png
+
+The picture shows run S13 after its closing round (``flow/top/image.tcl``,
+signal wires on M4 to M6 over the cells): the replay, completion and
+context memories on the west side and staging on the east.

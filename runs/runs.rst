@@ -82,6 +82,8 @@ S12     slice   Repaired RTL from synthesis, release 1.0    sign-off      +10.1 
                 SIGNOFF FAIL on IR drop (0.594%)
 S13     slice   S12 with the core grid's M5 straps 2.7 um   sign-off      +6.4        0             12.4      0         3,132.8     rtl_repair
                 apart; IR drop 0.472%; SIGNOFF PASS
+S13-1G  slice   1.0 GHz, rounds 1 and 2 on S13: 11 and 13   sign-off      +10.7       0             12.4      0         3,132.8     rtl_repair
+                SLVT swaps; IR drop 0.486%; SIGNOFF PASS
 T18     top     Repaired RTL on S12's closed views; setup   route         -2.8        -5.3          -3.9      n/a       16,317.3    rtl_repair
                 and hold at global route, stopped in
                 detailed route when S12 was replaced

@@ -49,15 +49,15 @@ crowfoot_slice,wire_length_um,139041
 crowfoot_slice_1g,bench_egress_payload_aligned64_pct,85.87
 crowfoot_slice_1g,bench_egress_payload_pct,85.85
 crowfoot_slice_1g,bench_read_to_cmd_cycles,9
-crowfoot_slice_1g,cell_area_um2,2754.72
+crowfoot_slice_1g,cell_area_um2,3132.83
 crowfoot_slice_1g,core_area_um2,13182.9
 crowfoot_slice_1g,die_area_um2,13437.3
 crowfoot_slice_1g,excepted_endpoints,0
 crowfoot_slice_1g,exceptions,1
-crowfoot_slice_1g,hold_slack_ns,0.013181
+crowfoot_slice_1g,hold_slack_ns,0.012355
 crowfoot_slice_1g,period_ns,1
-crowfoot_slice_1g,power_mw,42.1166
-crowfoot_slice_1g,setup_slack_ns,0.01032
-crowfoot_slice_1g,synth_cells,16779
-crowfoot_slice_1g,timed_endpoints,16738
-crowfoot_slice_1g,wire_length_um,127214
+crowfoot_slice_1g,power_mw,42.978
+crowfoot_slice_1g,setup_slack_ns,0.010719
+crowfoot_slice_1g,synth_cells,19492
+crowfoot_slice_1g,timed_endpoints,18610
+crowfoot_slice_1g,wire_length_um,139041
