@@ -250,9 +250,9 @@ following hold:
   next edge, plus 2 for the beat that the ready admits.
 * An unreserved tag is left for any beat that could be a header.
 
-A header beat reserves one of ``NUM_TAGS`` tags, and the tag returns a few
-cycles after the last beat of its response has left. ``NUM_TAGS`` is 48, set
-in the package ``crowfoot_pkg``. The number of accepted requests whose
+A header beat reserves one of ``NUM_TAGS`` tags, which is released at the edge
+after the one that accepts the last beat of its response. ``NUM_TAGS`` is 48,
+set in the package ``crowfoot_pkg``. The number of accepted requests whose
 response has not yet left whole therefore stays at or below ``NUM_TAGS``. A
 payload word takes a credit of its destination slice when its beat is
 accepted, and the credit returns when the slice moves the word into staging.
@@ -360,10 +360,10 @@ write commands follows in command order. A write's data is offered only after
 its command has been accepted, and it may lag the command by any number of
 cycles. A command never waits for the data of an earlier write, so every
 command that a channel has outstanding, up to ``NUM_TAGS``, can be an accepted
-write whose data has not started. The controller must therefore take commands
-without waiting for data, and hold up to ``NUM_TAGS`` write commands ahead of
-their data. In the write example, channel 7 receives 0x0706050403020100 and
-then 0x0F0E0D0C0B0A0908.
+write whose first data beat has not yet been offered. The controller must
+therefore take commands without waiting for data, and hold up to ``NUM_TAGS``
+write commands ahead of their data. In the write example, channel 7 receives
+0x0706050403020100 and then 0x0F0E0D0C0B0A0908.
 
 5.4 Read Data
 -------------
@@ -394,6 +394,14 @@ and a read is complete when all its words have returned, so responses need not
 follow request order, and a testbench should match them by ``rtag``. The block
 does not interpret ``rtag``.
 
+A request becomes eligible 5 cycles after the edge that takes its last read
+beat, 4 cycles after the edge that accepts its last write data beat (5 when the
+same channel took the last beat of a read piece one cycle earlier), and 6
+cycles after the edge that accepts the beat on which it is rejected. A request
+that completes at the ports in an earlier cycle than a younger one always
+leaves first, but two that complete in the same cycle may leave in either
+order.
+
 Sequence numbers are 8 bits, 0 after a core reset, and increase by one for
 each response sent for the first time. A response counts as sent in the cycle
 after its last beat is accepted, and is held until it is acknowledged. At most
@@ -419,15 +427,18 @@ then acts in the order below.
 
 1. It stops reading out new responses.
 2. It finishes the response being sent and sends the responses already read
-   out, each whole and for the first time.
+   out, at most 21 in all, each whole and for the first time.
 3. It re-sends each response that is still held when its turn comes, oldest
    first, with its original sequence number, header, payload and ECRC.
 4. It resumes reading out new responses after the last re-sent beat has left.
 
-STATUS bit 16 is set two cycles after the request and stays set until the last
-re-sent beat has left. A replay request is taken only while bit 16 is clear,
-so one that arrives while a replay is pending or in progress is ignored. An
-acknowledge during a replay releases responses at once, and a released
+STATUS bit 16 is set two cycles after the request and stays set until the
+replay ends. A replay ends at the edge after the one that accepts its last
+re-sent beat, or 4 cycles after its request when nothing is held or read out.
+Each held response that an acknowledge releases shortly before or during the
+replay can delay its end by up to 3 cycles. A replay request is ignored from
+the cycle after a taken one until the replay ends, and is taken from then on.
+An acknowledge during a replay releases responses at once, and a released
 response whose turn has not come is not re-sent. A response whose re-send has
 begun is sent whole, even if an acknowledge releases it before its first beat
 leaves. An acknowledge and a replay request in the same cycle are taken in
@@ -441,9 +452,10 @@ that order.
 
 A frame is 8 bytes on 8 consecutive ``clk_ring`` cycles with ``ring_in_valid``
 high, and valid is low for at least one cycle between frames. The node counts
-the bytes of a frame afresh after every cycle in which valid is low. The ring
-master sends a frame only after the previous one has come back. The bytes are
-listed below.
+the bytes of a frame afresh after every cycle in which valid is low, and it
+drops a run of fewer than 8 bytes, such as a frame cut short by a reset
+upstream, without effect. The ring master sends a frame only after the previous
+one has come back. The bytes are listed below.
 
 ======  =======================================================================
 Byte    Field
@@ -465,16 +477,19 @@ Byte    Field
 
 The node forwards each frame on ``ring_out``, starting at most 32 ``clk_ring``
 cycles after the frame's last byte arrived, with ``ring_out_valid`` high for 8
-consecutive cycles. A frame that passes leaves 3 cycles after its last byte,
-and a served one about 6 to 8 cycles after it. A frame with hop count 0xFF
-passes unchanged, and one with any other non-zero hop count passes with the
-count decremented and the other bytes unchanged. The node serves a frame with
-hop count 0 and sends it on with byte 0 set to 0xFF and byte 6 set to the
-status. A read answered with status 0x00 carries the register value in bytes 2
-to 5. Any other served frame, a failed read included, keeps its data bytes.
-Addresses above 0x13 are answered by the node itself, without a crossing into
-the core. A write to STATUS, ERRORS or ID is ignored and answered with status
-0x00. A write has taken effect in the core before its frame leaves the node.
+consecutive cycles. Counted from the ``clk_ring`` edge that samples a frame's
+last byte to the edge that drives its first byte on ``ring_out``, a frame
+leaves after 3 cycles when it passes or the node answers it itself, and after 8
+cycles when a core register serves it (fewer when a core reset ends the wait).
+A frame with hop count 0xFF passes unchanged, and one with any other non-zero
+hop count passes with the count decremented and the other bytes unchanged. The
+node serves a frame with hop count 0 and sends it on with byte 0 set to 0xFF
+and byte 6 set to the status. A read answered with status 0x00 carries the
+register value in bytes 2 to 5. Any other served frame, a failed read included,
+keeps its data bytes. Addresses above 0x13 are answered by the node itself,
+without a crossing into the core. A write to STATUS, ERRORS or ID is ignored
+and answered with status 0x00. A write has taken effect in the core before its
+frame leaves the node.
 
 7.3 Registers
 -------------
@@ -506,11 +521,13 @@ Bits not listed read as zero and ignore writes. A key table entry is the
 32-bit key of its KEY register and its bit in KEY_VALID. The key table,
 KEY_VALID and the counters are core state, so they are cleared by a core reset
 and survive a ring reset. After a core reset all entries are invalid, and
-requests get status 2 until keys have been loaded. STATUS is sampled in one
-core cycle while the frame is served, so it is exact only when traffic is
-idle. Tags in use counts the tags allocated and not yet freed, and responses
-held counts the responses sent and not yet acknowledged. The ERRORS counts
-follow a rejection by 2 cycles.
+requests get status 2 until keys have been loaded. A read samples its register
+at one ``clk_core`` edge between the 3rd and 4th ``clk_ring`` edges after the
+one that samples the frame's last byte, so STATUS and ERRORS are exact only
+when traffic is idle. Tags in use counts a request from cycle 4 of the request
+until its tag is released (Section 4.1), and responses held counts the
+responses sent and not yet acknowledged. The ERRORS counts follow a rejection
+by 2 cycles.
 
 7.4 Key Updates
 ---------------
@@ -529,7 +546,8 @@ KEY_VALID, written and set again.
 Either reset may be asserted at any time, alone or with the other, and must be
 held for its minimum length (512 ``clk_core`` or 8 ``clk_ring`` cycles). No
 port accepts a transfer while the logic behind it is in reset. The behaviour
-at the ports is listed below.
+at the ports is listed below, where cycles are rising edges of the named clock
+after the pin changes, the first being cycle 1.
 
 ====================  =========================================================
 Reset                 Behaviour at the ports
@@ -558,7 +576,7 @@ Reset                 Behaviour at the ports
                       all, and no other entry changes. Core traffic goes on.
 ``rst_ring_n`` rises  The node leaves reset through a 2-flop synchronizer. The
                       first frame may start 4 ``clk_ring`` cycles after the
-                      rise, and a frame that starts earlier is lost.
+                      rise, and a frame that starts earlier may be lost.
 ====================  =========================================================
 
 Once a core reset has taken effect, the block's valid and ready outputs and
