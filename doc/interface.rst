@@ -394,13 +394,13 @@ and a read is complete when all its words have returned, so responses need not
 follow request order, and a testbench should match them by ``rtag``. The block
 does not interpret ``rtag``.
 
-A request becomes eligible 5 cycles after the edge that takes its last read
-beat, 4 cycles after the edge that accepts its last write data beat (5 when the
-same channel took the last beat of a read piece one cycle earlier), and 6
-cycles after the edge that accepts the beat on which it is rejected. A request
-that completes at the ports in an earlier cycle than a younger one always
-leaves first, but two that complete in the same cycle may leave in either
-order.
+A request takes part in this order 5 cycles after the edge that takes its last
+read beat, 4 cycles after the edge that accepts its last write data beat (5
+when the same channel took the last beat of a read piece one cycle earlier),
+and 6 cycles after the edge that accepts the beat on which it is rejected. A
+request that completes at the ports in an earlier cycle than a younger one
+always leaves first, but two that complete in the same cycle may leave in
+either order.
 
 Sequence numbers are 8 bits, 0 after a core reset, and increase by one for
 each response sent for the first time. A response counts as sent in the cycle
