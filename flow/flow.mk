@@ -177,6 +177,6 @@ slice-abstract-placed: slice-place
 # Picture of the routed slice
 slice-image: slice-final
 	@$(RUN_STAGE) image $(SLICE_BUILD)/6_final.png $(SLICE_BUILD)/logs/6_final_image.log \
-	  $(SLICE_BUILD)/6_final.odb flow/common/layout_image.py -- \
-	  klayout -zz -r flow/common/layout_image.py -rd layout=$(SLICE_BUILD)/6_final.def \
-	    -rd lefs="$(SLICE_LEFS)" -rd png=$(SLICE_BUILD)/6_final.png
+	  $(SLICE_BUILD)/6_final.odb flow/common/image.tcl -- \
+	  env IMAGE_DB=$(SLICE_BUILD)/6_final.odb IMAGE_FILE=$(SLICE_BUILD)/6_final.png IMAGE_WIDTH=700 \
+	    xvfb-run -a openroad -exit -no_splash flow/common/image.tcl

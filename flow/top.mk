@@ -214,6 +214,6 @@ top-final: top-repair
 # Picture of the routed top for the run records
 top-image: top-final
 	@$(RUN_STAGE) image $(TOP_BUILD)/6_final.png $(TOP_BUILD)/logs/6_final_image.log \
-	  $(TOP_BUILD)/6_final.odb flow/top/image.tcl -- \
+	  $(TOP_BUILD)/6_final.odb flow/common/image.tcl -- \
 	  env IMAGE_DB=$(TOP_BUILD)/6_final.odb IMAGE_FILE=$(TOP_BUILD)/6_final.png IMAGE_WIDTH=1600 \
-	    xvfb-run -a openroad -exit -no_splash flow/top/image.tcl
+	    xvfb-run -a openroad -exit -no_splash flow/common/image.tcl

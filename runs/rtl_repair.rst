@@ -221,6 +221,6 @@ with setup +10.7 ps, hold +12.4 ps and IR drop 0.486%, and SLVT at 17.70%.
 
 .. image:: slice_s13_routed.png
 
-The picture shows run S13 after its closing round (``flow/top/image.tcl``,
+The picture shows run S13 after its closing round (``flow/common/image.tcl``,
 signal wires on M4 to M6 over the cells): the replay, completion and
 context memories on the west side and staging on the east.

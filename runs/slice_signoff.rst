@@ -62,7 +62,7 @@ at 80.9% of lines and mutants at 15 of 30. All ten bench runs now test it.
 ----------------
 
 The routed slice of S6 and S7 is shown below, with its four SRAM macros and
-the filled rows between them (``flow/top/image.tcl`` on
+the filled rows between them (``flow/common/image.tcl`` on
 ``build/crowfoot_slice/6_final.odb``).
 
 .. image:: slice_routed.png

@@ -1,8 +1,8 @@
 # ============================================================================
-# image.tcl    Picture of a top-level database for the run records
+# image.tcl    Picture of a routed database for the run records
 # ============================================================================
 
-# xvfb-run -a openroad -exit flow/top/image.tcl, with IMAGE_DB and
+# xvfb-run -a openroad -exit flow/common/image.tcl, with IMAGE_DB and
 # IMAGE_FILE set
 
 read_db $::env(IMAGE_DB)
