@@ -190,12 +190,16 @@ puts [format "clock_balance: %d late leaves lifted, free flops now %.1f to %.1f 
 # Slice clock pins
 # ============================================================================
 
-# Buffers every step along an L-shaped run, upward first, the last at the end
-proc add_run {prefix input x0 y0 x1 y1} {
+# Buffers every step along an L-shaped run, upward first, the last at the end.
+# A given count of buffers of a given master is spread evenly instead.
+proc add_run {prefix input x0 y0 x1 y1 {master ""} {pieces 0}} {
   global step buffer_master count
+  if {$master eq ""} { set master $buffer_master }
   set upward [expr {abs($y1 - $y0)}]
   set length [expr {$upward + abs($x1 - $x0)}]
-  set pieces [expr {max(1, int(ceil(double($length) / $step)))}]
+  if {$pieces == 0} {
+    set pieces [expr {max(1, int(ceil(double($length) / $step)))}]
+  }
   set net $input
   for {set piece 1} {$piece <= $pieces} {incr piece} {
     set along [expr {double($length) * $piece / $pieces}]
@@ -206,7 +210,7 @@ proc add_run {prefix input x0 y0 x1 y1} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $upward)}]
       set y $y1
     }
-    set net [add_buffer $buffer_master ${prefix}_[incr count] $net $x $y]
+    set net [add_buffer $master ${prefix}_[incr count] $net $x $y]
   }
   return $net
 }
@@ -257,13 +261,18 @@ if {$extra > 0} {
   foreach iterm [$root_net getITerms] {
     if {![string match clkbuf_trunk* [[$iterm getInst] getName]]} { lappend root_pins $iterm }
   }
-  # The delay buffers stand at the clock pin, so the pin drives a short net
-  set x $trunk_x
-  set y [$port_box yMax]
-  set net $root_net
-  for {set index 0} {$index < $extra} {incr index} {
-    set net [add_buffer $delay_master clkdly_root_[incr count] $net $x $y]
+  # The delay buffers are spread along the run from the clock pin to the
+  # tree's root, so that none drives a long wire. Stacked at the pin, the
+  # last one drove the 210 um to the root, whose input then read 405 ps of
+  # slew at SS on global-route wires (run T19).
+  set root_x 0
+  set root_y 0
+  foreach iterm $root_pins {
+    lassign [$iterm getAvgXY] found x y
+    set root_x [expr {$root_x + $x / [llength $root_pins]}]
+    set root_y [expr {$root_y + $y / [llength $root_pins]}]
   }
+  set net [add_run clkdly_root $root_net $trunk_x [$port_box yMax] $root_x $root_y $delay_master $extra]
   foreach iterm $root_pins {
     $iterm disconnect
     $iterm connect $net
