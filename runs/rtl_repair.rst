@@ -224,3 +224,56 @@ with setup +10.7 ps, hold +12.4 ps and IR drop 0.486%, and SLVT at 17.70%.
 The picture shows run S13 after its closing round (``flow/common/image.tcl``,
 signal wires on M4 to M6 over the cells): the replay, completion and
 context memories on the west side and staging on the east.
+
+6. Top Layout of the Repaired RTL
+---------------------------------
+
+The top was built again from synthesis on the closed slice of S13 (run
+T19). Synthesis gave 81,203 cells (20,222 flops, 6,689 buffers), and the
+floorplan is release 1.0's (617.76 x 308.88 um). Placement and the clock tree met timing on estimated wires
+(setup +0.1 ps, hold +6.1 ps after the tree). At global route, before its
+repair, setup read -58.2 ps and hold -22.6 ps, and after it -41.8 ps and
+-42.5 ps, with no overflow:
+
+.. code-block:: text
+
+   setup WNS    -41.8 ps  TNS     -381.2 ps  hold WNS    -42.5 ps
+   -41.8      4     4  mc7_cmd_ready      u_slice7/mc_cmd_ready
+   clkbuf_0_clk_core/A                   320.00  405.51  -85.51 (VIOLATED)
+
+The cause is at the root of the top's tree. The clock balance delays the
+top's own tree until it meets the latest slice, here by four BUFx4 at the
+clock pin. The last of them drove the 210 um to the tree's root buffer,
+whose input then read 405 ps of slew at SS, over the kit's 320 ps, and 190
+ps of delay on the global-route wires. The top's flops were thus about 190
+ps later against the slices than the tree stage had estimated. Paths from
+the slices into the return stages missed hold at FF (-40.9 ps from
+``u_slice5/sp_ret_data[5]``), and the media ready inputs, whose budgets
+count from the top's clock arrival, missed setup at SS with three hold
+buffers each from the repair. Detailed routing of T19 was stopped.
+
+In run T20 the root's delay buffers are spread along the run from the
+clock pin to the tree's root (``flow/top/clock_balance.tcl``), so that none
+drives more than about 55 um. The tree stage and global route were run
+again from T19's placement. The stage's stamp was then written again by
+hand, since only a comment of the script had changed after the stage
+started, and the stage was not repeated for it.
+
+=================================  ===============  ===============
+Figure at global route, after      T19              T20
+repair
+=================================  ===============  ===============
+Setup WNS / TNS, SS                -41.8 / -381.2   +2.5 / 0 ps
+Hold WNS, FF                       -42.5 ps         -8.5 ps
+Root buffer input slew, SS         405.5 ps         under 320 ps
+Clock pin to the tree's root      322.4 ps         268.7 ps
+buffer output, SS
+``mc7_cmd_ready`` setup, SS        -41.8 ps         +12.2 ps
+Overflow                           0                0
+Standard-cell area                 n/a              16,336.0 um2
+=================================  ===============  ===============
+
+T20's worst hold misses at global route lie on scan paths inside a return
+buffer, between flops of two entries that each have a clock gate of their
+own (-8.5 ps at FF). They are left to the repair on the extracted routed
+top.

@@ -87,6 +87,12 @@ S13-1G  slice   1.0 GHz, rounds 1 and 2 on S13: 11 and 13   sign-off      +10.7 
 T18     top     Repaired RTL on S12's closed views; setup   route         -2.8        -5.3          -3.9      n/a       16,317.3    rtl_repair
                 and hold at global route, stopped in
                 detailed route when S12 was replaced
+T19     top     Repaired RTL on S13's closed views; the     global route  -41.8       -381.2        -42.5     0         n/a         rtl_repair
+                root's delay buffers stacked at the clock
+                pin, 405 ps of slew at the tree's root;
+                stopped in detailed route
+T20     top     T19 with the root's delay buffers spread    global route  +2.5        0             -8.5      0         16,336.0    rtl_repair
+                along the run to the tree's root
 ======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 R1, the clean-checkout build of the release, and the release runs of the
