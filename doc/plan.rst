@@ -1215,10 +1215,10 @@ needs a reason from a report, a review or a failing test, and its commit
 gives that reason. Changes to the testbench, the constraints and the flow are
 not RTL changes.
 
-Release 1.0 was built from the frozen RTL. The RTL was then changed once,
-for the three faults below, each found by a test that fails on release 1.0
-(RTL Repair Record), and both levels are laid out again from the repaired
-RTL.
+Release 1.0 was built from the frozen RTL (commit ``1bf4dad``). The RTL was
+then changed once, in commit ``7e68941``, for the three faults below, each
+found by a test that fails on release 1.0 (RTL Repair Record), and both
+levels are laid out again from the repaired RTL.
 
 ==============================  ===============================================
 Change                          Reason

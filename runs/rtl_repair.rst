@@ -265,11 +265,12 @@ repair
 =================================  ===============  ===============
 Setup WNS / TNS, SS                -41.8 / -381.2   +2.5 / 0 ps
 Hold WNS, FF                       -42.5 ps         -8.5 ps
-Root buffer input slew, SS         405.5 ps         under 320 ps
-Clock pin to the tree's root      322.4 ps         268.7 ps
+Root buffer input slew, SS         405.5 ps         17.8 ps
+Clock pin to the tree's root       322.4 ps         268.7 ps
 buffer output, SS
 ``mc7_cmd_ready`` setup, SS        -41.8 ps         +12.2 ps
 Overflow                           0                0
+Slew or load misses                1                0
 Standard-cell area                 n/a              16,336.0 um2
 =================================  ===============  ===============
 
