@@ -278,3 +278,62 @@ T20's worst hold misses at global route lie on scan paths inside a return
 buffer, between flops of two entries that each have a clock gate of their
 own (-8.5 ps at FF). They are left to the repair on the extracted routed
 top.
+
+T20 was then routed (4,364 s on 12 threads, 0 violations) and taken
+through the repair round, the closing round of threshold swaps and the
+final stage of release 1.0's flow. The figures below are the flow's own,
+on its extraction, at SS for setup and FF for hold, with the slice's plain
+views up to the repair and its derated views from the closing round on.
+
+==============================  =================  ========================
+Stage                           Setup WNS / TNS    Hold WNS
+==============================  =================  ========================
+Routed, before the repair       -37.8 / -1,093.4   -26.6 ps
+Repair round, routed again      -14.7 / -116.7     -13.8 ps
+Closing round (42 SLVT swaps)   +6.1 / 0 ps        -22.0 ps (derated views)
+Final                           +6.1 / 0 ps        -22.0 ps
+==============================  =================  ========================
+
+The repair round delayed 17 clock pins (the clock pins of slices 1, 4 and 6
+by 36.8 ps, and 14 clock-gate buffers by about 30 ps) to bring the
+registers at the ports into the clock window, split 2 clock leaves, resized
+22 cells and added 186 hold buffers, then routed 992 nets again (2,896 s,
+0 violations). The stage took 3,359 s. The final layout holds 95,515 cells
+without taps, 16,357.7 um2 of standard cells, and 21.2% SLVT.
+
+The hold misses that are left lie at the slices' media inputs. The slack at
+each slice's ready inputs, read on the closing round's database with the
+derated views, is listed below.
+
+=======  ============================  ============================
+Slice    ``mc_cmd_ready`` setup/hold   ``mc_wdata_ready`` setup/hold
+=======  ============================  ============================
+0        +24.7 / -5.8 ps               +28.5 / -5.9 ps
+1        +27.9 / -1.2 ps               +49.7 / -6.4 ps
+2        +28.4 / +5.4 ps               +16.5 / +13.7 ps
+3        +25.4 / -6.4 ps               +13.6 / +2.0 ps
+4        +22.5 / -22.0 ps              +19.6 / -15.8 ps
+5        +26.6 / -6.0 ps               +18.2 / +1.1 ps
+6        +23.2 / -15.0 ps              +23.3 / -9.8 ps
+7        +6.1 / -10.4 ps               +11.4 / -6.9 ps
+=======  ============================  ============================
+
+The read data inputs of slices 4 and 6 miss hold by up to 11.5 ps with
+setup to spare, which hold buffers can take. The ready inputs cannot be
+mended at the top alone: the slice's derated view asks up to 208.3 ps of setup
+at SS and up to 88.8 ps of hold at FF at ``mc_cmd_ready``, and at slices 4 and 7
+the sum of the two slacks is +0.5 and -4.3 ps. Slices 4 and 6 lost 36.8 ps
+of hold to the repair round's delay of their clock pins. A trial of the
+slice's closing round with a target of 110 ps in place of 80 ps (not part
+of the flow) made 15 swaps, all on the paths from ``mc_wdata_ready`` to the
+write-data register, and narrowed that input's setup arc from 235.4 to
+219.4 ps. It left ``mc_cmd_ready`` at 208.3 ps, since every path from it
+already has more than 110 ps of slack in the slice alone. The window at
+these inputs is therefore the open item of the top, and T20 has not been
+through the sign-off tool in full.
+
+.. image:: top_t20_routed.png
+
+The picture shows T20's final layout (``flow/common/image.tcl``, signal
+wires on M4 to M7 over the cells): the slices in two rows and the hub in
+the spine between them.

@@ -91,8 +91,12 @@ T19     top     Repaired RTL on S13's closed views; the     global route  -41.8 
                 root's delay buffers stacked at the clock
                 pin, 405 ps of slew at the tree's root;
                 stopped in detailed route
-T20     top     T19 with the root's delay buffers spread    global route  +2.5        0             -8.5      0         16,336.0    rtl_repair
-                along the run to the tree's root
+T20     top     T19 with the root's delay buffers spread    final         +6.1        0             -22.0     0         16,357.7    rtl_repair
+                along the run to the tree's root; routed
+                with 0 violations, repair round and 42
+                SLVT swaps; hold misses at the media
+                inputs of slices 4, 6 and 7; not signed
+                off
 ======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 R1, the clean-checkout build of the release, and the release runs of the
