@@ -320,17 +320,17 @@ Slice    ``mc_cmd_ready`` setup/hold   ``mc_wdata_ready`` setup/hold
 
 The read data inputs of slices 4 and 6 miss hold by up to 11.5 ps with
 setup to spare, which hold buffers can take. The ready inputs cannot be
-mended at the top alone: the slice's derated view asks up to 208.3 ps of setup
-at SS and up to 88.8 ps of hold at FF at ``mc_cmd_ready``, and at slices 4 and 7
-the sum of the two slacks is +0.5 and -4.3 ps. Slices 4 and 6 lost 36.8 ps
-of hold to the repair round's delay of their clock pins. A trial of the
-slice's closing round with a target of 110 ps in place of 80 ps (not part
-of the flow) made 15 swaps, all on the paths from ``mc_wdata_ready`` to the
-write-data register, and narrowed that input's setup arc from 235.4 to
-219.4 ps. It left ``mc_cmd_ready`` at 208.3 ps, since every path from it
-already has more than 110 ps of slack in the slice alone. The window at
-these inputs is therefore the open item of the top, and T20 has not been
-through the sign-off tool in full.
+mended at the top alone: the slice's derated view asks up to 208.3 ps of
+setup at SS and up to 88.8 ps of hold at FF at ``mc_cmd_ready``, and at
+slices 4 and 7 the sum of the two slacks is +0.5 and -4.3 ps. Slices 4 and
+6 lost 36.8 ps of hold to the repair round's delay of their clock pins. A
+trial of the slice's closing round with a target of 110 ps in place of 80
+ps (not part of the flow) made 15 swaps, all on the paths from
+``mc_wdata_ready`` to the write-data register, and narrowed that input's
+setup arc from 235.4 to 219.4 ps. It left ``mc_cmd_ready`` at 208.3 ps,
+since every path from it already has more than 110 ps of slack in the slice
+alone. The window at these inputs is therefore the open item of the top,
+and T20 has not been through the sign-off tool in full.
 
 .. image:: top_t20_routed.png
 
