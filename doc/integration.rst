@@ -23,8 +23,8 @@ T17-1G), and the figures of those runs describe release 1.0. The RTL has
 since been repaired (Crowfoot-RSP Specification, Section 12). A channel
 controller must now hold up to ``NUM_TAGS`` write commands ahead of their
 data (Crowfoot-RSP Interface, Section 5.3). The repaired slice passes the
-sign-off tool (run S13), and the repaired top is not yet laid out
-(Section 10).
+sign-off tool (run S13), and the repaired top is laid out but not signed
+off (Section 10).
 
 2. Ports and Timing Budgets
 ===========================
@@ -420,9 +420,11 @@ values were raised, at most by 43.7 ps (``fab_rsp_ready``).
 ==============
 
 The repaired design is not signed off. Its slice passes the sign-off tool
-(run S13), and its base top (run T19) and 1.0 GHz top are still being laid
-out, so the top's figures in this document, its views and the flat timing
-and clock insertion across both levels are those of release 1.0. The items
+(runs S13 and S13-1G). Its base top (run T20) has a final layout that
+misses hold at the slices' media inputs and has not been signed off, and
+its 1.0 GHz top is not laid out. The top's figures in this document, its
+views and the flat timing and clock insertion across both levels are
+therefore those of release 1.0. The items
 below were open or narrow in release 1.0 or in the repaired slice, each
 with the run that showed it.
 

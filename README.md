@@ -11,7 +11,7 @@ copies of the hardened slice `crowfoot_slice`, each with four SRAM macros. The
 base revision targets 962 MHz (1039.5 ps); a 1.0 GHz revision follows by timing
 ECO.
 
-![Routed top of release 1.0, run T16 (the layout of T17 and the start of T17-1G)](runs/top_routed.png)
+![Final layout of the repaired RTL's top, run T20, not signed off](runs/top_t20_routed.png)
 
 **Status.** The design is not signed off. Release 1.0 (commit `1bf4dad`)
 was signed off on its RTL, which has since been repaired for three faults
@@ -36,8 +36,12 @@ every read (run F2). Both levels are being laid out again from it:
   utilization is 57.91%, against 54% with a 2-point band.
 - 1.0 GHz slice: SIGNOFF PASS (run S13-1G, ECO rounds 1 and 2 on S13: 11
   and 13 SLVT swaps). Setup +10.7 ps, hold +12.4 ps, IR drop 0.49%.
-- 962 MHz top: run T19, from synthesis on S13's views, was in detailed
-  route at this commit; not laid out or signed off.
+- 962 MHz top: run T20, from synthesis on the closed S13's views, is
+  routed with 0 violations and taken to its final stage, but not signed
+  off. The flow's own timing reads +6.1 ps setup at SS and -22.0 ps hold
+  at FF: the media inputs of slices 4, 6 and 7 miss hold, and at the ready
+  inputs of slices 4 and 7 the setup and hold window is closed (RTL Repair
+  Record, Section 6).
 - 1.0 GHz top: not started; its rounds follow the base top.
 
 `signoff/pending` lists every item that is not built or not met. The
@@ -78,11 +82,11 @@ figure follows with its run, and it is not a figure of the present design.
 | Top clock pin slew at TT | at most 60 ps | not built (release 1.0: 58.7 ps, T17) | not built |
 | Top final netlist against synthesis / RTL | equal | not built | not built |
 | Top gate-level bench on the final netlist | all pass | not built | not built |
-| Top global-route overflow | 0 | see Run Table (T19) | not built |
+| Top global-route overflow | 0 | 0 (T20) | not built |
 | Top detailed-route violations, DRC, LVS | 0, pass | not built (release 1.0: 0, pass, pass, T17) | not built |
-| Top logic cells | 74,000 planned (limit 148,000) | about 74,500 at synthesis (81,203 cells, of which 6,689 buffers, T19) | same netlist |
+| Top logic cells | 74,000 planned (limit 148,000) | about 74,500 at synthesis (81,203 cells, of which 6,689 buffers, T20) | same netlist |
 | Placed cells, whole design | about 193,000 (first estimate) | slice 20,560 (S13); top not built (release 1.0: 8 x 17,977 + 94,793 = 238,609) | not built |
-| Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um (floorplan of T19, as in release 1.0) | same |
+| Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um (floorplan of T20, as in release 1.0) | same |
 | Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | not built (release 1.0: 2.15% / 1.89%, T17) | not built |
 | Flat timing, both levels, all corners and modes | at least 0 | not built (release 1.0: +9.3 / +2.7 ps) | not built (release 1.0: +2.6 / +2.6 ps) |
 | Clock insertion / skew across both levels | 600 ps / 100 ps | not built (release 1.0: 574.3 ps / 87.9 ps) | not built (release 1.0: 574.5 ps / 87.8 ps) |
@@ -118,7 +122,7 @@ protocol models (`apt-get install rumur`, outside CI).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, both levels through placement, early sign-off of both levels, the floorplan check, the scan shift, X-after-reset and reset crossing checks with their bad inputs (`.ci/run` on a clean clone with an empty HOME at commit `59271d0`: 10 of 10 steps passed in 17.5 min, niced, beside the top's flow and two sign-off runs) |
+| `make ci` | the test command: bench, coverage, mutants, both levels through placement, early sign-off of both levels, the floorplan check, the scan shift, X-after-reset and reset crossing checks with their bad inputs (`.ci/run` on a clean clone with an empty HOME at commit `b24ffb3`: 10 of 10 steps passed in 24.2 min, niced, beside the top's detailed route) |
 | `make signoff` | both levels of both revisions from synthesis to GDS, then `signoff run` of all four configurations and the own checks of both revisions (`tests/run_signoff.sh`); `RECORD=1` writes the runs' figures to `runs/signoff.csv`; `RELEASE=1` applies the release bars, which compare the figures with that record (the tool refuses both in one run, so the two are not combined) |
 | `make slice-abstract` | slice from synthesis to GDS and its LEF and Liberty views for the top, plain and derated (`abstract/derated`, whose input checks carry the slice's derates) |
 | `make slice-close` | the slice's closing round (`eco/slice_close.tcl`) on a copy of the routed slice, then fill, extraction, GDS and views in `build/crowfoot_slice_closed`: the slice that the base signs off and the top's GDS holds |
@@ -157,10 +161,11 @@ below. Each was seen to fail on a bad input, kept as a self-test or under
 `make views` builds the views of both levels from the routed databases into
 `build/views/<revision>/<level>/`, with the revision `962mhz` or `1ghz`
 (`make views-1ghz-crowfoot_slice` builds one part). They are built, not
-committed. They have not been built for the repaired RTL. For release 1.0
-a top's Liberty view took 33 to 67 min a corner on two threads beside other
-runs, since its derating searches the worst path of each input eight times
-(rise and fall, setup and hold, with and without the derates).
+committed. The slice's views of both revisions are built for the repaired
+RTL, the tops' are not. For release 1.0 a top's Liberty view took 33 to 67
+min a corner on two threads beside other runs, since its derating searches
+the worst path of each input eight times (rise and fall, setup and hold,
+with and without the derates).
 
 | File | Contents |
 |---|---|
@@ -182,15 +187,21 @@ supply for chip integration.
 See also the Crowfoot-RSP Specification, Section 13, and the closure
 findings C-1 to C-9 of the design review.
 
-- The top of the repaired RTL (run T19) and the 1.0 GHz top are not yet
-  laid out, so neither top is signed off, and the flat timing, clock
-  insertion, top X-after-reset and top scan shift checks have no layout to
-  read. The 1.0 GHz top's rounds (`eco/top_round1.tcl` to
+- The top of the repaired RTL (run T20) has a final layout that misses
+  hold at the slices' media inputs by up to 22.0 ps at FF (flow's own
+  figures), and has not been through the sign-off tool in full. At the
+  ready inputs of slices 4 and 7 the sum of setup and hold slack is +0.5
+  and -4.3 ps, so hold buffers at the top cannot mend them alone; the
+  slice's setup arc at `mc_cmd_ready` (up to 208.3 ps at SS, derated) is
+  the lever, and a trial of the slice's closing round at 110 ps did not
+  move it (RTL Repair Record, Section 6). The 1.0 GHz top is not laid out.
+  Neither top is signed off, and the flat timing, clock insertion, top
+  X-after-reset and top scan shift checks have not been run on T20. The 1.0 GHz top's rounds (`eco/top_round1.tcl` to
   `eco/top_round3.tcl`, run in `make top-1g-final`) were written for
   release 1.0's base top; whether the new base top needs them is not yet
   known.
-- The hand-off views (`make views`) have not been built for the repaired
-  RTL.
+- The tops' hand-off views (`make views`) have not been built for the
+  repaired RTL. The slice's views of both revisions are built.
 - The slice's utilization is 57.91% (S13) against 54% with the check's
   2-point band, because the write-data queue of `NUM_TAGS` entries adds
   468 flops. The die is at its goal (190,838 of 190,900 um2), so the slice
