@@ -332,6 +332,25 @@ since every path from it already has more than 110 ps of slack in the slice
 alone. The window at these inputs is therefore the open item of the top,
 and T20 has not been through the sign-off tool in full.
 
+The sign-off tool was run on T20 with the checks placement, macros,
+grid, antenna, electrical, slack, clocks and routing only (``--only``, 6
+jobs). Placement, macros, grid, antenna and electrical pass. Its timing
+reads three misses of each kind, at the media ready inputs:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.010196 ns (at least 0), mc7_cmd_ready to u_slice7/mc_cmd_ready; 3 of 44047 endpoints miss, by 0.01792 ns in all
+   fail hold/func/FF: -0.009314 ns (at least 0), mc4_cmd_ready to u_slice4/mc_cmd_ready; 3 of 44045 endpoints miss, by 0.01478 ns in all
+
+The other setup misses are ``mc7_wdata_ready`` (-4.9 ps) and
+``mc3_wdata_ready`` (-2.8 ps), and the other hold misses
+``mc4_wdata_ready`` (-3.1 ps) and ``mc6_cmd_ready`` (-2.3 ps). The read
+data inputs of slice 6 pass by 1.2 ps. Of the own checks, the top's
+outline, the SLVT share (21.22%), X after reset on the top (20 control
+outputs known, Icarus) and the scan shift through the top's 21 chains pass
+on T20. Flat timing and clock insertion read the netlists and parasitics
+of whole sign-off runs and were not run.
+
 .. image:: top_t20_routed.png
 
 The picture shows T20's final layout (``flow/common/image.tcl``, signal

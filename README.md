@@ -38,10 +38,11 @@ every read (run F2). Both levels are being laid out again from it:
   and 13 SLVT swaps). Setup +10.7 ps, hold +12.4 ps, IR drop 0.49%.
 - 962 MHz top: run T20, from synthesis on the closed S13's views, is
   routed with 0 violations and taken to its final stage, but not signed
-  off. The flow's own timing reads +6.1 ps setup at SS and -22.0 ps hold
-  at FF: the media inputs of slices 4, 6 and 7 miss hold, and at the ready
-  inputs of slices 4 and 7 the setup and hold window is closed (RTL Repair
-  Record, Section 6).
+  off. A sign-off run of eight of its checks passed placement, macros,
+  grid, antenna and electrical, and its timing missed setup by 10.2 ps at
+  SS and hold by 9.3 ps at FF, three endpoints each, all at the slices'
+  media ready inputs (RTL Repair Record, Section 6). The top's outline,
+  SLVT share, X-after-reset and scan shift checks pass on it.
 - 1.0 GHz top: not started; its rounds follow the base top.
 
 `signoff/pending` lists every item that is not built or not met. The
@@ -76,20 +77,20 @@ figure follows with its run, and it is not a figure of the present design.
 | Slice DRC and router violations | 0 | 0 / 0 (S13) | 0 / 0 (S13-1G) |
 | Slice clock latency / skew | 250 ps / 100 ps | 206 ps / 33 ps at SS (S13) | unchanged tree |
 | Slice utilization | 54% (check allows 2 points) | 57.91%, fails (S13; 55.05% in release 1.0) | 57.91% |
-| SLVT share, slice / top | at most 25% | 17.59% (S13) / not built (release 1.0: 21.36%, T17) | 17.70% (S13-1G) / not built |
-| Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | not built (release 1.0: +12.8 / +0.9 ps, T17) | not built (release 1.0: +3.2 / +1.6 ps, T17-1G) |
-| Top slew, max transition 320 ps | no violation | not built (release 1.0: none, T17) | not built |
-| Top clock pin slew at TT | at most 60 ps | not built (release 1.0: 58.7 ps, T17) | not built |
-| Top final netlist against synthesis / RTL | equal | not built | not built |
-| Top gate-level bench on the final netlist | all pass | not built | not built |
+| SLVT share, slice / top | at most 25% | 17.59% (S13) / 21.22% (T20) | 17.70% (S13-1G) / not built |
+| Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | -10.2 / -9.3 ps, fails (T20, sign-off tool's slack check; release 1.0: +12.8 / +0.9 ps, T17) | not built (release 1.0: +3.2 / +1.6 ps, T17-1G) |
+| Top slew, max transition 320 ps | no violation | none (T20, sign-off tool's electrical check) | not built |
+| Top clock pin slew at TT | at most 60 ps | not yet read (release 1.0: 58.7 ps, T17) | not built |
+| Top final netlist against synthesis / RTL | equal | not run (T20) | not built |
+| Top gate-level bench on the final netlist | all pass | not run (T20) | not built |
 | Top global-route overflow | 0 | 0 (T20) | not built |
-| Top detailed-route violations, DRC, LVS | 0, pass | not built (release 1.0: 0, pass, pass, T17) | not built |
+| Top detailed-route violations, DRC, LVS | 0, pass | 0 router violations (T20); DRC and LVS not run (release 1.0: 0, pass, pass, T17) | not built |
 | Top logic cells | 74,000 planned (limit 148,000) | about 74,500 at synthesis (81,203 cells, of which 6,689 buffers, T20) | same netlist |
-| Placed cells, whole design | about 193,000 (first estimate) | slice 20,560 (S13); top not built (release 1.0: 8 x 17,977 + 94,793 = 238,609) | not built |
+| Placed cells, whole design | about 193,000 (first estimate) | 8 x 20,560 + 95,515 = 259,995, taps aside (S13, T20; release 1.0: 238,609) | not built |
 | Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um (floorplan of T20, as in release 1.0) | same |
-| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | not built (release 1.0: 2.15% / 1.89%, T17) | not built |
-| Flat timing, both levels, all corners and modes | at least 0 | not built (release 1.0: +9.3 / +2.7 ps) | not built (release 1.0: +2.6 / +2.6 ps) |
-| Clock insertion / skew across both levels | 600 ps / 100 ps | not built (release 1.0: 574.3 ps / 87.9 ps) | not built (release 1.0: 574.5 ps / 87.8 ps) |
+| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | not run (T20; release 1.0: 2.15% / 1.89%, T17) | not built |
+| Flat timing, both levels, all corners and modes | at least 0 | not run (T20; release 1.0: +9.3 / +2.7 ps) | not built (release 1.0: +2.6 / +2.6 ps) |
+| Clock insertion / skew across both levels | 600 ps / 100 ps | not run (T20; release 1.0: 574.3 ps / 87.9 ps) | not built (release 1.0: 574.5 ps / 87.8 ps) |
 
 ![Top level after the clock tree, release 1.0 RTL (run T8)](runs/top_clock_tree.png)
 
@@ -188,15 +189,16 @@ See also the Crowfoot-RSP Specification, Section 13, and the closure
 findings C-1 to C-9 of the design review.
 
 - The top of the repaired RTL (run T20) has a final layout that misses
-  hold at the slices' media inputs by up to 22.0 ps at FF (flow's own
-  figures), and has not been through the sign-off tool in full. At the
-  ready inputs of slices 4 and 7 the sum of setup and hold slack is +0.5
-  and -4.3 ps, so hold buffers at the top cannot mend them alone; the
+  setup by 10.2 ps and hold by 9.3 ps at the slices' media ready inputs
+  (sign-off tool, eight checks run), and has not been through the sign-off
+  tool in full. In the flow's own timing, the sum of setup and hold slack
+  at the ready inputs of slices 4 and 7 is +0.5 and -4.3 ps, so hold
+  buffers at the top cannot mend them alone; the
   slice's setup arc at `mc_cmd_ready` (up to 208.3 ps at SS, derated) is
   the lever, and a trial of the slice's closing round at 110 ps did not
   move it (RTL Repair Record, Section 6). The 1.0 GHz top is not laid out.
-  Neither top is signed off, and the flat timing, clock insertion, top
-  X-after-reset and top scan shift checks have not been run on T20. The 1.0 GHz top's rounds (`eco/top_round1.tcl` to
+  Neither top is signed off, and the flat timing and clock insertion
+  checks have not been run on T20. The 1.0 GHz top's rounds (`eco/top_round1.tcl` to
   `eco/top_round3.tcl`, run in `make top-1g-final`) were written for
   release 1.0's base top; whether the new base top needs them is not yet
   known.
