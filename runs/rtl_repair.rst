@@ -334,7 +334,7 @@ and T20 has not been through the sign-off tool in full.
 
 The sign-off tool was run on T20 with the checks placement, macros,
 grid, antenna, electrical, slack, clocks and routing only (``--only``, 6
-jobs). Placement, macros, grid, antenna and electrical pass. Its timing
+jobs). Placement, macros, grid, antenna, electrical and clocks pass. Its timing
 reads three misses of each kind, at the media ready inputs:
 
 .. code-block:: text

@@ -39,7 +39,7 @@ every read (run F2). Both levels are being laid out again from it:
 - 962 MHz top: run T20, from synthesis on the closed S13's views, is
   routed with 0 violations and taken to its final stage, but not signed
   off. A sign-off run of eight of its checks passed placement, macros,
-  grid, antenna and electrical, and its timing missed setup by 10.2 ps at
+  grid, antenna, electrical and clocks, and its timing missed setup by 10.2 ps at
   SS and hold by 9.3 ps at FF, three endpoints each, all at the slices'
   media ready inputs (RTL Repair Record, Section 6). The top's outline,
   SLVT share, X-after-reset and scan shift checks pass on it.
@@ -80,7 +80,7 @@ figure follows with its run, and it is not a figure of the present design.
 | SLVT share, slice / top | at most 25% | 17.59% (S13) / 21.22% (T20) | 17.70% (S13-1G) / not built |
 | Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | -10.2 / -9.3 ps, fails (T20, sign-off tool's slack check; release 1.0: +12.8 / +0.9 ps, T17) | not built (release 1.0: +3.2 / +1.6 ps, T17-1G) |
 | Top slew, max transition 320 ps | no violation | none (T20, sign-off tool's electrical check) | not built |
-| Top clock pin slew at TT | at most 60 ps | not yet read (release 1.0: 58.7 ps, T17) | not built |
+| Top clock pin slew at TT | at most 60 ps | within the limit (T20, sign-off tool's clocks check passes; release 1.0: 58.7 ps, T17) | not built |
 | Top final netlist against synthesis / RTL | equal | not run (T20) | not built |
 | Top gate-level bench on the final netlist | all pass | not run (T20) | not built |
 | Top global-route overflow | 0 | 0 (T20) | not built |
