@@ -517,17 +517,17 @@ Address       Name           Access  Reset       Contents
                                                  reset)
 ============  =============  ======  ==========  ==============================
 
-Bits not listed read as zero and ignore writes. A key table entry is the
-32-bit key of its KEY register and its bit in KEY_VALID. The key table,
-KEY_VALID and the counters are core state, so they are cleared by a core reset
-and survive a ring reset. After a core reset all entries are invalid, and
-requests get status 2 until keys have been loaded. A read samples its register
-at one ``clk_core`` edge between the 3rd and 4th ``clk_ring`` edges after the
-one that samples the frame's last byte, so STATUS and ERRORS are exact only
-when traffic is idle. Tags in use counts a request from cycle 4 of the request
-until its tag is released (Section 4.1), and responses held counts the
-responses sent and not yet acknowledged. The ERRORS counts follow a rejection
-by 2 cycles.
+Bits not listed read as zero and ignore writes. A key table entry is the 32-bit
+key of its KEY register and its bit in KEY_VALID. The key table, KEY_VALID and
+the counters are core state, so they are cleared by a core reset and survive a
+ring reset. After a core reset all entries are invalid, and requests get status
+2 until keys have been loaded. At the nominal clock periods, a read samples its
+register at one ``clk_core`` edge between the 3rd and 4th ``clk_ring`` edges
+after the one that samples the frame's last byte, so STATUS and ERRORS are
+exact only when traffic is idle. Tags in use counts a request from cycle 4 of
+the request until its tag is released (Section 4.1), and responses held counts
+the responses sent and not yet acknowledged. The ERRORS counts follow a
+rejection by 2 cycles.
 
 7.4 Key Updates
 ---------------
