@@ -332,10 +332,10 @@ since every path from it already has more than 110 ps of slack in the slice
 alone. The window at these inputs is therefore the open item of the top,
 and T20 has not been through the sign-off tool in full.
 
-The sign-off tool was run on T20 with the checks placement, macros,
-grid, antenna, electrical, slack, clocks and routing only (``--only``, 6
-jobs). Placement, macros, grid, antenna, electrical and clocks pass. Its timing
-reads three misses of each kind, at the media ready inputs:
+The sign-off tool was run on T20 with the checks placement, macros, grid,
+antenna, electrical, slack, clocks and routing only (``--only``, 6 jobs).
+Placement, macros, grid, antenna, electrical, clocks and routing pass. Its
+timing reads three misses of each kind, at the media ready inputs:
 
 .. code-block:: text
 

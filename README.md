@@ -39,7 +39,7 @@ every read (run F2). Both levels are being laid out again from it:
 - 962 MHz top: run T20, from synthesis on the closed S13's views, is
   routed with 0 violations and taken to its final stage, but not signed
   off. A sign-off run of eight of its checks passed placement, macros,
-  grid, antenna, electrical and clocks, and its timing missed setup by 10.2 ps at
+  grid, antenna, electrical, clocks and routing, and its timing missed setup by 10.2 ps at
   SS and hold by 9.3 ps at FF, three endpoints each, all at the slices'
   media ready inputs (RTL Repair Record, Section 6). The top's outline,
   SLVT share, X-after-reset and scan shift checks pass on it.
@@ -84,7 +84,7 @@ figure follows with its run, and it is not a figure of the present design.
 | Top final netlist against synthesis / RTL | equal | not run (T20) | not built |
 | Top gate-level bench on the final netlist | all pass | not run (T20) | not built |
 | Top global-route overflow | 0 | 0 (T20) | not built |
-| Top detailed-route violations, DRC, LVS | 0, pass | 0 router violations (T20); DRC and LVS not run (release 1.0: 0, pass, pass, T17) | not built |
+| Top detailed-route violations, DRC, LVS | 0, pass | 0 router violations, routing check passes (T20); DRC and LVS not run (release 1.0: 0, pass, pass, T17) | not built |
 | Top logic cells | 74,000 planned (limit 148,000) | about 74,500 at synthesis (81,203 cells, of which 6,689 buffers, T20) | same netlist |
 | Placed cells, whole design | about 193,000 (first estimate) | 8 x 20,560 + 95,515 = 259,995, taps aside (S13, T20; release 1.0: 238,609) | not built |
 | Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um (floorplan of T20, as in release 1.0) | same |
