@@ -39,11 +39,12 @@ floorplan-check: slice-place top-place
 # ============================================================================
 
 # Both levels from synthesis to GDS, the slice first because the top reads
-# its views, with the slice's closing round, then the slice's 1.0 GHz rounds, sign-off of each level and
+# its views, with the slice's closing and window rounds, then the slice's
+# 1.0 GHz rounds, sign-off of each level and
 # the own checks. Thread counts are pinned in the flow, so a rebuild gives
 # the same layout.
 build-all:
-	$(MAKE) --no-print-directory slice-abstract slice-image slice-close
+	$(MAKE) --no-print-directory slice-abstract slice-image slice-close slice-window
 	$(MAKE) --no-print-directory slice-1g-abstract
 	$(MAKE) --no-print-directory top-final top-image
 	$(MAKE) --no-print-directory top-1g-final

@@ -19,7 +19,7 @@ ECO_COUNT         = openroad -exit -no_splash -threads 1 tests/eco_count.tcl
 
 ECO_SLICE_BASE    = build/crowfoot_slice
 ECO_SLICE_BUILD  ?= build/crowfoot_slice_1g
-ECO_SLICE_ROUNDS ?= eco/slice_round1.tcl eco/slice_round2.tcl
+ECO_SLICE_ROUNDS ?= eco/slice_round1.tcl eco/slice_round2.tcl eco/slice_round3.tcl eco/slice_round4.tcl
 ECO_SLICE_FUNC    = constraints/crowfoot_slice.func_1g.sdc
 ECO_SLICE_SDC     = $(ECO_SLICE_FUNC) $(SLICE_SDC_SHIFT) constraints/crowfoot_slice.common.sdc
 
@@ -37,9 +37,14 @@ ECO_SLICE_ENV     = FLOW_HOME=$(FLOW_HOME) \
                     SHIFT_SDC=$(SLICE_SDC_SHIFT) \
                     TOP_ROUTING_LAYER=M6
 
+# Round 4 adds delay buffers, so its incremental global route starts before
+# its edits (ECO_GRT_ROUNDS below), and only the scan enable nets within
+# 10 um of a changed cell are routed again with its nets.
+ECO_SLICE_ROUND_ENV = $(ECO_SLICE_ENV) ECO_EARLY_GRT=$$grt ECO_ENABLE_REROUTE=10
+
 ECO_SLICE_GDS     = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: slice-1g-start slice-1g-eco slice-1g-final slice-1g-abstract slice-close \
+.PHONY: slice-1g-start slice-1g-eco slice-1g-final slice-1g-abstract slice-close slice-window \
         top-1g-start top-1g-eco top-1g-final eco-count-test
 
 # ============================================================================
@@ -115,7 +120,7 @@ slice-1g-start:
 	$(call slice_round_start,$(ECO_SLICE_BUILD))
 
 slice-1g-eco: slice-1g-start
-	$(call eco_rounds,$(ECO_SLICE_BUILD),$(ECO_SLICE_ROUNDS),$(ECO_SLICE_ENV),$(ECO_SLICE_SDC) $(SLICE_COMMON),$(ECO_OPENROAD))
+	$(call eco_rounds,$(ECO_SLICE_BUILD),$(ECO_SLICE_ROUNDS),$(ECO_SLICE_ROUND_ENV),$(ECO_SLICE_SDC) $(SLICE_COMMON) eco/window.tcl,$(ECO_OPENROAD))
 
 slice-1g-final: slice-1g-eco
 	$(call slice_round_final,$(ECO_SLICE_BUILD),$(ECO_SLICE_SDC),$(ECO_SLICE_ENV))
@@ -131,11 +136,9 @@ slice-1g-abstract: slice-1g-final
 # ready inputs. Its closing round (eco/slice_close.tcl) swaps thresholds
 # behind those inputs on a copy of the routed slice, with the base's
 # constraints. A threshold swap keeps every pin, footprint and wire, so the
-# slice's LEF is unchanged and the top's placement, tree, routing and
-# closing round, made on the views of the routed slice, stand. The base's
-# sign-off of both levels, the top's GDS and the hand-off views read the
-# closed slice. The 1.0 GHz slice starts from the routed slice before this
-# round; its own round 2 swaps the same cells and more.
+# slice's LEF is unchanged. The top is placed, routed and repaired against
+# the views of this closed slice. The 1.0 GHz slice starts from the routed
+# slice before this round; its own round 2 swaps the same cells and more.
 SLICE_CLOSED     ?= build/crowfoot_slice_closed
 SLICE_CLOSE_ENV   = FLOW_HOME=$(FLOW_HOME) \
                     LEVEL=$(SLICE) \
@@ -151,6 +154,40 @@ slice-close: slice-final
 	$(call eco_rounds,$(SLICE_CLOSED),eco/slice_close.tcl,$(SLICE_CLOSE_ENV),$(SLICE_SDC) $(SLICE_COMMON),$(ECO_OPENROAD))
 	$(call slice_round_final,$(SLICE_CLOSED),$(SLICE_SDC),$(SLICE_CLOSE_ENV))
 	$(call slice_round_views,$(SLICE_CLOSED),$(SLICE_SDC),$(SLICE_CLOSE_ENV))
+
+# ============================================================================
+# Window round of the base slice
+# ============================================================================
+
+# The top's window at the slices' media ready inputs is widened inside the
+# slice (eco/window.tcl), on a copy of the closed slice: threshold swaps on
+# the setup paths from those pins in round 1 (eco/slice_window1.tcl), then
+# delay buffers in front of the registers at the end of their shortest
+# paths in round 2 (eco/slice_window2.tcl). The buffers are placed and
+# routed in their round, which leaves the slice's pins and outline as they
+# are. The top is placed, routed and repaired against the closed slice's
+# views; its closing round, final stage and GDS, the sign-off of both
+# levels and the hand-off views read the slice after this round.
+SLICE_WINDOW     ?= build/crowfoot_slice_window
+SLICE_WINDOW_ENV  = FLOW_HOME=$(FLOW_HOME) \
+                    LEVEL=$(SLICE) \
+                    BUILD_DIR=$(SLICE_WINDOW) \
+                    "VT_LIST=LVT RVT SLVT" \
+                    "MACROS=fakeram_256x128 fakeregfile_64x64" \
+                    FUNC_SDC=$(SLICE_SDC_FUNC) \
+                    SHIFT_SDC=$(SLICE_SDC_SHIFT) \
+                    TOP_ROUTING_LAYER=M6 \
+                    ECO_EARLY_GRT=$$grt \
+                    ECO_ENABLE_REROUTE=10
+
+slice-window: slice-close
+	@$(RUN_STAGE) start $(SLICE_WINDOW)/6_0_start.odb $(SLICE_WINDOW)/logs/6_0_start.log \
+	  $(SLICE_CLOSED)/6_final.odb $(SLICE_CLOSED)/6_final.spef -- \
+	  sh -c 'cp $(SLICE_CLOSED)/6_final.spef $(SLICE_WINDOW)/6_0_start.spef && \
+	    cp $(SLICE_CLOSED)/6_final.odb $(SLICE_WINDOW)/6_0_start.odb'
+	$(call eco_rounds,$(SLICE_WINDOW),eco/slice_window1.tcl eco/slice_window2.tcl,$(SLICE_WINDOW_ENV),$(SLICE_SDC) $(SLICE_COMMON) eco/window.tcl,$(ECO_OPENROAD))
+	$(call slice_round_final,$(SLICE_WINDOW),$(SLICE_SDC),$(SLICE_WINDOW_ENV))
+	$(call slice_round_views,$(SLICE_WINDOW),$(SLICE_SDC),$(SLICE_WINDOW_ENV))
 
 # ============================================================================
 # Top
@@ -182,7 +219,7 @@ ECO_TOP_ENV       = FLOW_HOME=$(FLOW_HOME) \
 # guides. A round of threshold swaps must not, since the incremental global
 # route drops the wires of every net whose cells it sees change, and such a
 # round then routes nothing. The rounds that add cells are listed here.
-ECO_GRT_ROUNDS   ?=
+ECO_GRT_ROUNDS   ?= eco/slice_window2.tcl eco/slice_round4.tcl
 ECO_TOP_ROUND_ENV = $(ECO_TOP_ENV) ECO_EARLY_GRT=$$grt
 
 ECO_TOP_LEFS      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -53,8 +53,11 @@ TOP_SLICE_VIEWS  = if [ -f $(TOP_ABSTRACT)/crowfoot_slice.lef ] && [ -f $(TOP_AB
 # own derates (flow/common/derated_model.tcl). Placement, the tree, routing
 # and the repair round are made against the plain views; the derates change
 # only the checks at the slice inputs, of which only the media ready inputs
-# lie within 100 ps of failing (flat timing of T15).
-TOP_DERATED      := $(TOP_ABSTRACT)/derated
+# lie within 100 ps of failing (flat timing of T15). The derated views are
+# those of the signed-off slice, after its window round (flow/eco.mk), which
+# widens the setup and hold window of those inputs; the plain views are the
+# closed slice's, before that round.
+TOP_DERATED      := build/crowfoot_slice_window/abstract/derated
 TOP_CLOSING_VIEWS = $(TOP_SLICE_VIEWS); \
                    slice_lib=$(TOP_DERATED)/crowfoot_slice_SS.lib; slice_lib_ff=$(TOP_DERATED)/crowfoot_slice_FF.lib; \
                    echo "closing slice views: $$slice_lib $$slice_lib_ff"
@@ -195,9 +198,9 @@ top-repair: top-route
 TOP_LEFS         = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                    $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $$slice_lef
-# The GDS holds the closed slice (the routed slice after its closing round,
-# flow/eco.mk), whose LEF is the routed slice's.
-TOP_SLICE_GDS    = $(SLICE_CLOSED)/6_final.gds
+# The GDS holds the signed-off slice (the routed slice after its closing
+# and window rounds, flow/eco.mk), whose LEF is the routed slice's.
+TOP_SLICE_GDS    = $(SLICE_WINDOW)/6_final.gds
 TOP_GDS          = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
                    $(TOP_SLICE_GDS)
 

@@ -18,7 +18,7 @@ VIEWS_SCRIPTS       := flow/common/setup.tcl flow/common/views.tcl flow/common/d
 # Each level of a revision is built from its routed database folder and the
 # SDC of each mode, the functional mode first. The Liberty views are written
 # from the first SDC.
-VIEWS_962MHZ_SLICE_DB  ?= build/crowfoot_slice_closed
+VIEWS_962MHZ_SLICE_DB  ?= build/crowfoot_slice_window
 VIEWS_962MHZ_SLICE_SDC ?= constraints/crowfoot_slice.func.sdc constraints/crowfoot_slice.shift.sdc
 VIEWS_962MHZ_TOP_DB    ?= build/crowfoot
 VIEWS_962MHZ_TOP_SDC   ?= constraints/crowfoot.func.sdc constraints/crowfoot.shift.sdc

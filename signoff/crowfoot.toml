@@ -6,12 +6,13 @@ include = ["signoff/crowfoot.limits.toml", "flow/top/power_sources.toml"]
 design  = "designs/crowfoot.json"
 patience = 4
 
-# The slice's views come from its closed layout (the routed slice after its
-# closing round, build/crowfoot_slice_closed): the derated set, whose check
+# The slice's views come from its signed-off layout (the routed slice after
+# its closing and window rounds, build/crowfoot_slice_window): the derated
+# set, whose check
 # arcs carry the slice's own derates (flow/common/derated_model.tcl). CI,
 # which stops at placement, points this at the placed slice's views.
 [vars]
-slice_views = "build/crowfoot_slice_closed/abstract/derated"
+slice_views = "build/crowfoot_slice_window/abstract/derated"
 
 [files]
 synth = "build/crowfoot/1_synth.v"
@@ -56,7 +57,7 @@ reason = "scan chains stitched after global placement, scan_out rewired from tie
 [[macro]]
 name  = "crowfoot_slice"
 lef   = "$slice_views/crowfoot_slice.lef"
-gds   = "build/crowfoot_slice_closed/6_final.gds"
+gds   = "build/crowfoot_slice_window/6_final.gds"
 lib   = { slow = "$slice_views/crowfoot_slice_SS.lib", typical = "$slice_views/crowfoot_slice_TT.lib", fast = "$slice_views/crowfoot_slice_FF.lib" }
 
 [[macro]]

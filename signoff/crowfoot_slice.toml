@@ -6,18 +6,20 @@ include = ["signoff/crowfoot_slice.limits.toml", "flow/slice/power_sources.toml"
 design  = "designs/crowfoot_slice.json"
 
 # The signed-off slice is the routed slice after its closing round
-# (eco/slice_close.tcl), which swaps thresholds alone.
+# (eco/slice_close.tcl), which swaps thresholds alone, and its window round
+# (eco/slice_window.tcl), which swaps thresholds and adds delay buffers.
 [files]
 synth = "build/crowfoot_slice/1_synth.v"
-odb   = "build/crowfoot_slice_closed/6_final.odb"
-gds   = "build/crowfoot_slice_closed/6_final.gds"
+odb   = "build/crowfoot_slice_window/6_final.odb"
+gds   = "build/crowfoot_slice_window/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen against the routed slice
 # ----------------------------------------------------------------------------
 
-# The closing round may change thresholds and nothing else. Placement is not
-# kept, since fill is taken out and placed again by the round.
+# The closing and window rounds may change thresholds and add buffers, and
+# nothing else. Placement is not kept, since fill is taken out and placed
+# again by the rounds.
 [frozen]
 start = "build/crowfoot_slice/6_final.odb"
 keep  = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]

@@ -89,14 +89,14 @@ step slvt-share-1g    env SLICE_DB=build/crowfoot_slice_1g/6_final.odb TOP_DB=bu
 step floorplan        openroad -exit -no_splash -threads 1 tests/check_floorplan.tcl
 step reset-crossing  tests/reset_crossing/run.sh build/reset_crossing/signoff
 step x-after-reset-slice python3 tests/x_after_reset/x_after_reset.py --design designs/crowfoot_slice.json \
-  build/crowfoot_slice_closed/6_final.v
+  build/crowfoot_slice_window/6_final.v
 step x-after-reset-top   python3 tests/x_after_reset/x_after_reset.py --design designs/crowfoot.json \
-  build/crowfoot/6_final.v build/crowfoot_slice_closed/6_final.v
+  build/crowfoot/6_final.v build/crowfoot_slice_window/6_final.v
 
-step scan-shift-slice  tests/scan_shift/run.sh crowfoot_slice build/crowfoot_slice_closed/6_final.v \
+step scan-shift-slice  tests/scan_shift/run.sh crowfoot_slice build/crowfoot_slice_window/6_final.v \
   build/crowfoot_slice/reports/4_cts.scan_chains.rpt --out build/scan_shift/crowfoot_slice
 step scan-shift-top    tests/scan_shift/run.sh crowfoot build/crowfoot/6_final.v \
-  build/crowfoot/reports/4_cts.scan_chains.rpt build/crowfoot_slice_closed/6_final.v \
+  build/crowfoot/reports/4_cts.scan_chains.rpt build/crowfoot_slice_window/6_final.v \
   build/crowfoot_slice/reports/4_cts.scan_chains.rpt --out build/scan_shift/crowfoot
 
 # Flat timing and the clock tree across both levels read the sign-off runs'

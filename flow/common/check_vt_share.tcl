@@ -7,7 +7,7 @@
 
 source flow/common/setup.tcl
 
-set slice_db [expr {[info exists ::env(SLICE_DB)] ? $::env(SLICE_DB) : "build/crowfoot_slice_closed/6_final.odb"}]
+set slice_db [expr {[info exists ::env(SLICE_DB)] ? $::env(SLICE_DB) : "build/crowfoot_slice_window/6_final.odb"}]
 set top_db   [expr {[info exists ::env(TOP_DB)]   ? $::env(TOP_DB)   : "build/crowfoot/6_final.odb"}]
 
 set failed 0
