@@ -22,9 +22,10 @@ both revisions (slice S11 and top T17, 1.0 GHz slice S10-1G and top
 T17-1G), and the figures of those runs describe release 1.0. The RTL has
 since been repaired (Crowfoot-RSP Specification, Section 12). A channel
 controller must now hold up to ``NUM_TAGS`` write commands ahead of their
-data (Crowfoot-RSP Interface, Section 5.3). The repaired slice passes the
-sign-off tool (run S13), and the repaired top is laid out but not signed
-off (Section 10).
+data (Crowfoot-RSP Interface, Section 5.3). The repaired base revision
+passes the sign-off tool at both levels (slice S14 and top T21), and the
+repaired 1.0 GHz slice does too (S14-1G); the repaired 1.0 GHz top is not
+laid out (Section 10).
 
 2. Ports and Timing Budgets
 ===========================
@@ -319,7 +320,8 @@ analysed again. The measured drops are listed below.
 ===========================  =====  ==========================  ==========
 Level and feed               Limit  Drop                        Run
 ===========================  =====  ==========================  ==========
-Slice, under the M7 straps   0.5%   0.47% on VDD, 0.45% on VSS  S13
+Slice, under the M7 straps   0.5%   0.47% on VDD, 0.45% on VSS  S14
+Top of the repaired RTL      2.5%   2.19% on VDD, 1.93% on VSS  T21
 Top, at the bumps            2.5%   2.15% on VDD, 1.89% on VSS  T15
 Both levels                  3%     2.62% on VDD, 2.36% on VSS  T15 and S9
 1.0 GHz slice                0.5%   passes (0.486% in S9-1G)    S10-1G
@@ -330,7 +332,8 @@ T16, whose swaps keep every cell's footprint, reads 2.15% as T15 did. The
 top's sign-off run measured 365.2 mW on the workload (run T16) and 373.0 mW
 at 1.0 GHz (runs T16-1G and T17-1G); the slice's measured 41.3 mW (runs S9
 and S11) and 42.1 mW at 1.0 GHz (run S10-1G), and the repaired slice 42.1 mW
-(run S13).
+(runs S13 and S14, 43.0 mW in S14-1G). The repaired top measured 372.0 mW
+(run T21).
 
 8. Revisions
 ============
@@ -344,11 +347,11 @@ shift period are those of the base. The revisions are listed below.
 ========  ========  ======  ==================================  ======================
 Revision  clk_core  Folder  Sign-off configurations             State
 ========  ========  ======  ==================================  ======================
-962 MHz   1,039.5   962mhz  ``signoff/crowfoot_slice.toml``     Slice (S11) and top
-(base)    ps                ``signoff/crowfoot.toml``           (T17) SIGNOFF PASS
-1.0 GHz   1,000 ps  1ghz    ``signoff/crowfoot_slice_1g.toml``  Slice (S10-1G) and
-                            ``signoff/crowfoot_1g.toml``        top (T17-1G)
-                                                                SIGNOFF PASS
+962 MHz   1,039.5   962mhz  ``signoff/crowfoot_slice.toml``     Slice (S14) and top
+(base)    ps                ``signoff/crowfoot.toml``           (T21) SIGNOFF PASS
+1.0 GHz   1,000 ps  1ghz    ``signoff/crowfoot_slice_1g.toml``  Slice (S14-1G)
+                            ``signoff/crowfoot_1g.toml``        SIGNOFF PASS; top
+                                                                not laid out
 ========  ========  ======  ==================================  ======================
 
 A revision is selected by its sign-off configurations and its views folder
@@ -382,12 +385,18 @@ derated set, whose input checks carry the derates
 derated set; its placement, clock tree, routing and repair round were made
 on the plain set (Top Sign-off Record, Section 10).
 
-The base slice that the top holds is the closed slice
-(``build/crowfoot_slice_closed``): the routed slice after a closing round of
-five SLVT swaps behind the media ready inputs (run S11). The round keeps
-every pin, footprint and wire, so its LEF is the routed slice's; the top's
-closing round read the routed slice's derated views, and its sign-off, GDS
-and hand-off views read the closed slice's.
+The base slice that the top holds is the window slice
+(``build/crowfoot_slice_window``): the routed slice after a closing round of
+SLVT swaps behind the media ready inputs (``eco/slice_close.tcl``), then two
+window rounds at ``mc_cmd_ready`` and ``mc_wdata_ready`` (``eco/window.tcl``):
+SLVT swaps on the setup paths from those pins, then delay buffers in front of
+the registers at the end of their shortest paths. The rounds keep every pin
+and the outline, so the slice's LEF is the routed slice's. The top's
+placement, clock tree, routing and repair round were made on the closed
+slice's plain views (before the window rounds); its closing round, final
+stage, GDS, sign-off and hand-off views read the window slice's. The 1.0 GHz
+slice has the same two rounds as its rounds 3 and 4 (``eco/slice_round3.tcl``,
+``eco/slice_round4.tcl``).
 
 9.2 Hand-off Views
 ------------------

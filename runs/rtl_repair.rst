@@ -356,3 +356,129 @@ of whole sign-off runs and were not run.
 The picture shows T20's final layout (``flow/common/image.tcl``, signal
 wires on M4 to M7 over the cells): the slices in two rows and the hub in
 the spine between them.
+
+7. Window Rounds at the Media Ready Inputs
+------------------------------------------
+
+The slice's view times ``mc_cmd_ready`` and ``mc_wdata_ready`` with one
+setup arc (its worst setup path from the pin, at SS) and one hold arc (its
+shortest path, at FF). A hold buffer at the top costs about twice as much
+setup at SS as it gives hold at FF, so T20's window could not be mended at
+the top. In the slice alone (S13's closed slice) the shortest paths end in
+single registers: from ``mc_cmd_ready`` at ``u_request.mc_cmd_valid``
+(+16.9 ps of hold at FF, against +32.6 ps at the next register), from
+``mc_wdata_ready`` at ``u_write_stage.beat_last`` (+33.1 ps against
++45.0 ps), each with over 200 ps of setup from the pin. The worst setup
+paths run into the request unit's queue head (+122.5 ps at SS) and the
+write-data register behind a 112-load buffer (+95.5 ps).
+
+The window rounds (``eco/window.tcl``) widen both sides inside the slice,
+on a copy of the closed slice (``make slice-window``,
+``build/crowfoot_slice_window``):
+
+- round 1 (``eco/slice_window1.tcl``) swaps cells to SLVT on the paths from
+  each pin until every endpoint has 145 ps (``mc_cmd_ready``) or 120 ps
+  (``mc_wdata_ready``) of setup on them: 5 and 18 swaps (0.11% of the
+  cells). A threshold swap keeps every wire, so nothing is routed again;
+- round 2 (``eco/slice_window2.tcl``) puts BUFx2 delay buffers in front of
+  each register under 45 ps of hold from a pin, one at a time, while the
+  register keeps its setup from the pin 30 ps above that pin's setup
+  margin: 12 buffers at 7 registers and the context memory's read enable,
+  routed in 1,254 s with 0 violations. ``mc_cmd_valid`` stops at two
+  buffers (+39.2 ps).
+
+The first trial made both sides in one round. Its incremental global route
+dropped the wires of every net at a swapped cell and routed them again:
+the 112-load net of the write data's ready lost up to 32 ps at its far
+loads, and a buffer placed at the memory's origin cost 59 ps at its read
+enable. Both setup arcs then came out worse than before. The rounds were
+split, and a buffer now stands at the pin that it drives. The trial's
+folder was removed.
+
+The slice's LEF is unchanged, byte for byte, so the top keeps T20's
+placement, tree, routing and repair round; only its closing round and final
+stage read the new derated views. The derated arcs, in ps (rise / fall):
+
+==========================  =================  =================  ==============
+Arc                         Closed slice       Window slice       1.0 GHz slice
+                            (S13)              (S14)              (S14-1G)
+==========================  =================  =================  ==============
+``mc_cmd_ready`` setup, SS  208.3 / 174.3      182.1 / 185.1      158.7 / 158.4
+``mc_cmd_ready`` hold, FF   88.8 / 78.6        66.4 / 60.4        71.4 / 62.4
+``mc_wdata_ready`` setup,   235.4 / 215.7      211.4 / 200.0      177.8 / 168.9
+SS
+``mc_wdata_ready`` hold,    68.0 / 72.8        55.5 / 61.4        55.6 / 61.5
+FF
+==========================  =================  =================  ==============
+
+Run S14, the window slice, gives SIGNOFF PASS (28 passed), with setup
++6.3 ps at SS, hold +12.8 ps at FF and IR drop 0.472% on VDD and 0.448% on
+VSS. Its cell area is 3,133.7 um2 (S13: 3,132.8 um2).
+
+The 1.0 GHz slice takes the same two rounds as its rounds 3 and 4
+(``eco/slice_round3.tcl``, ``eco/slice_round4.tcl``), with setup margins of
+150 and 130 ps, since the top's setup window on these inputs is about 22 ps
+narrower at 1.0 GHz: 104 swaps (0.51% of the cells), then 13 buffers,
+routed in 1,260 s with 0 violations. ``mc_cmd_valid`` and the context
+memory's read enable stop at +33.9 and +40.8 ps of hold. Rounds 1 and 2
+ran again on the same inputs and made the same 11 and 13 swaps. Run
+S14-1G gives SIGNOFF PASS (29 passed), with setup +10.2 ps, hold +12.8 ps
+and IR drop 0.486%.
+
+Run T21 is T20's layout with the window slice: ``make top-final`` ran again
+only the stages that read the slice's derated views, the closing round of
+threshold swaps (561 s: 26 swaps for setup and 4 for hold, SLVT 21.20%)
+and the final stage (312 s), then the GDS with S14's layout. Placement,
+tree, routing and the repair round are T20's, since the slice's LEF and
+plain views are unchanged. The flow's own final report reads setup +8.7 ps
+at SS and hold -11.5 ps at FF, on ``mc6_rdata`` into slice 6; the flow's
+hold at the slice pins reads about 12 ps below the sign-off tool's (Section
+6).
+
+The sign-off tool's run of T21 (``signoff run signoff/crowfoot.toml -j 10
+--record``) gives SIGNOFF PASS (29 passed):
+
+.. code-block:: text
+
+   pass setup/func/SS 0.008653 ns (at least 0), u_hub_egress/u_packer/cur_word[3]$_DFFE_PP_/QN to u_hub_egress/g_return[6].u_return_buffer/bypass1$_SDFF_PN0_/D
+   pass hold/func/FF 0.001188 ns (at least 0), mc6_rdata[25] to u_slice6/mc_rdata[25]
+   pass drop/VDD 2.1913 % (at most 2.5), 15.3 mV at u_slice2 (380.052, 56.247)
+   pass slew/func/TT 49.462 ps (at most 60), u_request_stage_west/q[131]$_DFF_P_/CLK; 0 of 20222 pins over
+   pass deck ran 258 rules
+   SIGNOFF PASS crowfoot: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+A first run of the same layout was stopped after 840 s: every check that
+had ended passed, but each failed on its row in ``signoff/pending``, which
+still listed the misses of T20. The rows were removed and the run started
+again. The slack at each slice's ready inputs in T21's sign-off run, setup
+at SS and hold at FF:
+
+=======  ============================  ============================
+Slice    ``mc_cmd_ready`` setup/hold   ``mc_wdata_ready`` setup/hold
+=======  ============================  ============================
+0        +10.6 / +32.7 ps              +23.6 / +22.3 ps
+1        +25.0 / +33.9 ps              +57.3 / +17.6 ps
+2        +15.8 / +43.9 ps              +11.5 / +41.8 ps
+3        +11.2 / +32.1 ps              +18.0 / +27.0 ps
+4        +19.6 / +13.1 ps              +27.2 / +8.2 ps
+5        +16.7 / +31.6 ps              +13.3 / +29.3 ps
+6        +20.3 / +20.1 ps              +27.6 / +15.3 ps
+7        +19.5 / +20.7 ps              +15.8 / +18.1 ps
+=======  ============================  ============================
+
+The worst hold is now at slice 6's read data inputs (+1.2 ps at FF), as in
+T20, and the worst setup is on the packer's path into return buffer 6
+(+8.7 ps). T21's layout has T20's wires, so the picture of Section 6 shows
+it too.
+
+The 1.0 GHz top's rounds (``make top-1g-final``, ``eco/top_round1.tcl`` to
+``eco/top_round3.tcl``) were started on T21 with S14-1G's views (run
+T21-1G). Round 1 made 110 SLVT swaps and left setup at -31.0 ps at SS
+(TNS -245.5 ps), on the same path from the packer into return buffer 6,
+which the swaps could not shorten further. Round 2 upsized 11 cells on
+that path and on the readout's paths, +0.5 ps in its session on round 1's
+extraction. Its detailed route, with every scan enable net routed again,
+reached 26 GB and was ended twice by the kernel's out-of-memory killer,
+while the base top's sign-off run (about 20 GB) ran beside it. The round
+was not started again, since its route and the sign-off run after it need
+more time than was left, so the 1.0 GHz top is not laid out.

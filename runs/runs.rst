@@ -97,6 +97,18 @@ T20     top     T19 with the root's delay buffers spread    final         +6.1  
                 SLVT swaps; hold misses at the media
                 inputs of slices 4, 6 and 7; not signed
                 off
+S14     slice   S13's closed slice with window rounds 1     sign-off      +6.3        0             12.8      0         3,133.7     rtl_repair
+                and 2 at the media ready inputs: 23 SLVT
+                swaps, 12 delay buffers; SIGNOFF PASS
+S14-1G  slice   1.0 GHz, rounds 1 to 4 on the routed        sign-off      +10.2       0             12.8      0         3,133.8     rtl_repair
+                slice: 11, 13 and 104 SLVT swaps, 13
+                delay buffers; SIGNOFF PASS
+T21     top     T20's layout up to the repair round;        sign-off      +8.7        0             1.2       0         16,357.7    rtl_repair
+                closing round (30 swaps) and final stage
+                on S14's views; SIGNOFF PASS
+T21-1G  top     1.0 GHz round 1 on T21 (110 SLVT swaps);    ECO round 2   -31.0       -245.5        -11.5     n/a       n/a         rtl_repair
+                round 2's route stopped by the
+                out-of-memory killer
 ======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 R1, the clean-checkout build of the release, and the release runs of the

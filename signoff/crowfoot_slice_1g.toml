@@ -7,8 +7,8 @@ design  = "designs/crowfoot_slice.json"
 
 # The 1.0 GHz slice is the base slice after timing ECO rounds, so the
 # synthesis netlist is the base revision's. Its rounds start from the routed
-# base slice, before the base's closing round; round 2 swaps the five cells
-# of that round too.
+# base slice, before the base's closing round; round 2 swaps the cells of
+# that round too, and rounds 3 and 4 are the base's window rounds.
 [files]
 synth = "build/crowfoot_slice/1_synth.v"
 odb   = "build/crowfoot_slice_1g/6_final.odb"

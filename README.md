@@ -11,11 +11,13 @@ copies of the hardened slice `crowfoot_slice`, each with four SRAM macros. The
 base revision targets 962 MHz (1039.5 ps); a 1.0 GHz revision follows by timing
 ECO.
 
-![Final layout of the repaired RTL's top, run T20, not signed off](runs/top_t20_routed.png)
+![Final layout of the repaired RTL's top, run T21 (T20's wires; its closing round swapped thresholds only)](runs/top_t20_routed.png)
 
-**Status.** The design is not signed off. Release 1.0 (commit `1bf4dad`)
-was signed off on its RTL, which has since been repaired for three faults
-(RTL Repair Record; Crowfoot-RSP Specification, Section 12):
+**Status.** The base revision (962 MHz) of the repaired RTL is signed off
+at both levels; the 1.0 GHz top is not laid out, so the design as a whole
+is not signed off. Release 1.0 (commit `1bf4dad`) was signed off on its
+RTL, which has since been repaired for three faults (RTL Repair Record;
+Crowfoot-RSP Specification, Section 12):
 
 - A write command waited at the head of its channel's queue for room in a
   4-deep write-data queue, so a read behind writes to its own channel
@@ -28,22 +30,24 @@ was signed off on its RTL, which has since been repaired for three faults
   clock (`tests/reset_crossing`).
 
 The repaired RTL passes the testbench at both levels with 9 cycles for
-every read (run F2). Both levels are being laid out again from it:
+every read (run F2). Its layouts:
 
-- 962 MHz slice: SIGNOFF PASS (run S13, the slice from synthesis with the
-  core grid's M5 straps 2.7 um apart, after a closing round of one SLVT
-  swap). Setup +6.4 ps at SS, hold +12.4 ps at FF, IR drop 0.47%. Its
-  utilization is 57.91%, against 54% with a 2-point band.
-- 1.0 GHz slice: SIGNOFF PASS (run S13-1G, ECO rounds 1 and 2 on S13: 11
-  and 13 SLVT swaps). Setup +10.7 ps, hold +12.4 ps, IR drop 0.49%.
-- 962 MHz top: run T20, from synthesis on the closed S13's views, is
-  routed with 0 violations and taken to its final stage, but not signed
-  off. A sign-off run of eight of its checks passed placement, macros,
-  grid, antenna, electrical, clocks and routing, and its timing missed setup by 10.2 ps at
-  SS and hold by 9.3 ps at FF, three endpoints each, all at the slices'
-  media ready inputs (RTL Repair Record, Section 6). The top's outline,
-  SLVT share, X-after-reset and scan shift checks pass on it.
-- 1.0 GHz top: not started; its rounds follow the base top.
+- 962 MHz slice: SIGNOFF PASS (run S14: the slice from synthesis with the
+  core grid's M5 straps 2.7 um apart, a closing round of one SLVT swap, and
+  two window rounds at the media ready inputs, 23 SLVT swaps and 12 delay
+  buffers). Setup +6.3 ps at SS, hold +12.8 ps at FF, IR drop 0.47%. Its
+  utilization is 57.92%, against 54% with a 2-point band.
+- 1.0 GHz slice: SIGNOFF PASS (run S14-1G, ECO rounds 1 to 4 on the routed
+  slice: 11, 13 and 104 SLVT swaps, then 13 delay buffers). Setup +10.2 ps,
+  hold +12.8 ps, IR drop 0.49%.
+- 962 MHz top: SIGNOFF PASS (run T21: T20's placement, tree, routing and
+  repair round, with its closing round and final stage on S14's views).
+  Setup +8.7 ps at SS, hold +1.2 ps at FF, IR drop 2.19%, 0 DRC markers,
+  LVS passes (RTL Repair Record, Section 7).
+- 1.0 GHz top: not laid out. Its round 1 made 110 SLVT swaps on T21 and
+  left setup at -31.0 ps; the route of round 2 (11 cells upsized) was
+  stopped by the kernel's out-of-memory killer beside the base top's
+  sign-off run, and has not been run again.
 
 `signoff/pending` lists every item that is not built or not met. The
 figures below name their runs; runs are listed in `runs/runs.rst`, and the
@@ -66,29 +70,29 @@ figure follows with its run, and it is not a figure of the present design.
 | Same, 64-byte alignment | (recorded) | 85.87% (bench test=aligned64, S13) | same RTL |
 | Read request to first media command | at most 10 cycles | 9, also behind 4, 12 and 40 back-to-back 64-byte writes to the read's channel and behind 12 writes whose data is held off (bench test=latency, F2 and S13; 278 on the release 1.0 RTL, F1) | same RTL |
 | Write commands of a channel waiting for their data | at most `NUM_TAGS` (Interface, Section 5.3) | 26 at most (bench test=latency, F2) | same RTL |
-| Bench runs | all pass | 14 of 14 top items (F2), 13 of 13 slice items (S13) | same RTL |
+| Bench runs | all pass | 14 of 14 top items (F2, T21), 13 of 13 slice items (S13, S14) | same RTL |
 | Mutants, top draw: all / control | 26 of 30 / 14 of 20 | 28 / 20 (F2) | same RTL |
 | Mutants, slice draw: all / control | 26 of 30 / 14 of 20 | 26 / 19 (S13) | same RTL |
 | Survivors proved unobservable at the ports | (own check) | 9 of 9, slice 103 under the hub's return word limit, assumed (`tests/formal/run_proofs.sh`, F2) | same RTL |
 | Cross-domain reset synchronizers read by one register | (own check) | 2 of 2 (`tests/reset_crossing` on the repaired RTL; release 1.0: 30 and 3 flop bits) | same RTL |
 | Line and branch coverage, both levels | 90% | 100% / 100% (F2, S13) | same RTL |
-| Slice setup / hold slack, extracted, all corners | at least 0 | +6.4 ps (SS) / +12.4 ps (FF) (S13) | +10.7 ps / +12.4 ps, SIGNOFF PASS (S13-1G, 24 cells swapped) |
-| Slice IR drop, fed under the top's M7 straps | at most 0.5% | 0.47% VDD, 0.45% VSS (S13; 0.594% in S12) | 0.49% VDD, 0.46% VSS (S13-1G) |
-| Slice DRC and router violations | 0 | 0 / 0 (S13) | 0 / 0 (S13-1G) |
+| Slice setup / hold slack, extracted, all corners | at least 0 | +6.3 ps (SS) / +12.8 ps (FF) (S14) | +10.2 ps / +12.8 ps, SIGNOFF PASS (S14-1G, 128 cells swapped, 13 buffers added) |
+| Slice IR drop, fed under the top's M7 straps | at most 0.5% | 0.47% VDD, 0.45% VSS (S14; 0.594% in S12) | 0.49% VDD, 0.46% VSS (S14-1G) |
+| Slice DRC and router violations | 0 | 0 / 0 (S14) | 0 / 0 (S14-1G) |
 | Slice clock latency / skew | 250 ps / 100 ps | 206 ps / 33 ps at SS (S13) | unchanged tree |
-| Slice utilization | 54% (check allows 2 points) | 57.91%, fails (S13; 55.05% in release 1.0) | 57.91% |
-| SLVT share, slice / top | at most 25% | 17.59% (S13) / 21.22% (T20) | 17.70% (S13-1G) / not built |
-| Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | -10.2 / -9.3 ps, fails (T20, sign-off tool's slack check; release 1.0: +12.8 / +0.9 ps, T17) | not built (release 1.0: +3.2 / +1.6 ps, T17-1G) |
-| Top slew, max transition 320 ps | no violation | none (T20, sign-off tool's electrical check) | not built |
-| Top clock pin slew at TT | at most 60 ps | within the limit (T20, sign-off tool's clocks check passes; release 1.0: 58.7 ps, T17) | not built |
-| Top final netlist against synthesis / RTL | equal | not run (T20) | not built |
-| Top gate-level bench on the final netlist | all pass | not run (T20) | not built |
-| Top global-route overflow | 0 | 0 (T20) | not built |
-| Top detailed-route violations, DRC, LVS | 0, pass | 0 router violations, routing check passes (T20); DRC and LVS not run (release 1.0: 0, pass, pass, T17) | not built |
-| Top logic cells | 74,000 planned (limit 148,000) | about 74,500 at synthesis (81,203 cells, of which 6,689 buffers, T20) | same netlist |
-| Placed cells, whole design | about 193,000 (first estimate) | 8 x 20,560 + 95,515 = 259,995, taps aside (S13, T20; release 1.0: 238,609) | not built |
-| Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um (floorplan of T20, as in release 1.0) | same |
-| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | not run (T20; release 1.0: 2.15% / 1.89%, T17) | not built |
+| Slice utilization | 54% (check allows 2 points) | 57.92%, fails (S14; 57.91% in S13, 55.05% in release 1.0) | 57.92% |
+| SLVT share, slice / top | at most 25% | 17.69% (S14) / 21.20% (T21) | 18.20% (S14-1G) / not built |
+| Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | +8.7 ps (SS) / +1.2 ps (FF), SIGNOFF PASS (T21; -10.2 / -9.3 ps in T20) | not built: -31.0 ps of setup after round 1 on T21, flow's reading (release 1.0: +3.2 / +1.6 ps, T17-1G) |
+| Top slew, max transition 320 ps | no violation | none, worst 283.1 ps (T21) | not built |
+| Top clock pin slew at TT | at most 60 ps | 49.5 ps (T21; release 1.0: 58.7 ps, T17) | not built |
+| Top final netlist against synthesis / RTL | equal | equal (T21, equiv and rtl checks) | not built |
+| Top gate-level bench on the final netlist | all pass | 20 of 20 items (T21, gatesim check) | not built |
+| Top global-route overflow | 0 | 0 (T20, whose routing T21 keeps) | not built |
+| Top detailed-route violations, DRC, LVS | 0, pass | 0, 0 markers, pass (T21) | not built |
+| Top logic cells | 74,000 planned (limit 148,000) | 74,499 at synthesis (81,195 cells counted by the sign-off tool, T21) | same netlist |
+| Placed cells, whole design | about 193,000 (first estimate) | 8 x 20,572 + 95,515 = 260,091, taps aside (S14, T21; release 1.0: 238,609) | not built |
+| Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um, 190,814 um2 (T21, as in release 1.0) | same |
+| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | 2.19% / 1.93% (T21; release 1.0: 2.15% / 1.89%, T17) | not built |
 | Flat timing, both levels, all corners and modes | at least 0 | not run (T20; release 1.0: +9.3 / +2.7 ps) | not built (release 1.0: +2.6 / +2.6 ps) |
 | Clock insertion / skew across both levels | 600 ps / 100 ps | not run (T20; release 1.0: 574.3 ps / 87.9 ps) | not built (release 1.0: 574.5 ps / 87.8 ps) |
 
@@ -126,8 +130,9 @@ protocol models (`apt-get install rumur`, outside CI).
 | `make ci` | the test command: bench, coverage, mutants, both levels through placement, early sign-off of both levels, the floorplan check, the scan shift, X-after-reset and reset crossing checks with their bad inputs (`.ci/run` on a clean clone with an empty HOME at commit `b24ffb3`: 10 of 10 steps passed in 24.2 min, niced, beside the top's detailed route) |
 | `make signoff` | both levels of both revisions from synthesis to GDS, then `signoff run` of all four configurations and the own checks of both revisions (`tests/run_signoff.sh`); `RECORD=1` writes the runs' figures to `runs/signoff.csv`; `RELEASE=1` applies the release bars, which compare the figures with that record (the tool refuses both in one run, so the two are not combined) |
 | `make slice-abstract` | slice from synthesis to GDS and its LEF and Liberty views for the top, plain and derated (`abstract/derated`, whose input checks carry the slice's derates) |
-| `make slice-close` | the slice's closing round (`eco/slice_close.tcl`) on a copy of the routed slice, then fill, extraction, GDS and views in `build/crowfoot_slice_closed`: the slice that the base signs off and the top's GDS holds |
-| `make top-final` | top from synthesis to GDS on the closed slice's views, with the repair on the extracted routed top (`make top-repair`) ahead of fill; its closing round and final stage read the derated views |
+| `make slice-close` | the slice's closing round (`eco/slice_close.tcl`) on a copy of the routed slice, then fill, extraction, GDS and views in `build/crowfoot_slice_closed`, whose plain views the top is placed, routed and repaired on |
+| `make slice-window` | the slice's window rounds at the media ready inputs (`eco/slice_window1.tcl`, `eco/slice_window2.tcl`) on a copy of the closed slice, then fill, extraction, GDS and views in `build/crowfoot_slice_window`: the slice that the base signs off and the top's GDS holds |
+| `make top-final` | top from synthesis to GDS on the closed slice's views, with the repair on the extracted routed top (`make top-repair`) ahead of fill; its closing round and final stage read the window slice's derated views |
 | `make slice-1g-abstract` | 1.0 GHz slice: a copy of the routed base slice, the ECO rounds with their counts, fill, extraction, GDS and views |
 | `make top-1g-final` | 1.0 GHz top, the same on the 1.0 GHz slice's derated views (rounds 1 to 3, T17-1G) |
 | `make eco-count-test` | a bad round that moves a flop, which the ECO count must fail (about 40 min on three threads) |
@@ -188,27 +193,31 @@ supply for chip integration.
 See also the Crowfoot-RSP Specification, Section 13, and the closure
 findings C-1 to C-9 of the design review.
 
-- The top of the repaired RTL (run T20) has a final layout that misses
-  setup by 10.2 ps and hold by 9.3 ps at the slices' media ready inputs
-  (sign-off tool, eight checks run), and has not been through the sign-off
-  tool in full. In the flow's own timing, the sum of setup and hold slack
-  at the ready inputs of slices 4 and 7 is +0.5 and -4.3 ps, so hold
-  buffers at the top cannot mend them alone; the
-  slice's setup arc at `mc_cmd_ready` (up to 208.3 ps at SS, derated) is
-  the lever, and a trial of the slice's closing round at 110 ps did not
-  move it (RTL Repair Record, Section 6). The 1.0 GHz top is not laid out.
-  Neither top is signed off, and the flat timing and clock insertion
-  checks have not been run on T20. The 1.0 GHz top's rounds (`eco/top_round1.tcl` to
-  `eco/top_round3.tcl`, run in `make top-1g-final`) were written for
-  release 1.0's base top; whether the new base top needs them is not yet
-  known.
+- The 1.0 GHz top of the repaired RTL is not laid out. Its round 1 on T21
+  (`eco/top_round1.tcl`, 110 SLVT swaps) left setup at -31.0 ps on the
+  packer's path into return buffer 6, and round 2's detailed route
+  (11 cells upsized, every scan enable net routed again) was ended twice by
+  the out-of-memory killer at 26 GB while the base top's sign-off run ran
+  beside it. Round 2 and round 3, the final stage, its sign-off, its flat
+  timing and clock insertion are left (RTL Repair Record, Section 7). An
+  ECO route of the top and a top sign-off run do not fit in 47 GB side by
+  side.
 - The tops' hand-off views (`make views`) have not been built for the
-  repaired RTL. The slice's views of both revisions are built.
-- The slice's utilization is 57.91% (S13) against 54% with the check's
+  repaired RTL; the slice's views of both revisions are built (S14,
+  S14-1G).
+- The base top's hold at FF is +1.2 ps, at slice 6's read data inputs
+  (T21), which have setup to spare; the flow's own reading there is
+  -11.5 ps, about 12 ps below the sign-off tool's.
+- The top's placement, tree, routing and repair round (T20) were made on
+  the closed slice's plain views, before the slice's window rounds; only
+  its closing round, final stage and sign-off read the window slice. The
+  two slices differ only in the timing of the media ready inputs' arcs
+  (RTL Repair Record, Section 7).
+- The slice's utilization is 57.92% (S14) against 54% with the check's
   2-point band, because the write-data queue of `NUM_TAGS` entries adds
-  468 flops. The die is at its goal (190,838 of 190,900 um2), so the slice
+  468 flops. The die is at its goal (190,814 of 190,900 um2), so the slice
   cannot grow.
-- Slice IR drop is 0.47% against 0.5% (S13), after the core grid's M5
+- Slice IR drop is 0.47% against 0.5% (S14), after the core grid's M5
   straps were halved in pitch.
 - The top's layout repeats only from a checkout at the path that made the
   recorded runs: the synthesised netlist keeps the absolute path of
