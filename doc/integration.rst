@@ -420,35 +420,39 @@ Constraints  SDC       mode, ``func`` and ``shift``
 The Liberty views' input checks carry the level's own derates, as the
 slice's derated set does (Section 9.1): in the top's view of run T16 at SS
 3,568 check values were raised, at most by 43.7 ps (``fab_rsp_ready``).
-Both levels' views are written from the routed databases of each revision:
-at 962 MHz from T17's database with the closed slice S11, at 1.0 GHz from
-T17-1G's database with S10-1G. In the 1.0 GHz top's view at SS 3,568 check
+Both levels' views are written from the routed databases of each revision.
+In release 1.0 they came at 962 MHz from T17's database with the closed
+slice S11, at 1.0 GHz from T17-1G's database with S10-1G. For the repaired
+RTL, the slice's views of both revisions are built (S14 and S14-1G), and the
+tops' are not (Section 10). In the 1.0 GHz top's view at SS 3,568 check
 values were raised, at most by 43.7 ps (``fab_rsp_ready``).
 
 10. Open Items
 ==============
 
-The repaired design is not signed off. Its slice passes the sign-off tool
-(runs S13 and S13-1G). Its base top (run T20) has a final layout that
-misses hold at the slices' media inputs and has not been signed off, and
-its 1.0 GHz top is not laid out. The top's figures in this document, its
-views and the flat timing and clock insertion across both levels are
-therefore those of release 1.0. The items
-below were open or narrow in release 1.0 or in the repaired slice, each
-with the run that showed it.
+The repaired design is not signed off as a whole. Its base revision passes
+the sign-off tool at both levels (runs S14 and T21), as does its 1.0 GHz
+slice (run S14-1G); its 1.0 GHz top is not laid out. The 1.0 GHz top's
+figures and views in this document are therefore those of release 1.0, and
+the base top's hand-off views are not built for the repaired RTL. The items
+below are open or narrow, each with the run that showed it.
 
 ==============================  ==============================================  ==========
 Item                            Figure                                          Run
 ==============================  ==============================================  ==========
-Media ready window, base        Setup +9.3 ps at SS on ``mc4_wdata_ready``      T17
-                                (flat timing); hold +0.9 ps at FF on
-                                ``mc7_wdata_ready`` (sign-off)
+Read data hold, base            Hold +1.2 ps at FF on ``mc6_rdata`` into        T21
+                                slice 6 (sign-off)
+Clock skew, base                120.8 ps at SS across both levels, against      T21, S14
+                                100 ps (own clock insertion check)
 Media ready window, 1.0 GHz     Hold +1.6 ps at FF on ``mc7_wdata_ready``       T17-1G
+                                (release 1.0; the repaired top is not laid
+                                out)
 Readout reservation, 1.0 GHz    Setup +3.2 ps at SS from return stage 3         T17-1G
+                                (release 1.0)
 Flat timing definition          Flat timing counts port budgets from the mean   T16
                                 over both levels' registers, the sign-off
                                 over the top's (4.3 ps apart at SS)
-Slice utilization               57.91% against 54%, outside the check's 2       S13
+Slice utilization               57.92% against 54%, outside the check's 2       S14
                                 points (55.05% in S11)
-Slice IR drop                   0.47% on VDD against 0.5%                       S13
+Slice IR drop                   0.47% on VDD against 0.5%                       S14
 ==============================  ==============================================  ==========

@@ -482,3 +482,29 @@ reached 26 GB and was ended twice by the kernel's out-of-memory killer,
 while the base top's sign-off run (about 20 GB) ran beside it. The round
 was not started again, since its route and the sign-off run after it need
 more time than was left, so the 1.0 GHz top is not laid out.
+
+The own checks were run on S14 and T21 one at a time, with the commands of
+``tests/run_signoff.sh`` (not through that script, whose sign-off runs had
+been made already). The outline check passes the top and fails the slice's
+utilization (57.92% against 54% with its 2-point band); the SLVT share
+(17.69% and 21.20%), X after reset on both levels, scan shift through both
+levels' chains and flat timing pass. Flat timing reads setup +8.7 ps at SS
+and hold +6.2 ps at FF over every mode and corner. The clock insertion
+check fails on skew:
+
+.. code-block:: text
+
+   Latency by level, rising edge, ps (SS)
+     level        sinks  earliest      mean    latest    spread
+     top          20047     491.4     530.7     586.4      95.0
+     u_slice2      4298     465.6     510.4     528.7      63.1
+   insertion, latest sink             586.4 ps   limit 600
+   skew over all sinks                120.8 ps   limit 100
+   FAIL: skew 120.8 ps over 100
+
+At TT and FF the skew is 85.7 and 81.1 ps. The latest sinks are registers
+of the hub's readout and replay units, and the earliest the slices' memory
+clocks. T20's repair round delayed 14 clock-gate buffers by about 30 ps
+and the clock pins of slices 1, 4 and 6 by 36.8 ps; which of these delays
+set the latest sinks was not traced. The miss stands in
+``signoff/pending``.

@@ -35,15 +35,18 @@ every read (run F2). Its layouts:
 - 962 MHz slice: SIGNOFF PASS (run S14: the slice from synthesis with the
   core grid's M5 straps 2.7 um apart, a closing round of one SLVT swap, and
   two window rounds at the media ready inputs, 23 SLVT swaps and 12 delay
-  buffers). Setup +6.3 ps at SS, hold +12.8 ps at FF, IR drop 0.47%. Its
-  utilization is 57.92%, against 54% with a 2-point band.
+  buffers). Setup +6.3 ps at SS, hold +12.8 ps at FF, IR drop 0.47%.
 - 1.0 GHz slice: SIGNOFF PASS (run S14-1G, ECO rounds 1 to 4 on the routed
   slice: 11, 13 and 104 SLVT swaps, then 13 delay buffers). Setup +10.2 ps,
   hold +12.8 ps, IR drop 0.49%.
 - 962 MHz top: SIGNOFF PASS (run T21: T20's placement, tree, routing and
   repair round, with its closing round and final stage on S14's views).
   Setup +8.7 ps at SS, hold +1.2 ps at FF, IR drop 2.19%, 0 DRC markers,
-  LVS passes (RTL Repair Record, Section 7).
+  LVS passes (RTL Repair Record, Section 7). Of the own checks on both
+  levels, flat timing (+8.7 ps setup, +6.2 ps hold), X after reset, scan
+  shift, the SLVT share and the top's outline pass; clock skew across both
+  levels fails at 120.8 ps against 100 ps at SS, and the slice's
+  utilization at 57.92% against 54% with a 2-point band.
 - 1.0 GHz top: not laid out. Its round 1 made 110 SLVT swaps on T21 and
   left setup at -31.0 ps; the route of round 2 (11 cells upsized) was
   stopped by the kernel's out-of-memory killer beside the base top's
@@ -93,8 +96,8 @@ figure follows with its run, and it is not a figure of the present design.
 | Placed cells, whole design | about 193,000 (first estimate) | 8 x 20,572 + 95,515 = 260,091, taps aside (S14, T21; release 1.0: 238,609) | not built |
 | Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um, 190,814 um2 (T21, as in release 1.0) | same |
 | Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | 2.19% / 1.93% (T21; release 1.0: 2.15% / 1.89%, T17) | not built |
-| Flat timing, both levels, all corners and modes | at least 0 | not run (T20; release 1.0: +9.3 / +2.7 ps) | not built (release 1.0: +2.6 / +2.6 ps) |
-| Clock insertion / skew across both levels | 600 ps / 100 ps | not run (T20; release 1.0: 574.3 ps / 87.9 ps) | not built (release 1.0: 574.5 ps / 87.8 ps) |
+| Flat timing, both levels, all corners and modes | at least 0 | +8.7 ps setup (SS) / +6.2 ps hold (FF) (T21 with S14; release 1.0: +9.3 / +2.7 ps) | not built (release 1.0: +2.6 / +2.6 ps) |
+| Clock insertion / skew across both levels | 600 ps / 100 ps | 586.4 ps / 120.8 ps at SS, skew fails (T21 with S14; release 1.0: 574.3 ps / 87.9 ps) | not built (release 1.0: 574.5 ps / 87.8 ps) |
 
 ![Top level after the clock tree, release 1.0 RTL (run T8)](runs/top_clock_tree.png)
 
@@ -202,6 +205,14 @@ findings C-1 to C-9 of the design review.
   timing and clock insertion are left (RTL Repair Record, Section 7). An
   ECO route of the top and a top sign-off run do not fit in 47 GB side by
   side.
+- Clock skew across both levels of the base revision is 120.8 ps at SS
+  against 100 ps (own clock insertion check, T21 with S14; insertion
+  586.4 ps passes). The top's own registers spread over 95.0 ps at SS, the
+  latest in the hub's readout and replay units, and the slices' memory
+  clocks come earliest (465.6 ps). The repair round delayed 14 clock-gate
+  buffers and three slices' clock pins by about 30 to 37 ps; which of these
+  set the latest sinks was not traced. The sign-off tool's clocks check,
+  which has no skew bar across levels, passes.
 - The tops' hand-off views (`make views`) have not been built for the
   repaired RTL; the slice's views of both revisions are built (S14,
   S14-1G).
