@@ -114,7 +114,7 @@ figure follows with its run, and it is not a figure of the present design.
 | `designs/` | design descriptions read by the sign-off tool |
 | `doc/` | specification, interface specification and review table |
 | `runs/` | run records, report excerpts and layout pictures |
-| `eco/` | timing ECO rounds of the 1.0 GHz revision and the script that runs a round |
+| `eco/` | timing ECO rounds of the 1.0 GHz revision, the base slice's closing and window rounds, and the script that runs a round |
 | `tests/` | own checks (floorplan, scan shift, X after reset, ECO count, formal proofs) and their bad inputs |
 
 ## Tools
@@ -136,8 +136,8 @@ protocol models (`apt-get install rumur`, outside CI).
 | `make slice-close` | the slice's closing round (`eco/slice_close.tcl`) on a copy of the routed slice, then fill, extraction, GDS and views in `build/crowfoot_slice_closed`, whose plain views the top is placed, routed and repaired on |
 | `make slice-window` | the slice's window rounds at the media ready inputs (`eco/slice_window1.tcl`, `eco/slice_window2.tcl`) on a copy of the closed slice, then fill, extraction, GDS and views in `build/crowfoot_slice_window`: the slice that the base signs off and the top's GDS holds |
 | `make top-final` | top from synthesis to GDS on the closed slice's views, with the repair on the extracted routed top (`make top-repair`) ahead of fill; its closing round and final stage read the window slice's derated views |
-| `make slice-1g-abstract` | 1.0 GHz slice: a copy of the routed base slice, the ECO rounds with their counts, fill, extraction, GDS and views |
-| `make top-1g-final` | 1.0 GHz top, the same on the 1.0 GHz slice's derated views (rounds 1 to 3, T17-1G) |
+| `make slice-1g-abstract` | 1.0 GHz slice: a copy of the routed base slice, the ECO rounds 1 to 4 with their counts, fill, extraction, GDS and views |
+| `make top-1g-final` | 1.0 GHz top, the same on the 1.0 GHz slice's derated views (rounds 1 to 3; T17-1G in release 1.0; not finished on the repaired RTL, and its round 2 needs the memory that a top sign-off run takes) |
 | `make eco-count-test` | a bad round that moves a flop, which the ECO count must fail (about 40 min on three threads) |
 | `make views` | hand-off views of both revisions and levels (below) |
 | `make model` | protocol models |
@@ -145,7 +145,7 @@ protocol models (`apt-get install rumur`, outside CI).
 Every stage is rerun only when the content of its inputs changes; the build
 folder `build/` may be a link to a cache folder. Thread counts are pinned in
 the flow (4, and 12 for the top's detailed routing and its repair, 3 in a
-slice ECO round and in the slice's closing round, 8 in a top ECO round), so a
+slice ECO round and in the slice's closing and window rounds, 8 in a top ECO round), so a
 rebuild repeats a layout.
 
 The own checks that `make signoff` runs beside the sign-off tool are listed
