@@ -130,7 +130,7 @@ protocol models (`apt-get install rumur`, outside CI).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, both levels through placement, early sign-off of both levels, the floorplan check, the scan shift, X-after-reset and reset crossing checks with their bad inputs (`.ci/run` on a clean clone with an empty HOME at commit `441017a`: 10 of 10 steps passed in about 10 min, niced, beside the own checks) |
+| `make ci` | the test command: bench, coverage, mutants, both levels through placement, early sign-off of both levels, the floorplan check, the scan shift, X-after-reset and reset crossing checks with their bad inputs (`.ci/run` on a clean clone with an empty HOME at commit `441017a`: 10 of 10 steps passed in 12 min, niced, beside the own checks) |
 | `make signoff` | both levels of both revisions from synthesis to GDS, then `signoff run` of all four configurations and the own checks of both revisions (`tests/run_signoff.sh`); `RECORD=1` writes the runs' figures to `runs/signoff.csv`; `RELEASE=1` applies the release bars, which compare the figures with that record (the tool refuses both in one run, so the two are not combined) |
 | `make slice-abstract` | slice from synthesis to GDS and its LEF and Liberty views for the top, plain and derated (`abstract/derated`, whose input checks carry the slice's derates) |
 | `make slice-close` | the slice's closing round (`eco/slice_close.tcl`) on a copy of the routed slice, then fill, extraction, GDS and views in `build/crowfoot_slice_closed`, whose plain views the top is placed, routed and repaired on |
