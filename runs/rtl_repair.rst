@@ -504,7 +504,13 @@ check fails on skew:
 
 At TT and FF the skew is 85.7 and 81.1 ps. The latest sinks are registers
 of the hub's readout and replay units, and the earliest the slices' memory
-clocks. T20's repair round delayed 14 clock-gate buffers by about 30 ps
-and the clock pins of slices 1, 4 and 6 by 36.8 ps; which of these delays
-set the latest sinks was not traced. The miss stands in
-``signoff/pending``.
+clocks. The flow's own timing of T21 at SS (one corner, its extraction)
+traces the latest, ``u_readout_issue/issue_status[1]``, through
+``clkbuf_late_178``: a leaf that the tree stage lifts when it lies more
+than 15 ps after the mean (``flow/top/clock_balance.tcl``), judged there on
+placement estimates, and hung on the ``clkbuf_3_1_1_clk_core`` branch. On
+the routed wires that branch's two buffers take 68.2 and 73.1 ps with the
+late derate, against 27.0 to 50.9 ps for the buffers above them, so the
+lifted leaf ends about 55 ps after the top's mean. The mend is at the tree
+stage, which the whole top's layout follows, and was not made. The miss
+stands in ``signoff/pending``.

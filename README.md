@@ -209,10 +209,12 @@ findings C-1 to C-9 of the design review.
   against 100 ps (own clock insertion check, T21 with S14; insertion
   586.4 ps passes). The top's own registers spread over 95.0 ps at SS, the
   latest in the hub's readout and replay units, and the slices' memory
-  clocks come earliest (465.6 ps). The repair round delayed 14 clock-gate
-  buffers and three slices' clock pins by about 30 to 37 ps; which of these
-  set the latest sinks was not traced. The sign-off tool's clocks check,
-  which has no skew bar across levels, passes.
+  clocks come earliest (465.6 ps). The latest sinks hang on a leaf that
+  the tree stage lifted, on placement estimates, onto a branch whose two
+  buffers take 68.2 and 73.1 ps at SS on the routed wires; the mend is at
+  the tree stage (`flow/top/clock_balance.tcl`) and was not made. The
+  sign-off tool's clocks check, which has no skew bar across levels,
+  passes.
 - The tops' hand-off views (`make views`) have not been built for the
   repaired RTL; the slice's views of both revisions are built (S14,
   S14-1G).
