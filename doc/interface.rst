@@ -629,9 +629,9 @@ Media beats and readout         Completion memory writes from media always win
                                 and readout reads wait for a free cycle. A tag
                                 is read out only after all its words are
                                 written, so no data changes.
-Staging writes and write data   Reads toward ``mcK_wdata`` win and buffered
-                                words wait. Credits keep the buffer from
-                                overflowing.
+Staging writes and write data   Write command records and reads toward
+                                ``mcK_wdata`` win, and buffered words wait.
+                                Credits keep the buffer from overflowing.
 Tag reuse                       A tag is used again only after its response has
                                 left, and a media controller does not see two
                                 outstanding commands with one tag.

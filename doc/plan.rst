@@ -345,16 +345,21 @@ are given below.
 =============  ============  ==================================================
 Memory         Address       Use and port rule
 =============  ============  ==================================================
-Tag context    tag           Command fields of the tag's piece, written at each
-                             covered read and at each commit. The completion
+Tag context    tag           Command fields and write flag of the tag's piece,
+                             written at each covered read and at each commit.
+                             The completion
                              unit has the read port first, and the command
                              queue head is read in the cycles it leaves free.
                              A queued tag is never written, so a read and a
                              write of one address do not meet.
 Write staging  {tag, word}   Written from the input buffer, read toward
-                             ``mc_wdata``. The data engine reads first and
-                             needs one word every two cycles, and the buffer
-                             writes in at least every other cycle.
+                             ``mc_wdata``. The rows of tags 48 to 63 hold the
+                             write command records. A record write comes
+                             first, then a record read and a data engine
+                             read, and the buffer writes in the cycles left.
+                             The data engine needs one word every two cycles,
+                             and a record write and read come once per write
+                             command.
 Completion     {tag, word}   Written with paired media beats in any order, read
                              at readout. Media words always win. Beats have no
                              ready and come at most one per cycle, so a word
@@ -388,7 +393,8 @@ Bits     Field
 3:2      First word of the piece within its granule
 37:4     Granule address (address bits [39:6])
 39:38    Length, words minus one
-63:40    Zero
+40       Write flag, set for a commit
+63:41    Zero
 =======  ======================================================
 
 The macros have typical timing views only. They are derated by 10%, and every
@@ -482,13 +488,15 @@ Command issue  The queue head's fields are loaded into the ``mc_cmd`` output
                register filled at queue entry, and with two or more they are
                read from the tag context, so commands then leave at most one
                every two cycles. A write command never waits for write data.
-               It enters the ``NUM_TAGS``-deep write-data queue when the
-               controller accepts it, and each entry holds a tag that is not
-               yet free, so the queue cannot overflow.
-Data engine    When the data engine picks up a write, it counts the words then
-               in the input buffer and waits until they have drained into
-               staging. It then reads staging words s to e and sends the low
-               then the high 64 bits of each.
+               When the controller accepts it, its record (tag, s and e) is
+               written in the next cycle into a ring of 64 staging rows, those
+               of tags 48 to 63, which hold no write data. Each record holds a
+               tag that is not yet free, so the ring cannot overflow.
+Data engine    When free, the data engine reads the oldest record and loads it
+               in the next cycle. It counts the words then in the input buffer
+               and waits until they have drained into staging. It then reads
+               staging words s to e and sends the low then the high 64 bits of
+               each.
 Read data      Two beats are paired into a word. The context is read on the
                low beat, so its registered output is ready when the high beat
                arrives, and an idle gap between the two beats is tolerated. The
@@ -510,7 +518,7 @@ Replay read    In the slice named by ``sp_rp_chan``, ring words ``sp_rp_ptr``
 =============  ================================================================
 
 The command queue has ``NUM_TAGS`` entries in arrival order, and each holds
-only a tag and a write flag in flops. The hub keeps at most 8 return words
+only a tag in flops. The hub keeps at most 8 return words
 outstanding in a slice, which the return queue holds. A replay read does not
 check for a readout word written into the replay ring in the same cycle, and
 if ``sp_rd`` and ``sp_rp`` arrive in one cycle the readout takes the slot. The
@@ -982,17 +990,19 @@ Replay ring          256 words  64 held responses x at most 4 words in one
                                 slice
 Command queue        48         ``NUM_TAGS``. A tag has at most one piece in a
                                 slice, so the queue never fills and needs no
-                                ready toward the hub. An entry is a tag and a
-                                write flag, and the command fields stay in the
+                                ready toward the hub. An entry is a tag, and
+                                the command fields and write flag stay in the
                                 tag context.
-Write-data queue     48         ``NUM_TAGS``. It holds each accepted write
-                                command until the data engine takes it, so that
-                                no command waits for write data. An entry is a
-                                tag with its first and last word, 10 bits.
+Write command        48         ``NUM_TAGS``. Each accepted write command is
+records                         kept until the data engine takes it, so that no
+                                command waits for write data. A record is a tag
+                                with its first and last word, 10 bits in a
+                                staging row of the unused tags 48 to 63.
 Return queue         8          At most 8 return words are outstanding, at
                                 least one per command
 Completion, staging  256 words  The macro's size, 64 tags x 4 words, of which
-                                48 x 4 = 192 are used
+                                48 x 4 = 192 hold data. Staging keeps the write
+                                command records in the other 64
 ===================  =========  ===============================================
 
 10.5 Read Latency
@@ -1215,23 +1225,27 @@ needs a reason from a report, a review or a failing test, and its commit
 gives that reason. Changes to the testbench, the constraints and the flow are
 not RTL changes.
 
-Release 1.0 was built from the frozen RTL (commit ``1bf4dad``). The RTL was
-then changed once, in commit ``7e68941``, for the three faults below, each
-found by a test that fails on release 1.0 (RTL Repair Record), and both
-levels are laid out again from the repaired RTL.
+Release 1.0 was built from the frozen RTL (commit ``1bf4dad``). The RTL
+changes since then are listed below, each with its reason (RTL Repair
+Record).
 
 ==============================  ===============================================
 Change                          Reason
 ==============================  ===============================================
 Write commands no longer wait   A read behind writes to its own channel missed
-for write-data room, and the    the 10-cycle limit (43 cycles behind 12 writes,
-write-data queue holds          278 behind writes whose data was held off), and
-``NUM_TAGS`` commands           a fifth write command could wait for data
-                                against the bound of four
+for write-data room, and up to  the 10-cycle limit (43 cycles behind 12 writes,
+``NUM_TAGS`` accepted write     278 behind writes whose data was held off), and
+commands are kept for the data  a fifth write command could wait for data
+engine (commit ``7e68941``)     against the bound of four
+Write command records in        A flop queue of ``NUM_TAGS`` records and a
+staging rows of unused tags,    write flag in each command queue entry raised
+write flag in the tag context   slice utilization to 57.92% and the design to
+                                260,091 placed cells, over release 1.0's
+                                55.05% and 238,609
 Cross-domain reset              The ring node and the crossing read the
 synchronizers feed one          synchronizer of the other domain's reset in
 register of the reading clock   several flops at one edge, where its
-                                asynchronous fall could leave them disagreeing
+(commit ``7e68941``)            asynchronous fall could leave them disagreeing
 ==============================  ===============================================
 
 13. Open Items

@@ -155,10 +155,10 @@ module crowfoot_slice
 
   logic               context_write;
   logic [TAG_W-1:0]   context_write_tag;
-  logic [39:0]        context_write_data;
+  logic [40:0]        context_write_data;
   logic               context_read;
   logic [TAG_W-1:0]   context_read_tag;
-  logic [39:0]        context_read_data;
+  logic [40:0]        context_read_data;
   logic               completion_fetch;
   logic [TAG_W-1:0]   completion_fetch_tag;
 
@@ -178,7 +178,7 @@ module crowfoot_slice
     .completion_fetch_tag (completion_fetch_tag),
     .context_read         (context_read),
     .context_read_tag     (context_read_tag),
-    .context_read_data    (context_read_data[39:2]),
+    .context_read_data    (context_read_data[40:2]),
     .mc_cmd_valid         (mc_cmd_valid),
     .mc_cmd_ready         (mc_cmd_ready),
     .mc_cmd_write         (mc_cmd_write),
@@ -310,13 +310,13 @@ module crowfoot_slice
   logic [63:0]        context_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign context_read_data = context_word[39:0];
+  assign context_read_data = context_word[40:0];
 
   cf_regfile_64x64 u_context (
     .clk           (clk_core),
     .write_enable  (context_write),
     .write_address (context_write_tag),
-    .write_data    ({24'd0, context_write_data}),
+    .write_data    ({23'd0, context_write_data}),
     .read_enable   (context_read),
     .read_address  (context_read_tag),
     .read_data     (context_word)

@@ -17,12 +17,12 @@ module sl_request
 
   output logic               context_write,
   output logic [TAG_W-1:0]   context_write_tag,
-  output logic [39:0]        context_write_data,
+  output logic [40:0]        context_write_data,
   input  logic               completion_fetch,
   input  logic [TAG_W-1:0]   completion_fetch_tag,
   output logic               context_read,
   output logic [TAG_W-1:0]   context_read_tag,
-  input  logic [39:2]        context_read_data,
+  input  logic [40:2]        context_read_data,
 
   output logic               mc_cmd_valid,
   input  logic               mc_cmd_ready,
@@ -66,42 +66,41 @@ module sl_request
   assign push      = req_valid && covered && (is_read || is_commit);
 
   // Tag context
-  // Commits write it too, so a queue entry holds only the tag and write flag.
-  // The word range stays in the low four bits for the completion unit.
+  // Commits write it too, with the write flag, so a queue entry holds only
+  // the tag. The word range stays in the low four bits for the completion
+  // unit.
   assign context_write      = push;
   assign context_write_tag  = req_tag;
-  assign context_write_data = {length, granule, first_word, last_word};
+  assign context_write_data = {is_commit, length, granule, first_word, last_word};
 
   // ==========================================================================
   // Command queue
   // ==========================================================================
 
-  logic               queue_write [NUM_TAGS];
   logic [TAG_W-1:0]   queue_tag   [NUM_TAGS];
   logic [PTR_W-1:0]   queue_head;
   logic [PTR_W-1:0]   queue_tail;
   logic [COUNT_W-1:0] queue_count;
-  logic               head_write;
   logic [TAG_W-1:0]   head_tag;
 
   // Entry write
   always_ff @(posedge clk_core) begin
     if (push) begin
-      queue_write[queue_tail] <= is_commit;
-      queue_tag[queue_tail]   <= req_tag;
+      queue_tag[queue_tail] <= req_tag;
     end
   end
 
-  assign head_write = queue_write[queue_head];
-  assign head_tag   = queue_tag[queue_head];
+  assign head_tag = queue_tag[queue_head];
 
   // Newest entry fields
+  logic               newest_write;
   logic [33:0]        newest_granule;
   logic [1:0]         newest_first;
   logic [1:0]         newest_length;
 
   always_ff @(posedge clk_core) begin
     if (push) begin
+      newest_write   <= is_commit;
       newest_granule <= granule;
       newest_first   <= first_word;
       newest_length  <= length;
@@ -177,18 +176,19 @@ module sl_request
 
   always_ff @(posedge clk_core) begin
     if (load) begin
-      mc_cmd_write <= head_write;
-      mc_cmd_tag   <= head_tag;
+      mc_cmd_tag <= head_tag;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (fetched) begin
-      mc_cmd_addr <= context_read_data[37:2];
-      mc_cmd_len  <= context_read_data[39:38];
+      mc_cmd_write <= context_read_data[40];
+      mc_cmd_addr  <= context_read_data[37:2];
+      mc_cmd_len   <= context_read_data[39:38];
     end else if (bypass) begin
-      mc_cmd_addr <= {newest_granule, newest_first};
-      mc_cmd_len  <= newest_length;
+      mc_cmd_write <= newest_write;
+      mc_cmd_addr  <= {newest_granule, newest_first};
+      mc_cmd_len   <= newest_length;
     end
   end
 

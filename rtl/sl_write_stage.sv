@@ -38,9 +38,8 @@ module sl_write_stage
 );
 
   localparam int BUFFER_DEPTH = 16;
-  localparam int QUEUE_DEPTH  = NUM_TAGS;
-  localparam int QUEUE_PTR_W  = $clog2(QUEUE_DEPTH);
-  localparam int QUEUE_CNT_W  = $clog2(QUEUE_DEPTH + 1);
+  localparam int RECORD_PTR_W = 6;
+  localparam int COUNT_W      = TAG_W + 1;
 
   // ==========================================================================
   // Input buffer
@@ -59,6 +58,8 @@ module sl_write_stage
   logic [1:0]       lane_match;
   logic [1:0]       push_count;
   logic             drain;
+  logic             record_write;
+  logic             record_read;
   logic             engine_read;
 
   assign lane_match[0] = wd_valid[0] && (wd_chan[2:0] == slice_id);
@@ -109,8 +110,8 @@ module sl_write_stage
     end
   end
 
-  // The data engine has the staging port first
-  assign drain = (buffer_count != 5'd0) && !engine_read;
+  // Command records and the data engine have the staging port first
+  assign drain = (buffer_count != 5'd0) && !record_write && !record_read && !engine_read;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -129,34 +130,35 @@ module sl_write_stage
   end
 
   // ==========================================================================
-  // Write data queue
+  // Write command records
   // ==========================================================================
 
-  logic [TAG_W-1:0]       pending_tag   [QUEUE_DEPTH];
-  logic [1:0]             pending_first [QUEUE_DEPTH];
-  logic [1:0]             pending_last  [QUEUE_DEPTH];
-  logic [QUEUE_PTR_W-1:0] pending_head;
-  logic [QUEUE_PTR_W-1:0] pending_tail;
-  logic [QUEUE_CNT_W-1:0] pending_count;
-  logic                   accepted;
-  logic                   pending_push;
-  logic [TAG_W-1:0]       push_tag;
-  logic [1:0]             push_first;
-  logic [1:0]             push_last;
-  logic                   engine_start;
+  // Each write command that the controller accepts is kept as a record of
+  // its tag, first and last word until the data engine takes it. Tags run
+  // from 0 to NUM_TAGS - 1, so the staging rows of tags 48 to 63 hold no
+  // write data, and the records lie there in a ring of 64 rows. Each record
+  // holds a tag that is not yet free, so at most NUM_TAGS are kept and the
+  // ring never overflows. Commands therefore never wait for write data.
+  logic                    accepted;
+  logic                    record_loaded;
+  logic [TAG_W-1:0]        push_tag;
+  logic [1:0]              push_first;
+  logic [1:0]              push_last;
+  logic [RECORD_PTR_W-1:0] record_head;
+  logic [RECORD_PTR_W-1:0] record_tail;
+  logic [COUNT_W-1:0]      record_count;
+  logic                    engine_busy;
 
-  // The queue holds a write command from its acceptance until the data
-  // engine takes it. Each entry has a tag of its own that is not yet free,
-  // so NUM_TAGS entries never overflow and commands need no room check.
   assign accepted = mc_cmd_valid && mc_cmd_ready && mc_cmd_write;
 
-  // The accepted command is registered before it enters the queue, so that
-  // mc_cmd_ready, a late input, drives a few flops and not the whole queue.
+  // The accepted command is registered and written in the next cycle, which
+  // has the staging port first, so that mc_cmd_ready, a late input, drives a
+  // few flops and not the macro's inputs.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      pending_push <= 1'b0;
+      record_write <= 1'b0;
     end else begin
-      pending_push <= accepted;
+      record_write <= accepted;
     end
   end
 
@@ -168,27 +170,25 @@ module sl_write_stage
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (pending_push) begin
-      pending_tag[pending_tail]   <= push_tag;
-      pending_first[pending_tail] <= push_first;
-      pending_last[pending_tail]  <= push_last;
-    end
-  end
+  // The oldest record is read when the data engine is free, in a cycle
+  // without a record write, and loads the engine in the next cycle.
+  assign record_read = !engine_busy && !record_loaded && (record_count != '0) && !record_write;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      pending_head  <= '0;
-      pending_tail  <= '0;
-      pending_count <= '0;
+      record_loaded <= 1'b0;
+      record_head   <= '0;
+      record_tail   <= '0;
+      record_count  <= '0;
     end else begin
-      if (pending_push) begin
-        pending_tail <= (pending_tail == QUEUE_PTR_W'(QUEUE_DEPTH - 1)) ? '0 : pending_tail + 1'b1;
+      record_loaded <= record_read;
+      if (record_write) begin
+        record_tail <= record_tail + 1'b1;
       end
-      if (engine_start) begin
-        pending_head <= (pending_head == QUEUE_PTR_W'(QUEUE_DEPTH - 1)) ? '0 : pending_head + 1'b1;
+      if (record_read) begin
+        record_head <= record_head + 1'b1;
       end
-      pending_count <= pending_count + QUEUE_CNT_W'(pending_push) - QUEUE_CNT_W'(engine_start);
+      record_count <= record_count + COUNT_W'(record_write) - COUNT_W'(record_read);
     end
   end
 
@@ -196,7 +196,6 @@ module sl_write_stage
   // Data engine
   // ==========================================================================
 
-  logic             engine_busy;
   logic [TAG_W-1:0] engine_tag;
   logic [1:0]       read_index;
   logic [1:0]       last_index;
@@ -208,8 +207,6 @@ module sl_write_stage
   logic             high_last;
   logic             beat_last;
 
-  assign engine_start = !engine_busy && (pending_count != '0);
-
   // Staging snapshot
   // A write starts by counting the words now held in the input buffer and reads
   // staging only after that many have drained. The commit reached the slice
@@ -217,7 +214,7 @@ module sl_write_stage
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       wait_count <= 5'd0;
-    end else if (engine_start) begin
+    end else if (record_loaded) begin
       wait_count <= buffer_count - {4'd0, drain};
     end else if (wait_count != 5'd0 && drain) begin
       wait_count <= wait_count - 5'd1;
@@ -226,7 +223,7 @@ module sl_write_stage
 
   // At most one staging read in flight. A word that finds the output stage
   // still full is dropped and read again, so the index moves only on capture.
-  assign engine_read = engine_busy && (wait_count == 5'd0) && !read_inflight;
+  assign engine_read = engine_busy && (wait_count == 5'd0) && !read_inflight && !record_write;
   assign capture     = read_inflight && !high_valid && (!mc_wdata_valid || mc_wdata_ready);
 
   always_ff @(posedge clk_core) begin
@@ -235,7 +232,7 @@ module sl_write_stage
       read_inflight <= 1'b0;
     end else begin
       read_inflight <= engine_read;
-      if (engine_start) begin
+      if (record_loaded) begin
         engine_busy <= 1'b1;
       end else if (capture && read_index == last_index) begin
         engine_busy <= 1'b0;
@@ -244,20 +241,33 @@ module sl_write_stage
   end
 
   always_ff @(posedge clk_core) begin
-    if (engine_start) begin
-      engine_tag <= pending_tag[pending_head];
-      read_index <= pending_first[pending_head];
-      last_index <= pending_last[pending_head];
+    if (record_loaded) begin
+      engine_tag <= staging_read_data[9:4];
+      read_index <= staging_read_data[3:2];
+      last_index <= staging_read_data[1:0];
     end else if (capture) begin
       read_index <= read_index + 2'd1;
     end
   end
 
   // Staging port
-  assign staging_enable     = engine_read || drain;
-  assign staging_write      = drain;
-  assign staging_address    = engine_read ? {engine_tag, read_index} : head_address;
-  assign staging_write_data = head_data;
+  // A record is written in the low 10 bits of its row, and the rest of the
+  // row takes the buffer's head word, which no one reads there.
+  always_comb begin
+    if (record_write) begin
+      staging_address = {2'b11, record_tail};
+    end else if (record_read) begin
+      staging_address = {2'b11, record_head};
+    end else if (engine_read) begin
+      staging_address = {engine_tag, read_index};
+    end else begin
+      staging_address = head_address;
+    end
+  end
+
+  assign staging_enable     = record_write || record_read || engine_read || drain;
+  assign staging_write      = record_write || drain;
+  assign staging_write_data = {head_data[127:10], record_write ? {push_tag, push_first, push_last} : head_data[9:0]};
 
   // ==========================================================================
   // Output stage

@@ -146,14 +146,14 @@ pkg=rtl/crowfoot_pkg.sv
 # high beat. It is compared while mc_wdata_valid is high, the only time that
 # write_done reads it.
 stage=rtl/sl_write_stage.sv
-mutate $stage 291 "      beat_last      <= high_last;" \
-  "291a\\    end else if (1'b1 \&\& (!mc_wdata_valid || mc_wdata_ready)) begin\n      beat_last      <= high_last;" \
+mutate $stage 301 "      beat_last      <= high_last;" \
+  "301a\\    end else if (1'b1 \&\& (!mc_wdata_valid || mc_wdata_ready)) begin\n      beat_last      <= high_last;" \
   $mutants/write_stage_13.sv || failed=$((failed + 1))
 run slice_13 PASS "abc pdr" off tests/formal/write_stage_miter.sv $mutants/write_stage_13.sv \
   $pkg $stage -- --when beat_last=mc_wdata_valid
 
 # Negative: the low beat marked last, so write_done comes a beat early
-mutate $stage 285 "      beat_last      <= 1'b0;" "285s/1'b0/1'b1/" \
+mutate $stage 295 "      beat_last      <= 1'b0;" "295s/1'b0/1'b1/" \
   $mutants/write_stage_negative.sv || failed=$((failed + 1))
 run slice_13_negative FAIL "abc pdr" off tests/formal/write_stage_miter.sv $mutants/write_stage_negative.sv \
   $pkg $stage -- --when beat_last=mc_wdata_valid
