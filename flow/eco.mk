@@ -136,9 +136,8 @@ slice-1g-abstract: slice-1g-final
 # ready inputs. Its closing round (eco/slice_close.tcl) swaps thresholds
 # behind those inputs on a copy of the routed slice, with the base's
 # constraints. A threshold swap keeps every pin, footprint and wire, so the
-# slice's LEF is unchanged. The top is placed, routed and repaired against
-# the views of this closed slice. The 1.0 GHz slice starts from the routed
-# slice before this round; its own round 2 swaps the same cells and more.
+# slice's LEF is unchanged. The 1.0 GHz slice starts from the routed slice
+# before this round.
 SLICE_CLOSED     ?= build/crowfoot_slice_closed
 SLICE_CLOSE_ENV   = FLOW_HOME=$(FLOW_HOME) \
                     LEVEL=$(SLICE) \
@@ -153,7 +152,6 @@ slice-close: slice-final
 	$(call slice_round_start,$(SLICE_CLOSED))
 	$(call eco_rounds,$(SLICE_CLOSED),eco/slice_close.tcl,$(SLICE_CLOSE_ENV),$(SLICE_SDC) $(SLICE_COMMON),$(ECO_OPENROAD))
 	$(call slice_round_final,$(SLICE_CLOSED),$(SLICE_SDC),$(SLICE_CLOSE_ENV))
-	$(call slice_round_views,$(SLICE_CLOSED),$(SLICE_SDC),$(SLICE_CLOSE_ENV))
 
 # ============================================================================
 # Window round of the base slice
@@ -165,7 +163,7 @@ slice-close: slice-final
 # delay buffers in front of the registers at the end of their shortest
 # paths in round 2 (eco/slice_window2.tcl). The buffers are placed and
 # routed in their round, which leaves the slice's pins and outline as they
-# are. The top is placed, routed and repaired against the closed slice's
+# are. The top is placed, routed and repaired against the routed slice's
 # views; its closing round, final stage and GDS, the sign-off of both
 # levels and the hand-off views read the slice after this round.
 SLICE_WINDOW     ?= build/crowfoot_slice_window

@@ -33,12 +33,14 @@ TOP_ORFS_STAT   := $(TOP_ORFS)/reports/asap7/$(TOP)/base/synth_stat.txt
 # Slice views
 # ============================================================================
 
-# The closed slice's abstract is used once it exists, so that the top is
-# placed, routed and repaired against the slice that it signs off with. Until
-# then a placeholder of the planned size, with pins on the planned sides,
-# stands in for it. The choice is made when a recipe runs, so that an
-# abstract built earlier in the same make run is picked up.
-TOP_ABSTRACT    := build/crowfoot_slice_closed/abstract
+# The routed slice's abstract is used once it exists. Until then a
+# placeholder of the planned size, with pins on the planned sides, stands in
+# for it. The choice is made when a recipe runs, so that an abstract built
+# earlier in the same make run is picked up. The slice's closing and window
+# rounds (flow/eco.mk) change thresholds and add delay buffers inside the
+# slice but keep its LEF, so the top is placed, routed and repaired while
+# they run, and its closing stages read their views.
+TOP_ABSTRACT    := build/crowfoot_slice/abstract
 TOP_PLACEHOLDER := $(TOP_BUILD)/placeholder
 TOP_SLICE_VIEWS  = if [ -f $(TOP_ABSTRACT)/crowfoot_slice.lef ] && [ -f $(TOP_ABSTRACT)/crowfoot_slice_SS.lib ]; then \
                      slice_lef=$(TOP_ABSTRACT)/crowfoot_slice.lef; slice_lib=$(TOP_ABSTRACT)/crowfoot_slice_SS.lib; \
@@ -56,7 +58,7 @@ TOP_SLICE_VIEWS  = if [ -f $(TOP_ABSTRACT)/crowfoot_slice.lef ] && [ -f $(TOP_AB
 # lie within 100 ps of failing (flat timing of T15). The derated views are
 # those of the signed-off slice, after its window round (flow/eco.mk), which
 # widens the setup and hold window of those inputs; the plain views are the
-# closed slice's, before that round.
+# routed slice's, before its closing round.
 TOP_DERATED      := build/crowfoot_slice_window/abstract/derated
 TOP_CLOSING_VIEWS = $(TOP_SLICE_VIEWS); \
                    slice_lib=$(TOP_DERATED)/crowfoot_slice_SS.lib; slice_lib_ff=$(TOP_DERATED)/crowfoot_slice_FF.lib; \

@@ -514,3 +514,106 @@ late derate, against 27.0 to 50.9 ps for the buffers above them, so the
 lifted leaf ends about 55 ps after the top's mean. The mend is at the tree
 stage, which the whole top's layout follows, and was not made. The miss
 stands in ``signoff/pending``.
+
+8. Write Command Records and the Top's Clock Lifts
+--------------------------------------------------
+
+The repaired RTL of Section 4 held every accepted write command in a flop
+queue of ``NUM_TAGS`` entries, each a tag with its first and last word, and
+the command queue kept a write flag beside each tag. That made the slice
+larger than in release 1.0 (Section 5, run S14: 57.92% utilization and
+20,572 placed cells against 55.05% and 17,977), and the design 260,091
+placed cells against 238,609. The records now lie in the staging memory,
+in the 64 rows of the tags 48 to 63, which hold no write data: a record is
+written in the cycle after the controller accepts its command, ahead of
+every other staging access, and read when the data engine is free. The
+write flag moved into bit 40 of the tag context, which the command queue
+already reads for every entry but a lone one (Crowfoot-RSP Specification,
+Sections 5.2 and 10.4). The rules of Sections 1 and 2 are unchanged: no
+write command waits for data, and up to ``NUM_TAGS`` can wait for theirs.
+
+Run F3 is ``signoff run --only lock,design,bench,coverage,mutants`` of the
+top on this RTL, with ``tests/formal/run_proofs.sh``. The bench passes 14 of
+14 items, every read of the latency run measures 9 cycles, and up to 28
+write commands of one channel waited for their data (26 before, since a
+record read takes the engine one cycle more per write). Coverage is 100% on
+lines and branches, the top's draw catches 28 of 30 mutants and 20 of 20
+control mutants (survivors 5 and 8), and the proofs pass 9 of 9 with their
+6 negative cases failing as expected. The slice's draw in its sign-off
+catches 27 of 30 and 19 of 20; its survivors 14 and 20 are the edits that
+the proofs ``slice_13`` and ``slice_18`` cover under the numbers of the
+earlier draw.
+
+The slice was laid out again from synthesis (run S15), followed by the
+closing round and the window rounds at the media ready inputs, and the
+1.0 GHz slice by rounds 1 to 4 on S15 (run S15-1G). Every round found work
+on the new layout, as listed below, and changed at most 1.1% of the cells
+with no flop touched.
+
+===========================  ==================  ==================  ==================
+Figure                       S11 (release 1.0)   S14                 S15
+===========================  ==================  ==================  ==================
+Synthesis cells              16,779              19,492              16,354
+Scan flops                   3,825               4,293               3,762
+Standard-cell area           2,754.7 um2         3,133.7 um2         2,704.5 um2
+Utilization (own check)      55.05%              57.92%              54.66%
+Placed cells, taps aside     17,977              20,572              17,564
+Detailed route               1,269 s, 0          1,702 s, 0          1,435 s, 0
+                             violations          violations          violations
+Closing round                5 SLVT swaps        1 SLVT swap         102 SLVT swaps
+Window rounds                none                23 swaps, 12        169 swaps, 2
+                                                 buffers             buffers
+Setup / hold, sign-off       +6.4 / +13.2 ps     +6.3 / +12.8 ps     +4.6 / +12.8 ps
+IR drop VDD / VSS            0.47% / n/a         0.47% / 0.45%       0.47% / 0.45%
+Power                        41.3 mW             42.1 mW             41.2 mW
+SLVT share                   n/a                 17.69%              18.1%
+===========================  ==================  ==================  ==================
+
+S15 gives SIGNOFF PASS (28 passed). S15-1G's round 1 took the base from
+-9.4 ps (TNS -38.4 ps) to +10.4 ps at 1.0 ns with 14 SLVT swaps on the
+return data outputs, round 2 made 191 swaps behind the media inputs, round
+3 167 at the ready inputs and round 4 added 2 delay buffers. S15-1G gives
+SIGNOFF PASS (29 passed), with setup +10.6 ps, hold +12.8 ps, IR drop
+0.486% and SLVT at 18.6%. The outline check passes both slices at 54.66%.
+
+The top's clock tree stage (``flow/top/clock_balance.tcl``) lifts clock
+gates and late leaves onto buffers of their own from a tree net higher up
+their branch. On T21 the estimate with every lift in place, which the
+stage computed and did not use, already spread the top's flops over
+103.7 ps, and on the routed wires they spread from 525.9 to 630.2 ps in the
+flow's own timing at SS with the late derate. The routed arrival of each
+lifted branch was within 5.8 ps (one sigma) of that estimate, so the
+estimate was sound and the judgement was not:
+
+* The model of the lift buffer and its wire, 35 ps and 0.25 ps/um, left
+  the lifted leaves 27.9 ps later than wanted on average. The routed
+  wires fit 34.1 ps and 0.44 ps/um.
+* Each lift was chosen on arrivals before the other lifts. Up to 74 lifts
+  hung on one upper net, whose driver then came up to 41 ps later.
+* The late leaves were judged against a mean taken before the clock gates
+  were lifted, 455.4 ps against 466.7 ps after.
+
+The stage now takes 34 ps and 0.40 ps/um, measures the mean again after
+the clock gates, lifts every leaf more than 10 ps after it, and then judges
+every lifted branch once more on the estimate with all lifts in place. A
+branch more than 10 ps from the mean moves to the latest candidate driver
+that brings it no later than 10 ps after the mean, and BUFx4 cells at its
+gate or leaf make up what it then lies early. Since the slices' SRAM clocks
+come about 65 ps before their latest flops (S15's view: 144.7 and
+209.1 ps), the slices' latest flops are brought to 10 ps after the top's
+mean or up to one delay buffer later, not to the mean itself. The stage
+prints its estimate over both levels:
+
+.. code-block:: text
+
+   clock_balance: pass 1 judged the lifts again, 307 branches changed, 317 delay buffers, mean now 484.6 ps
+   clock_balance: pass 2 judged the lifts again, 0 branches changed, 0 delay buffers, mean now 484.6 ps
+   clock_balance: top flops 508.5 to 584.7 ps, both levels 493.7 to 584.7 ps, skew about 91.0 ps
+
+The earlier judgement, replayed on T21's placement, estimated the top's
+flops at 497.6 to 601.4 ps and the slices' latest flops from 539.6 ps, so
+about 130 ps over both levels with the slices' SRAM clocks 64 ps before
+their latest flops, where T21 measured 120.8 ps routed.
+The tree stage's hold repair added 4,610 hold buffers and left
+``u_slice4/mc_cmd_ready`` at -9.0 ps for the repair round on the routed
+top (run T22).

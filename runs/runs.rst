@@ -109,6 +109,16 @@ T21     top     T20's layout up to the repair round;        sign-off      +8.7  
 T21-1G  top     1.0 GHz round 1 on T21 (110 SLVT swaps);    ECO round 2   -31.0       -245.5        -11.5     n/a       n/a         rtl_repair
                 round 2's route stopped by the
                 out-of-memory killer
+F3      both    Write command records in staging rows,      function      n/a         n/a           n/a       n/a       n/a         rtl_repair
+                write flag in the tag context: bench
+                passes, read_to_cmd_cycles 9
+S15     slice   F3's RTL from synthesis, closing round      sign-off      +4.6        0             12.8      0         2,704.5     rtl_repair
+                (102 SLVT swaps), window rounds (169
+                swaps, 2 delay buffers); utilization
+                54.66%; SIGNOFF PASS
+S15-1G  slice   1.0 GHz, rounds 1 to 4 on S15: 14, 191      sign-off      +10.6       0             12.8      0         2,704.5     rtl_repair
+                and 167 SLVT swaps, 2 delay buffers;
+                SIGNOFF PASS
 ======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 R1, the clean-checkout build of the release, and the release runs of the

@@ -34,30 +34,30 @@ crowfoot_1g,wire_length_um,1.4072e+06
 crowfoot_slice,bench_egress_payload_aligned64_pct,85.87
 crowfoot_slice,bench_egress_payload_pct,85.85
 crowfoot_slice,bench_read_to_cmd_cycles,9
-crowfoot_slice,cell_area_um2,3133.71
+crowfoot_slice,cell_area_um2,2704.52
 crowfoot_slice,core_area_um2,13182.9
 crowfoot_slice,die_area_um2,13437.3
 crowfoot_slice,excepted_endpoints,0
 crowfoot_slice,exceptions,1
-crowfoot_slice,hold_slack_ns,0.012843
+crowfoot_slice,hold_slack_ns,0.012834
 crowfoot_slice,period_ns,1.0395
-crowfoot_slice,power_mw,42.1469
-crowfoot_slice,setup_slack_ns,0.006277
-crowfoot_slice,synth_cells,19492
-crowfoot_slice,timed_endpoints,18610
-crowfoot_slice,wire_length_um,139042
+crowfoot_slice,power_mw,41.1878
+crowfoot_slice,setup_slack_ns,0.004568
+crowfoot_slice,synth_cells,16354
+crowfoot_slice,timed_endpoints,16488
+crowfoot_slice,wire_length_um,126450
 crowfoot_slice_1g,bench_egress_payload_aligned64_pct,85.87
 crowfoot_slice_1g,bench_egress_payload_pct,85.85
 crowfoot_slice_1g,bench_read_to_cmd_cycles,9
-crowfoot_slice_1g,cell_area_um2,3133.78
+crowfoot_slice_1g,cell_area_um2,2704.52
 crowfoot_slice_1g,core_area_um2,13182.9
 crowfoot_slice_1g,die_area_um2,13437.3
 crowfoot_slice_1g,excepted_endpoints,0
 crowfoot_slice_1g,exceptions,1
-crowfoot_slice_1g,hold_slack_ns,0.012843
+crowfoot_slice_1g,hold_slack_ns,0.012834
 crowfoot_slice_1g,period_ns,1
-crowfoot_slice_1g,power_mw,42.9793
-crowfoot_slice_1g,setup_slack_ns,0.010217
-crowfoot_slice_1g,synth_cells,19492
-crowfoot_slice_1g,timed_endpoints,18610
-crowfoot_slice_1g,wire_length_um,139039
+crowfoot_slice_1g,power_mw,41.9834
+crowfoot_slice_1g,setup_slack_ns,0.010551
+crowfoot_slice_1g,synth_cells,16354
+crowfoot_slice_1g,timed_endpoints,16488
+crowfoot_slice_1g,wire_length_um,126450

@@ -7,6 +7,9 @@
 # is fed instead by a buffer of its own from the tree net higher up its branch
 # whose arrival brings its flops nearest the free flops' mean. The buffer
 # stands by that net's driver, so the upper net only takes one more input.
+# Late leaves are lifted the same way. Every lifted branch is then judged
+# again on the estimate with all lifts in place, and moved once more where it
+# lies outside the top's window (Clock lifts below).
 #
 # The slices' clock pins are taken off the tree before it is built. They are
 # fed by a trunk of their own from the clock pin, with a buffer every 100 um,
@@ -98,39 +101,52 @@ proc driver_of {net} {
 
 # A clock gate or leaf buffer is lifted onto a buffer of its own, driven
 # from the tree net up its branch whose arrival brings its flops nearest the
-# wanted time. The buffer stands by that net's driver.
+# wanted time. The buffer stands by that net's driver. The tree drivers up
+# the branch are kept as the candidates of the later judgement.
+#
+# The buffer and its wire are taken as 34 ps and 0.40 ps/um. The routed T21
+# gave 34.1 ps and 0.44 ps/um for lifted leaves, where the earlier 35 ps and
+# 0.25 ps/um left them 27.9 ps later than wanted on average.
 proc lift_target {inst input_pin sinks wanted_mean} {
+  global lift_candidates
   lassign [$inst getLocation] x y
   set clock_pin [get_pins [$inst getName]/$input_pin]
   set wanted    [expr {[arrival $clock_pin] - ([mean $sinks] - $wanted_mean)}]
 
-  # The buffer and its wire to the gate are taken as 35 ps and 0.25 ps/um
   set best ""
+  set drivers {}
   set net [[$inst findITerm $input_pin] getNet]
   for {set driver [driver_of $net]} {$driver ne "NULL" && [string match clkbuf* [$driver getName]]} \
       {set driver [driver_of $net]} {
     lassign [$driver getLocation] driver_x driver_y
     set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
     set time  [arrival [get_pins [$driver getName]/Y]]
-    set error [expr {abs($time + 35.0 + 0.25 * $distance - $wanted)}]
+    set error [expr {abs($time + 34.0 + 0.40 * $distance - $wanted)}]
+    lappend drivers $driver
     if {$best eq "" || $error < $best_error} {
       set best [list $net $driver_x $driver_y]
       set best_error $error
     }
     set net [[$driver findITerm A] getNet]
   }
+  dict set lift_candidates [$inst getName] $drivers
   return $best
 }
 
 proc lift {moves input_pin prefix} {
-  global gate_master count
+  global gate_master count lifted
   foreach move $moves {
     lassign $move inst net x y
     set iterm [$inst findITerm $input_pin]
     $iterm disconnect
-    $iterm connect [add_buffer $gate_master ${prefix}_[incr count] $net $x $y]
+    set name ${prefix}_[incr count]
+    $iterm connect [add_buffer $gate_master $name $net $x $y]
+    lappend lifted [list $inst $input_pin [[ord::get_db_block] findInst $name]]
   }
 }
+
+set lifted          {}
+set lift_candidates [dict create]
 
 set free_mean   [mean $free]
 set gate_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -148,6 +164,8 @@ estimate_parasitics -placement
 
 set gated {}
 foreach name [dict keys $gated_pins] { lappend gated [arrival [get_pins $name]] }
+set free {}
+foreach pin [clock_sinks [[$block findBTerm clk_core] getNet]] { lappend free [arrival $pin] }
 set flops  [concat $free $gated]
 set target [mean $flops]
 puts [format "clock_balance: %d clock gates on buffers of their own, gated flops now at %.1f ps, mean %.1f ps" \
@@ -157,8 +175,14 @@ puts [format "clock_balance: %d clock gates on buffers of their own, gated flops
 # Late leaves
 # ============================================================================
 
+# Band of the top's flops around their mean. The slices' SRAM clocks come
+# about 65 ps before their latest flops, so the skew over both levels runs
+# from a slice's SRAMs to the top's latest flops.
+set window_late 10.0
+
 # Leaves in the crowded hub carry long nets and come up to 90 ps after the
-# mean (run T11). A leaf more than 15 ps late is lifted like a clock gate.
+# mean (run T11). A leaf later than the window's upper edge is lifted like a
+# clock gate.
 set free_pins [clock_sinks [[$block findBTerm clk_core] getNet]]
 set moves {}
 foreach inst [$block getInsts] {
@@ -170,7 +194,7 @@ foreach inst [$block getInsts] {
     if {![string match SDF* [[$sink getMaster] getName]]} continue
     lappend sinks [arrival [get_pins [$sink getName]/CLK]]
   }
-  if {![llength $sinks] || [mean $sinks] < $target + 15.0} continue
+  if {![llength $sinks] || [mean $sinks] <= $target + $window_late} continue
   set best [lift_target $inst A $sinks $target]
   if {$best ne "" && [lindex $best 0] ne [[$inst findITerm A] getNet]} {
     lappend moves [list $inst {*}$best]
@@ -178,13 +202,111 @@ foreach inst [$block getInsts] {
 }
 lift $moves A clkbuf_late
 estimate_parasitics -placement
+set late_moves [llength $moves]
+
+# ============================================================================
+# Clock lifts judged again
+# ============================================================================
+
+# Each lift was chosen on the arrivals before the other lifts, and every lift
+# hung on a net slows its driver. On the routed T21 the lifted leaves came
+# 16 ps after their wanted time on average and up to 48 ps, while the
+# estimate with all lifts in place was within 8 ps of the routed branch (one
+# sigma). Each lifted branch is therefore judged again on that estimate. One
+# more than the band from the mean goes to the latest candidate driver that
+# brings it no later than the band's upper edge, else to the earliest, and
+# BUFx4 cells at its gate or leaf make up what it then lies early. A second
+# pass adds delay cells only, since moves between drivers change the loads
+# of the others.
+proc branch_pins {inst input_pin} {
+  if {$input_pin eq "CLK"} { return [clock_sinks [[$inst findITerm GCLK] getNet]] }
+  set pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set sink [$iterm getInst]
+    if {[string match SDF* [[$sink getMaster] getName]]} { lappend pins [get_pins [$sink getName]/CLK] }
+  }
+  return $pins
+}
+
+proc top_mean {} {
+  global block gated_pins
+  set flops {}
+  foreach pin [clock_sinks [[$block findBTerm clk_core] getNet]] { lappend flops [arrival $pin] }
+  foreach name [dict keys $gated_pins] { lappend flops [arrival [get_pins $name]] }
+  return [mean $flops]
+}
+
+set target [top_mean]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set plan {}
+  foreach entry $lifted {
+    lassign $entry inst input_pin buffer
+    set times {}
+    foreach pin [branch_pins $inst $input_pin] { lappend times [arrival $pin] }
+    set now [mean $times]
+    if {abs($now - $target) <= $window_late} continue
+
+    # The part below the lift buffer's driver stays, the lift wire changes
+    set current [driver_of [[$buffer findITerm A] getNet]]
+    lassign [$inst getLocation] x y
+    lassign [$current getLocation] current_x current_y
+    set below        [expr {$now - [arrival [get_pins [$current getName]/Y]]}]
+    set distance_now [ord::dbu_to_microns [expr {abs($current_x - $x) + abs($current_y - $y)}]]
+    set drivers      [expr {$pass == 1 ? [dict get $lift_candidates [$inst getName]] : [list $current]}]
+    set best     ""
+    set earliest ""
+    foreach driver $drivers {
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      set time [expr {[arrival [get_pins [$driver getName]/Y]] + $below + 0.40 * ($distance - $distance_now)}]
+      if {$time <= $target + $window_late && ($best eq "" || $time > $best_time)} {
+        set best      $driver
+        set best_time $time
+      }
+      if {$earliest eq "" || $time < $earliest_time} {
+        set earliest      $driver
+        set earliest_time $time
+      }
+    }
+    if {$best eq ""} {
+      set best      $earliest
+      set best_time $earliest_time
+    }
+    set pads [expr {max(0, int(round(($target - $best_time) / 26.0)))}]
+    if {$best ne $current || $pads} { lappend plan [list $inst $input_pin $buffer $best $pads] }
+  }
+
+  set padded 0
+  foreach move $plan {
+    lassign $move inst input_pin buffer driver pads
+    set iterm [$buffer findITerm A]
+    $iterm disconnect
+    $iterm connect [[$driver findITerm Y] getNet]
+    lassign [$driver getLocation] driver_x driver_y
+    $buffer setLocation $driver_x $driver_y
+    set iterm [$inst findITerm $input_pin]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $pads} {incr index} {
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [add_buffer $delay_master clkdly_lift_[incr count] $net $x $y]
+      incr padded
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "clock_balance: pass %d judged the lifts again, %d branches changed, %d delay buffers, mean now %.1f ps" \
+    $pass [llength $plan] $padded [top_mean]]
+}
 
 set free {}
 foreach pin $free_pins { lappend free [arrival $pin] }
+set gated {}
+foreach name [dict keys $gated_pins] { lappend gated [arrival [get_pins $name]] }
 set flops  [concat $free $gated]
 set target [mean $flops]
-puts [format "clock_balance: %d late leaves lifted, free flops now %.1f to %.1f ps, mean %.1f ps" \
-  [llength $moves] [tcl::mathfunc::min {*}$free] [tcl::mathfunc::max {*}$free] $target]
+puts [format "clock_balance: %d late leaves lifted, top flops now %.1f to %.1f ps, mean %.1f ps" \
+  $late_moves [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] $target]
 
 # ============================================================================
 # Slice clock pins
@@ -240,20 +362,13 @@ estimate_parasitics -placement
 # The farthest slices cannot be reached as early as the wanted arrival. The
 # top's own tree is then delayed at its root until it meets the latest slice,
 # and the nearer slices are delayed at their ends to match.
-proc top_mean {} {
-  global block gated_pins
-  set flops {}
-  foreach pin [clock_sinks [[$block findBTerm clk_core] getNet]] { lappend flops [arrival $pin] }
-  foreach name [dict keys $gated_pins] { lappend flops [arrival [get_pins $name]] }
-  return [mean $flops]
-}
 
 set slice_flops {}
 foreach end $ends {
   lassign $end iterm internal
   lappend slice_flops [expr {[arrival [get_pins [[$iterm getInst] getName]/clk_core]] + $internal}]
 }
-set late  [expr {[tcl::mathfunc::max {*}$slice_flops] - $target}]
+set late  [expr {[tcl::mathfunc::max {*}$slice_flops] - $target - $window_late}]
 set extra [expr {int(round($late / 27.0))}]
 if {$extra > 0} {
   set root_net [$port getNet]
@@ -284,17 +399,20 @@ if {$extra > 0} {
 }
 
 # Delay buffers at the slice end, about 26 ps each at SS on estimated wires
-# (run T11). The first round stays short of the wanted time and the second
-# rounds to the nearest buffer, since a buffer too many cannot be taken back.
+# (run T11). The slices' latest flops are brought to the upper edge of the
+# top's band, or up to one buffer after it, so that their SRAM clocks, about
+# 65 ps earlier, lie inside the top's window. The first round stays short of
+# that time, since a buffer too many cannot be taken back, and the second
+# reaches it.
 for {set round 0} {$round < 2} {incr round} {
   set next {}
   foreach end $ends {
     lassign $end iterm internal net x y
     set inst   [$iterm getInst]
     set pin    [get_pins [$inst getName]/clk_core]
-    set wanted [expr {$target - $internal}]
+    set wanted [expr {$target + $window_late - $internal}]
     set short  [expr {$wanted - [arrival $pin]}]
-    set extra  [expr {$round ? int(round($short / 26.0)) : int(floor($short / 26.0))}]
+    set extra  [expr {$round ? int(ceil($short / 26.0)) : int(floor($short / 26.0))}]
     for {set index 0} {$index < $extra} {incr index} {
       $iterm disconnect
       set net [add_buffer $delay_master clkdly_[$inst getName]_[incr count] $net $x $y]
@@ -307,10 +425,21 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 set target [top_mean]
+set earliest {}
+set latest   {}
 foreach end $ends {
   lassign $end iterm internal
   set name [[$iterm getInst] getName]
   set time [arrival [get_pins $name/clk_core]]
+  lappend earliest [expr {$time + $slice_early}]
+  lappend latest   [expr {$time + $internal}]
   puts [format "clock_balance: %s pin at %.1f ps, its flops at about %.1f ps against %.1f ps" \
-    $name $time [expr {$time + $internal}] $target]
+    $name $time [expr {$time + $internal}] [expr {$target + $window_late}]]
 }
+set top_flops {}
+foreach pin [clock_sinks [[$block findBTerm clk_core] getNet]] { lappend top_flops [arrival $pin] }
+foreach name [dict keys $gated_pins] { lappend top_flops [arrival [get_pins $name]] }
+set earliest [tcl::mathfunc::min {*}$earliest {*}$top_flops]
+set latest   [tcl::mathfunc::max {*}$latest {*}$top_flops]
+puts [format "clock_balance: top flops %.1f to %.1f ps, both levels %.1f to %.1f ps, skew about %.1f ps" \
+  [tcl::mathfunc::min {*}$top_flops] [tcl::mathfunc::max {*}$top_flops] $earliest $latest [expr {$latest - $earliest}]]

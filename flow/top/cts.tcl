@@ -39,6 +39,9 @@ close $file
 if {![regexp {max_clock_tree_path;.*?values\("([-0-9.]+)"\)} $view -> slice_latency]} {
   error "cts: no max_clock_tree_path in $::env(SLICE_LIB_SS)"
 }
+if {![regexp {min_clock_tree_path;.*?values\("([-0-9.]+)"\)} $view -> slice_early]} {
+  error "cts: no min_clock_tree_path in $::env(SLICE_LIB_SS)"
+}
 set slice_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "crowfoot_slice"} continue
