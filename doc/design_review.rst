@@ -124,11 +124,9 @@ throughput figures of DR-1, which come from the top-level testbench at
 ==================
 
 The read path held for a read of an idle channel. It loads the media
-command register at edge 7, which the testbench sees at edge 8. Behind
-writes to its own channel a read waited for their data until the RTL
-repair of the write-data queue (Crowfoot-RSP Specification, Sections 10.5
-and 12), after which it measures the same 9 cycles. The
-one-cycle pick, the completion memory's size and bandwidth and packing in
+command register at edge 7, which the testbench sees at edge 8, and a read
+behind writes to its own channel measures the same 9 cycles (Crowfoot-RSP
+Specification, Section 10.5). The one-cycle pick, the completion memory's size and bandwidth and packing in
 address order held as well. The 596 x 298 um die, derived again from the
 resized slice, the SRAM clock-to-output with derate, one cycle for about 310
 um of spine wire, the pin windows and the insertion split held as estimates
@@ -199,19 +197,17 @@ C-6    Flat hold -8.7 ps at FF from slice 6's        Views read the SPEF again a
                                                      The slice's closing round takes the       T17 with S11: flat setup +9.3 ps at SS,
                                                      setup the top needs on the media ready    hold +2.7 ps at FF, every corner and
                                                      inputs from the slice (S11), LEF kept.    mode. Fixed.
-C-7    Slice utilization 56.07% against 54% (S7).    The 2,943 hold buffers sat on inputs and  S9: 55.05%, within the check's 2-point
+C-7    Slice utilization 56.07% against 54% (S7).    The 2,943 hold buffers sat on inputs and  S15: 54.66%, within the check's 2-point
                                                      scan paths, not at the SRAMs: HB delay    tolerance (passes); 54% itself not met.
-                                                     cells for hold, chains stitched again by  S13, the repaired RTL with its
-                                                     clock leaf after the tree.                ``NUM_TAGS``-deep write-data queue:
-                                                                                               57.91%, outside the tolerance. Open.
+                                                     cells for hold, chains stitched again by
+                                                     clock leaf after the tree.
 C-8    Top IR drop not measured (DR-12).             Power runs again with C-1; drop at the    T12: 2.16% on VDD, 1.90% on VSS; with the
                                                      bump-like feed points on M9 with the 6    slice's 0.47%, 2.63% and 2.37% against 3%.
                                                      mW and 2 mW macro figures.                T13: ir passes. Fixed.
 C-9    Mutant survivors, top 3 and slice 4 (and 1    Miter proofs of each against the          tests/formal: 9 of 9 proved, 6 negative
        of the slice's control draw), argued          original unit under the specified reset   cases fail as expected, in CI. Slice 103
        unobservable.                                 (abc pdr, k-induction for slice 103),     rests on the hub's limit of 8 return
-                                                     each with an observable negative case.    words a slice, assumed. The repaired
-                                                                                               RTL's draws leave top 5 and 8 and slice
-                                                                                               13, 18, 19, 29 and 103, all proved (run
-                                                                                               F2). Fixed.
+                                                     each with an observable negative case.    words a slice, assumed. The present
+                                                                                               draws leave top 5 and 8 and slice 14
+                                                                                               and 20, all proved (run F3). Fixed.
 =====  ============================================  ========================================  ============================================

@@ -1255,16 +1255,11 @@ The items below are not yet decided or measured.
 
 * The hub area reduction described below, a possible area recovery outside
   the base revision.
-* The eight slice reset registers of the top, which synthesis merges into
-  one. The comparison with the RTL fails on it, and the worst setup path of
-  run T12 starts there.
-* The top's own clock arrivals, which spread 135 ps at SS between branches of
-  its tree in run T12, against the 100 ps skew across both levels.
-* Setup and hold of the top and its slew misses (run T12), and the hold
-  window of ``mc_wdata_ready`` at the slice pins, with the S9 slice views.
-* The slice's utilization, 57.9% against 54% (run S13). The write-data
-  queue of the repaired RTL (Section 12) added 468 flops to the 55.1% of
-  run S9, which was mostly over 54% through hold cells on inputs at SS.
+* The skew across both levels of the base top laid out on slice S15, whose
+  tree stage estimates 91.0 ps against the 100 ps limit (run T22).
+* The 1.0 GHz top on the present RTL, which is not laid out.
+* The slice's utilization, 54.66% against 54%, within the outline check's
+  2-point band (run S15).
 * Any figure that rests on the typical-only SRAM views remains an estimate.
 
 The hub area reduction would read the completion memories at a fixed time

@@ -3,10 +3,10 @@
 #                    media ready inputs
 # ============================================================================
 
-# Sourced by eco/round.tcl on the routed and extracted base slice (run S9).
-# The slice alone meets its media input budget, 45% of the period from its
-# own mean clock arrival: mc_cmd_ready reached
-# u_write_stage.pending_last[0][1] with +64.8 ps at SS. At the top the same
+# Sourced by eco/round.tcl on the routed and extracted base slice. The
+# slice alone meets its media input budget, 45% of the period from its own
+# mean clock arrival, with about 65 ps to spare on mc_cmd_ready at SS (run
+# S9, where the round was first needed). At the top the same
 # path starts at the die pin, passes the top's input buffers, and is
 # captured by a slice flop whose clock is counted against the mean arrival
 # over both levels. Flat timing of the base top (run T16) read -5.3 ps

@@ -4,8 +4,8 @@
 
 # Sourced by eco/round.tcl on the extracted slice of round 1. The slice
 # alone meets its media input budget, 45% of the period from its own mean
-# clock arrival, with room to spare: mc_cmd_ready reached
-# u_write_stage.pending_last[0][1] with +64.8 ps at SS in run S9. At the top
+# clock arrival, with room to spare: about 65 ps on mc_cmd_ready at SS in
+# run S9. At the top
 # the same path starts at the die pin, passes the top's input buffer, and is
 # captured by a slice flop whose clock is counted against the top's mean
 # arrival. Flat timing of the base (run T15) read -7.0 ps there, so the top

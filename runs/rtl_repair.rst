@@ -540,9 +540,9 @@ record read takes the engine one cycle more per write). Coverage is 100% on
 lines and branches, the top's draw catches 28 of 30 mutants and 20 of 20
 control mutants (survivors 5 and 8), and the proofs pass 9 of 9 with their
 6 negative cases failing as expected. The slice's draw in its sign-off
-catches 27 of 30 and 19 of 20; its survivors 14 and 20 are the edits that
-the proofs ``slice_13`` and ``slice_18`` cover under the numbers of the
-earlier draw.
+catches 27 of 30 and 19 of 20; its survivors 14 and 20 are the edits of
+the proofs ``slice_14`` and ``slice_20``. The proofs of three edits that
+earlier draws left alive stay in ``tests/formal``.
 
 The slice was laid out again from synthesis (run S15), followed by the
 closing round and the window rounds at the media ready inputs, and the

@@ -142,20 +142,20 @@ pkg=rtl/crowfoot_pkg.sv
 # Slice, write stage
 # ============================================================================
 
-# Slice mutant 13: beat_last also reloads from high_last without a pending
+# Slice mutant 14: beat_last also reloads from high_last without a pending
 # high beat. It is compared while mc_wdata_valid is high, the only time that
 # write_done reads it.
 stage=rtl/sl_write_stage.sv
 mutate $stage 301 "      beat_last      <= high_last;" \
   "301a\\    end else if (1'b1 \&\& (!mc_wdata_valid || mc_wdata_ready)) begin\n      beat_last      <= high_last;" \
   $mutants/write_stage_13.sv || failed=$((failed + 1))
-run slice_13 PASS "abc pdr" off tests/formal/write_stage_miter.sv $mutants/write_stage_13.sv \
+run slice_14 PASS "abc pdr" off tests/formal/write_stage_miter.sv $mutants/write_stage_13.sv \
   $pkg $stage -- --when beat_last=mc_wdata_valid
 
 # Negative: the low beat marked last, so write_done comes a beat early
 mutate $stage 295 "      beat_last      <= 1'b0;" "295s/1'b0/1'b1/" \
   $mutants/write_stage_negative.sv || failed=$((failed + 1))
-run slice_13_negative FAIL "abc pdr" off tests/formal/write_stage_miter.sv $mutants/write_stage_negative.sv \
+run slice_14_negative FAIL "abc pdr" off tests/formal/write_stage_miter.sv $mutants/write_stage_negative.sv \
   $pkg $stage -- --when beat_last=mc_wdata_valid
 
 # ============================================================================
@@ -164,36 +164,37 @@ run slice_13_negative FAIL "abc pdr" off tests/formal/write_stage_miter.sv $muta
 
 completion=rtl/sl_completion.sv
 
-# Slice mutant 18: context_fetched follows the reset alone, so first_word and
+# Slice mutant 20: context_fetched follows the reset alone, so first_word and
 # last_word reload in every cycle. They are compared while word_valid is
 # high, the only time they are read.
 mutate $completion 111 "      context_fetched <= context_read;" "111s/context_read;/1'b1;/" \
   $mutants/completion_18.sv || failed=$((failed + 1))
-run slice_18 PASS "abc pdr" off tests/formal/completion_miter.sv $mutants/completion_18.sv \
+run slice_20 PASS "abc pdr" off tests/formal/completion_miter.sv $mutants/completion_18.sv \
   $pkg $completion -- --differ context_fetched --when first_word=word_valid --when last_word=word_valid
 
-# Slice mutants 19 and 29: a reset sets failed of tag 20 (19) or tag 10 (29).
+# Edits that an earlier draw of the slice left alive (its mutants 19 and 29):
+# a reset sets failed of tag 20 or tag 10.
 # The entry is compared once the tag's context has been written.
 mutate $completion 139 "        failed[t]   <= 1'b0;" "139s/1'b0/1'(t == 20)/" \
   $mutants/completion_19.sv || failed=$((failed + 1))
-run slice_19 PASS "abc pdr" off tests/formal/completion_miter.sv $mutants/completion_19.sv \
+run slice_failed_20 PASS "abc pdr" off tests/formal/completion_miter.sv $mutants/completion_19.sv \
   $pkg $completion -- "--when=failed[20]=@cleared [20]"
 
 mutate $completion 139 "        failed[t]   <= 1'b0;" "139s/1'b0/1'(t == 10)/" \
   $mutants/completion_29.sv || failed=$((failed + 1))
-run slice_29 PASS "abc pdr" off tests/formal/completion_miter.sv $mutants/completion_29.sv \
+run slice_failed_10 PASS "abc pdr" off tests/formal/completion_miter.sv $mutants/completion_29.sv \
   $pkg $completion -- "--when=failed[10]=@cleared [10]"
 
 # Negative: the context is never fetched, so words land at stale addresses
 mutate $completion 111 "      context_fetched <= context_read;" "111s/context_read;/1'b0;/" \
   $mutants/completion_negative.sv || failed=$((failed + 1))
-run slice_18_negative FAIL "abc pdr" off tests/formal/completion_miter.sv $mutants/completion_negative.sv \
+run slice_20_negative FAIL "abc pdr" off tests/formal/completion_miter.sv $mutants/completion_negative.sv \
   $pkg $completion -- --differ context_fetched --when first_word=word_valid --when last_word=word_valid
 
 # Negative: a reset sets failed of tag 20 and the context write keeps it
 mutate $completion 142 "        failed[t]   <= 1'b0;" "142s/1'b0/1'(t == 20)/" \
   $mutants/completion_negative_failed.sv || failed=$((failed + 1))
-run slice_19_negative FAIL "abc pdr" off tests/formal/completion_miter.sv $mutants/completion_negative_failed.sv \
+run slice_failed_negative FAIL "abc pdr" off tests/formal/completion_miter.sv $mutants/completion_negative_failed.sv \
   $pkg $completion -- "--when=failed[20]=@cleared [20]"
 
 # ============================================================================
@@ -219,8 +220,9 @@ for entry in 0 1 2 3 4 5 6 7; do
   readout_pairs+=(--differ "u_readout.entry_replay[$entry]")
 done
 
-# Slice mutant 103: every cycle without a readout push marks the tail entry
-# as a replay. The queue never fills, because the hub keeps at most 8 return
+# Edit that an earlier draw of the slice left alive (its mutant 103): every
+# cycle without a readout push marks the tail entry as a replay. The queue
+# never fills, because the hub keeps at most 8 return
 # words outstanding in a slice and a media word takes at most every other
 # cycle, so the tail entry is never live. The mark still reaches fetch_replay
 # and sp_ret_data while sp_ret_valid is low, so sp_ret_data is compared only
@@ -228,7 +230,7 @@ done
 mutate $readout 87 "    end else if (push_replay) begin" \
   "87s/ if (push_replay)//;88s/\$/\\n      if (push_replay) begin/;89,90s/^/  /;90s/\$/\\n      end/" \
   $mutants/readout_103.sv || failed=$((failed + 1))
-run slice_103 PASS "smtbmc yices" off tests/formal/readout_miter.sv \
+run slice_readout_tail PASS "smtbmc yices" off tests/formal/readout_miter.sv \
   "$mutants/readout_103.sv $mutants/readout_probe_mutant.sv" "${readout_rtl[@]}" -- "${readout_pairs[@]}"
 
 # Negative: an idle cycle marks the head entry, so a stalled readout is sent
@@ -236,7 +238,7 @@ run slice_103 PASS "smtbmc yices" off tests/formal/readout_miter.sv \
 # reset and so beyond the induction depth.
 mutate $readout 91 "    end" "91s/\$/ else begin\\n      entry_replay[queue_head]  <= 1'b1;\\n    end/" \
   $mutants/readout_negative.sv || failed=$((failed + 1))
-run slice_103_negative FAIL "abc pdr" off tests/formal/readout_miter.sv \
+run slice_readout_tail_negative FAIL "abc pdr" off tests/formal/readout_miter.sv \
   "$mutants/readout_negative.sv $mutants/readout_probe_mutant.sv" "${readout_rtl[@]}" -- "${readout_pairs[@]}"
 
 # ============================================================================

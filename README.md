@@ -13,44 +13,22 @@ ECO.
 
 ![Final layout of the repaired RTL's top, run T21 (T20's wires; its closing round swapped thresholds only)](runs/top_t20_routed.png)
 
-**Status.** The base revision (962 MHz) of the repaired RTL is signed off
-at both levels; the 1.0 GHz top is not laid out, so the design as a whole
-is not signed off. Release 1.0 (commit `1bf4dad`) was signed off on its
-RTL, which has since been repaired for three faults (RTL Repair Record;
-Crowfoot-RSP Specification, Section 12):
+**Status.** The slices of both revisions are signed off (runs S15 and
+S15-1G, SIGNOFF PASS). The base top is laid out again on S15 (run T22), and
+the 1.0 GHz top, which its rounds make from the base top, is not laid out,
+so the design as a whole is not signed off. The RTL has changed since
+release 1.0 (commit `1bf4dad`); the changes and their reasons are listed in
+the Crowfoot-RSP Specification, Section 12, and their runs in the RTL
+Repair Record.
 
-- A write command waited at the head of its channel's queue for room in a
-  4-deep write-data queue, so a read behind writes to its own channel
-  missed the 10-cycle limit (278 cycles behind writes whose data was held
-  off, run F1), and the room count let a fifth write command wait for
-  data. Write commands now never wait for data, and the write-data queue
-  holds `NUM_TAGS` commands (Interface, Sections 4.3 and 5.3).
-- The synchronizers of each reset in the other clock domain were read by
-  several flops at one edge. Each now feeds one register of the reading
-  clock (`tests/reset_crossing`).
-
-The repaired RTL passes the testbench at both levels with 9 cycles for
-every read (run F2). Its layouts:
-
-- 962 MHz slice: SIGNOFF PASS (run S14: the slice from synthesis with the
-  core grid's M5 straps 2.7 um apart, a closing round of one SLVT swap, and
-  two window rounds at the media ready inputs, 23 SLVT swaps and 12 delay
-  buffers). Setup +6.3 ps at SS, hold +12.8 ps at FF, IR drop 0.47%.
-- 1.0 GHz slice: SIGNOFF PASS (run S14-1G, ECO rounds 1 to 4 on the routed
-  slice: 11, 13 and 104 SLVT swaps, then 13 delay buffers). Setup +10.2 ps,
-  hold +12.8 ps, IR drop 0.49%.
-- 962 MHz top: SIGNOFF PASS (run T21: T20's placement, tree, routing and
-  repair round, with its closing round and final stage on S14's views).
-  Setup +8.7 ps at SS, hold +1.2 ps at FF, IR drop 2.19%, 0 DRC markers,
-  LVS passes (RTL Repair Record, Section 7). Of the own checks on both
-  levels, flat timing (+8.7 ps setup, +6.2 ps hold), X after reset, scan
-  shift, the SLVT share and the top's outline pass; clock skew across both
-  levels fails at 120.8 ps against 100 ps at SS, and the slice's
-  utilization at 57.92% against 54% with a 2-point band.
-- 1.0 GHz top: not laid out. Its round 1 made 110 SLVT swaps on T21 and
-  left setup at -31.0 ps; the route of round 2 (11 cells upsized) was
-  stopped by the kernel's out-of-memory killer beside the base top's
-  sign-off run, and has not been run again.
+- 962 MHz slice (S15): setup +4.6 ps at SS, hold +12.8 ps at FF, IR drop
+  0.47%, utilization 54.66%, 17,564 placed cells.
+- 1.0 GHz slice (S15-1G, ECO rounds 1 to 4 on S15): setup +10.6 ps, hold
+  +12.8 ps, IR drop 0.49%.
+- 962 MHz top (T22): built from placement with the tree stage's new
+  judgement of its clock lifts, which estimates 91.0 ps of skew over both
+  levels; not yet routed and signed off.
+- 1.0 GHz top: not laid out.
 
 `signoff/pending` lists every item that is not built or not met. The
 figures below name their runs; runs are listed in `runs/runs.rst`, and the
@@ -69,22 +47,22 @@ figure follows with its run, and it is not a figure of the present design.
 
 | Target | Specification | 962 MHz | 1.0 GHz |
 |---|---|---|---|
-| Egress payload share, 256-byte reads, random 16-byte alignment | at least 85% | 85.85% (bench test=workload, NUM_TAGS 48, S13) | same RTL |
-| Same, 64-byte alignment | (recorded) | 85.87% (bench test=aligned64, S13) | same RTL |
-| Read request to first media command | at most 10 cycles | 9, also behind 4, 12 and 40 back-to-back 64-byte writes to the read's channel and behind 12 writes whose data is held off (bench test=latency, F2 and S13; 278 on the release 1.0 RTL, F1) | same RTL |
-| Write commands of a channel waiting for their data | at most `NUM_TAGS` (Interface, Section 5.3) | 26 at most (bench test=latency, F2) | same RTL |
-| Bench runs | all pass | 14 of 14 top items (F2, T21), 13 of 13 slice items (S13, S14) | same RTL |
-| Mutants, top draw: all / control | 26 of 30 / 14 of 20 | 28 / 20 (F2) | same RTL |
-| Mutants, slice draw: all / control | 26 of 30 / 14 of 20 | 26 / 19 (S13) | same RTL |
-| Survivors proved unobservable at the ports | (own check) | 9 of 9, slice 103 under the hub's return word limit, assumed (`tests/formal/run_proofs.sh`, F2) | same RTL |
+| Egress payload share, 256-byte reads, random 16-byte alignment | at least 85% | 85.85% (bench test=workload, NUM_TAGS 48, F3) | same RTL |
+| Same, 64-byte alignment | (recorded) | 85.87% (bench test=aligned64, F3) | same RTL |
+| Read request to first media command | at most 10 cycles | 9, also behind 4, 12 and 40 back-to-back 64-byte writes to the read's channel and behind 12 writes whose data is held off (bench test=latency, F3, S15) | same RTL |
+| Write commands of a channel waiting for their data | at most `NUM_TAGS` (Interface, Section 5.3) | 28 at most (bench test=latency, F3) | same RTL |
+| Bench runs | all pass | 14 of 14 top items (F3), 13 of 13 slice items (S15) | same RTL |
+| Mutants, top draw: all / control | 26 of 30 / 14 of 20 | 28 / 20 (F3) | same RTL |
+| Mutants, slice draw: all / control | 26 of 30 / 14 of 20 | 27 / 19 (S15) | 27 / 19 (S15-1G) |
+| Survivors proved unobservable at the ports | (own check) | top 5 and 8, slice 14 and 20, with three edits that earlier draws left alive: 9 of 9 proofs, the readout's under the hub's return word limit, assumed (`tests/formal/run_proofs.sh`, F3) | same RTL |
 | Cross-domain reset synchronizers read by one register | (own check) | 2 of 2 (`tests/reset_crossing` on the repaired RTL; release 1.0: 30 and 3 flop bits) | same RTL |
-| Line and branch coverage, both levels | 90% | 100% / 100% (F2, S13) | same RTL |
-| Slice setup / hold slack, extracted, all corners | at least 0 | +6.3 ps (SS) / +12.8 ps (FF) (S14) | +10.2 ps / +12.8 ps, SIGNOFF PASS (S14-1G, 128 cells swapped, 13 buffers added) |
-| Slice IR drop, fed under the top's M7 straps | at most 0.5% | 0.47% VDD, 0.45% VSS (S14; 0.594% in S12) | 0.49% VDD, 0.46% VSS (S14-1G) |
-| Slice DRC and router violations | 0 | 0 / 0 (S14) | 0 / 0 (S14-1G) |
-| Slice clock latency / skew | 250 ps / 100 ps | 206 ps / 33 ps at SS (S13) | unchanged tree |
-| Slice utilization | 54% (check allows 2 points) | 57.92%, fails (S14; 57.91% in S13, 55.05% in release 1.0) | 57.92% |
-| SLVT share, slice / top | at most 25% | 17.69% (S14) / 21.20% (T21) | 18.20% (S14-1G) / not built |
+| Line and branch coverage, both levels | 90% | 100% / 100% (F3, S15) | same RTL |
+| Slice setup / hold slack, extracted, all corners | at least 0 | +4.6 ps (SS) / +12.8 ps (FF), SIGNOFF PASS (S15) | +10.6 ps / +12.8 ps, SIGNOFF PASS (S15-1G, 372 cells swapped, 2 buffers added) |
+| Slice IR drop, fed under the top's M7 straps | at most 0.5% | 0.47% VDD, 0.45% VSS (S15) | 0.49% VDD, 0.46% VSS (S15-1G) |
+| Slice DRC and router violations | 0 | 0 / 0 (S15) | 0 / 0 (S15-1G) |
+| Slice clock latency / skew | 250 ps / 100 ps | 209.1 ps / 64.4 ps at SS, SRAM clocks included (S15's timing view) | unchanged tree |
+| Slice utilization | 54% (check allows 2 points) | 54.66%, passes (S15; release 1.0: 55.05%) | 54.66% (S15-1G) |
+| SLVT share, slice / top | at most 25% | 18.1% (S15) / not yet built (T22) | 18.6% (S15-1G) / not built |
 | Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | +8.7 ps (SS) / +1.2 ps (FF), SIGNOFF PASS (T21; -10.2 / -9.3 ps in T20) | not built: -31.0 ps of setup after round 1 on T21, flow's reading (release 1.0: +3.2 / +1.6 ps, T17-1G) |
 | Top slew, max transition 320 ps | no violation | none, worst 283.1 ps (T21) | not built |
 | Top clock pin slew at TT | at most 60 ps | 49.5 ps (T21; release 1.0: 58.7 ps, T17) | not built |
@@ -133,11 +111,11 @@ protocol models (`apt-get install rumur`, outside CI).
 | `make ci` | the test command: bench, coverage, mutants, both levels through placement, early sign-off of both levels, the floorplan check, the scan shift, X-after-reset and reset crossing checks with their bad inputs (`.ci/run` on a clean clone with an empty HOME at commit `441017a`: 10 of 10 steps passed in 12 min, niced, beside the own checks) |
 | `make signoff` | both levels of both revisions from synthesis to GDS, then `signoff run` of all four configurations and the own checks of both revisions (`tests/run_signoff.sh`); `RECORD=1` writes the runs' figures to `runs/signoff.csv`; `RELEASE=1` applies the release bars, which compare the figures with that record (the tool refuses both in one run, so the two are not combined) |
 | `make slice-abstract` | slice from synthesis to GDS and its LEF and Liberty views for the top, plain and derated (`abstract/derated`, whose input checks carry the slice's derates) |
-| `make slice-close` | the slice's closing round (`eco/slice_close.tcl`) on a copy of the routed slice, then fill, extraction, GDS and views in `build/crowfoot_slice_closed`, whose plain views the top is placed, routed and repaired on |
+| `make slice-close` | the slice's closing round (`eco/slice_close.tcl`) on a copy of the routed slice, then fill, extraction and GDS in `build/crowfoot_slice_closed` |
 | `make slice-window` | the slice's window rounds at the media ready inputs (`eco/slice_window1.tcl`, `eco/slice_window2.tcl`) on a copy of the closed slice, then fill, extraction, GDS and views in `build/crowfoot_slice_window`: the slice that the base signs off and the top's GDS holds |
-| `make top-final` | top from synthesis to GDS on the closed slice's views, with the repair on the extracted routed top (`make top-repair`) ahead of fill; its closing round and final stage read the window slice's derated views |
+| `make top-final` | top from synthesis to GDS on the routed slice's views, with the repair on the extracted routed top (`make top-repair`) ahead of fill; its closing round and final stage read the window slice's derated views |
 | `make slice-1g-abstract` | 1.0 GHz slice: a copy of the routed base slice, the ECO rounds 1 to 4 with their counts, fill, extraction, GDS and views |
-| `make top-1g-final` | 1.0 GHz top, the same on the 1.0 GHz slice's derated views (rounds 1 to 3; T17-1G in release 1.0; not finished on the repaired RTL, and its round 2 needs the memory that a top sign-off run takes) |
+| `make top-1g-final` | 1.0 GHz top: ECO rounds 1 to 3 on a copy of the routed base top, on the 1.0 GHz slice's derated views, then fill, extraction and GDS (a round's route needs the memory that a top sign-off run takes, so the two do not run side by side) |
 | `make eco-count-test` | a bad round that moves a flop, which the ECO count must fail (about 40 min on three threads) |
 | `make views` | hand-off views of both revisions and levels (below) |
 | `make model` | protocol models |
