@@ -17,15 +17,12 @@ Crowfoot-RSP Interface and the design in the Crowfoot-RSP Specification.
 The block comes in two revisions with the same ports, pins and outline. The
 base revision runs ``clk_core`` at 1039.5 ps (962 MHz), and the 1.0 GHz
 revision runs it at 1000 ps (Section 8). Each measured figure below names the
-run that made it. Release 1.0 passed the sign-off tool at both levels of
-both revisions (slice S11 and top T17, 1.0 GHz slice S10-1G and top
-T17-1G), and the figures of those runs describe release 1.0. The RTL has
-since been repaired (Crowfoot-RSP Specification, Section 12). A channel
-controller must now hold up to ``NUM_TAGS`` write commands ahead of their
-data (Crowfoot-RSP Interface, Section 5.3). The repaired base revision
-passes the sign-off tool at both levels (slice S14 and top T21), and the
-repaired 1.0 GHz slice does too (S14-1G); the repaired 1.0 GHz top is not
-laid out (Section 10).
+run that made it. A channel controller must hold up to ``NUM_TAGS`` write
+commands ahead of their data (Crowfoot-RSP Interface, Section 5.3). The
+slices of both revisions pass the sign-off tool (runs S15 and S15-1G); the
+base top is laid out on S15 (run T22), and the 1.0 GHz top is not laid out
+(Section 10). Figures of the tops from runs before T22 are of release 1.0,
+whose RTL differs (Crowfoot-RSP Specification, Section 12).
 
 2. Ports and Timing Budgets
 ===========================
@@ -392,10 +389,10 @@ window rounds at ``mc_cmd_ready`` and ``mc_wdata_ready`` (``eco/window.tcl``):
 SLVT swaps on the setup paths from those pins, then delay buffers in front of
 the registers at the end of their shortest paths. The rounds keep every pin
 and the outline, so the slice's LEF is the routed slice's. The top's
-placement, clock tree, routing and repair round were made on the closed
-slice's plain views (before the window rounds); its closing round, final
-stage, GDS, sign-off and hand-off views read the window slice's. The 1.0 GHz
-slice has the same two rounds as its rounds 3 and 4 (``eco/slice_round3.tcl``,
+placement, clock tree, routing and repair round are made on the routed
+slice's plain views (before these rounds); its closing round, final stage,
+GDS, sign-off and hand-off views read the window slice's. The 1.0 GHz slice
+has the same two rounds as its rounds 3 and 4 (``eco/slice_round3.tcl``,
 ``eco/slice_round4.tcl``).
 
 9.2 Hand-off Views

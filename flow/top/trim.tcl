@@ -121,8 +121,8 @@ puts [format "repair: %d top flops on clk_core, %.1f to %.1f ps" [dict size $flo
 
 # The window closes from below. The latest top flop stays where it is, and
 # every top flop more than the window before it is delayed at the highest
-# node of the tree whose flops all fit. The slices' clock pins are brought to
-# the latest of them, which keeps their flops inside the same window. Every
+# node of the tree whose flops all fit. The slices' clock pins are delayed
+# so that their SRAM clocks and flops lie inside the same window. Every
 # delay is planned on the extracted arrivals first, because an edited net
 # loses its extracted wire in this session.
 #
@@ -136,16 +136,34 @@ puts [format "repair: %d top flops on clk_core, %.1f to %.1f ps" [dict size $flo
 set window 85.0
 set floor  [expr {$latest - $window}]
 
+# A slice's SRAM clocks, its earliest sinks, come its view's
+# min_clock_tree_path after its pin, and its latest flops the
+# max_clock_tree_path. The pins are brought to the latest of them, and far
+# enough that the SRAM clocks lie inside the window too, as long as the
+# slices' latest flops stay within half a step of the latest top flop.
+set file [open $::env(SLICE_LIB_SS)]
+set view [read $file]
+close $file
+foreach {kind name} {min slice_early max slice_late} {
+  if {![regexp "${kind}_clock_tree_path;.*?values\\(\"(\[-0-9.\]+)\"\\)" $view -> $name]} {
+    error "repair: no ${kind}_clock_tree_path in $::env(SLICE_LIB_SS)"
+  }
+}
 set slice_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "crowfoot_slice"} {
     lappend slice_pins [$inst findITerm clk_core] [arrival [get_pins [$inst getName]/clk_core]]
   }
 }
-set slice_latest [tcl::mathfunc::max {*}[dict values $slice_pins]]
+set slice_latest  [tcl::mathfunc::max {*}[dict values $slice_pins]]
+set slice_floor   [expr {$floor - $slice_early}]
+set slice_ceiling [expr {$latest - $slice_late + $delay_step / 2.0}]
+set slice_target  [expr {max($slice_latest, $slice_floor + $delay_step / 2.0)}]
+puts [format "repair: slice clock pins %.1f to %.1f ps, their SRAM clocks inside the window from %.1f ps, their flops up to %.1f ps" \
+  [tcl::mathfunc::min {*}[dict values $slice_pins]] $slice_latest $slice_floor $slice_ceiling]
 set plan {}
 dict for {iterm time} $slice_pins {
-  set wanted [expr {$slice_latest - $time}]
+  set wanted [expr {min($slice_target, $slice_ceiling) - $time}]
   set name [[$iterm getInst] getName]
   if {$wanted >= $delay_step / 2.0} {
     lappend plan [list $iterm $wanted clkdly_trim_$name [format "%s clock pin at %.1f ps" $name $time]]
