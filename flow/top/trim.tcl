@@ -158,7 +158,7 @@ foreach inst [$block getInsts] {
 set slice_latest  [tcl::mathfunc::max {*}[dict values $slice_pins]]
 set slice_floor   [expr {$floor - $slice_early}]
 set slice_ceiling [expr {$latest - $slice_late + $delay_step / 2.0}]
-set slice_target  [expr {max($slice_latest, $slice_floor + $delay_step / 2.0)}]
+set slice_target  [expr {max($slice_latest, $slice_floor)}]
 puts [format "repair: slice clock pins %.1f to %.1f ps, their SRAM clocks inside the window from %.1f ps, their flops up to %.1f ps" \
   [tcl::mathfunc::min {*}[dict values $slice_pins]] $slice_latest $slice_floor $slice_ceiling]
 set plan {}
