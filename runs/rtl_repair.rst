@@ -569,7 +569,13 @@ Power                        41.3 mW             42.1 mW             41.2 mW
 SLVT share                   n/a                 17.69%              18.1%
 ===========================  ==================  ==================  ==================
 
-S15 gives SIGNOFF PASS (28 passed). S15-1G's round 1 took the base from
+S15 gives SIGNOFF PASS (28 passed). The picture shows it before its
+closing round (``flow/common/image.tcl``, signal wires on M4 to M6 over
+the cells), with the four memories placed as in Section 5.
+
+.. image:: slice_s15_routed.png
+
+ S15-1G's round 1 took the base from
 -9.4 ps (TNS -38.4 ps) to +10.4 ps at 1.0 ns with 14 SLVT swaps on the
 return data outputs, round 2 made 191 swaps behind the media inputs, round
 3 167 at the ready inputs and round 4 added 2 delay buffers. S15-1G gives

@@ -170,61 +170,30 @@ supply for chip integration.
 
 ## Open items
 
-`signoff/pending` lists what is not built or not met for the repaired RTL.
-See also the Crowfoot-RSP Specification, Section 13, and the closure
-findings C-1 to C-9 of the design review.
+`signoff/pending` lists what is not built or not met. See also the
+Crowfoot-RSP Specification, Section 13, and the closure findings C-1 to C-9
+of the design review.
 
-- The 1.0 GHz top of the repaired RTL is not laid out. Its round 1 on T21
-  (`eco/top_round1.tcl`, 110 SLVT swaps) left setup at -31.0 ps on the
-  packer's path into return buffer 6, and round 2's detailed route
-  (11 cells upsized, every scan enable net routed again) was ended twice by
-  the out-of-memory killer at 26 GB while the base top's sign-off run ran
-  beside it. Round 2 and round 3, the final stage, its sign-off, its flat
-  timing and clock insertion are left (RTL Repair Record, Section 7). An
-  ECO route of the top and a top sign-off run do not fit in 47 GB side by
-  side.
-- Clock skew across both levels of the base revision is 120.8 ps at SS
-  against 100 ps (own clock insertion check, T21 with S14; insertion
-  586.4 ps passes). The top's own registers spread over 95.0 ps at SS, the
-  latest in the hub's readout and replay units, and the slices' memory
-  clocks come earliest (465.6 ps). The latest sinks hang on a leaf that
-  the tree stage lifted, on placement estimates, onto a branch whose two
-  buffers take 68.2 and 73.1 ps at SS on the routed wires; the mend is at
-  the tree stage (`flow/top/clock_balance.tcl`) and was not made. The
-  sign-off tool's clocks check, which has no skew bar across levels,
-  passes.
-- The tops' hand-off views (`make views`) have not been built for the
-  repaired RTL; the slice's views of both revisions are built (S14,
-  S14-1G).
-- The base top's hold at FF is +1.2 ps, at slice 6's read data inputs
-  (T21), which have setup to spare; the flow's own reading there is
-  -11.5 ps, about 12 ps below the sign-off tool's.
-- The top's placement, tree, routing and repair round (T20) were made on
-  the closed slice's plain views, before the slice's window rounds; only
-  its closing round, final stage and sign-off read the window slice. The
-  two slices differ only in the timing of the media ready inputs' arcs
-  (RTL Repair Record, Section 7).
-- The slice's utilization is 57.92% (S14) against 54% with the check's
-  2-point band, because the write-data queue of `NUM_TAGS` entries adds
-  468 flops. The die is at its goal (190,814 of 190,900 um2), so the slice
-  cannot grow.
-- Slice IR drop is 0.47% against 0.5% (S14), after the core grid's M5
-  straps were halved in pitch.
+- The base top is laid out on S15 (run T22); its sign-off run, flat timing
+  and clock insertion check are not yet made on it.
+- The 1.0 GHz top is not laid out. Its rounds (`eco/top_round1.tcl` to
+  `eco/top_round3.tcl`) start from the routed base top. A round's detailed
+  route (26 GB at its peak on the earlier layout) and a top sign-off run
+  (about 20 GB) do not fit in 47 GB side by side.
+- The tops' hand-off views (`make views`) are not built; the slice's views
+  of both revisions are (S15, S15-1G).
+- The top's placement, tree, routing and repair round are made on the
+  routed slice's plain views, before the slice's closing and window rounds;
+  only its closing round, final stage and sign-off read the window slice.
+  The two differ only in the timing of the media inputs' arcs.
+- Slice utilization is 54.66% against 54%, inside the check's 2-point band
+  (S15), and slice IR drop 0.47% against 0.5%.
 - The top's layout repeats only from a checkout at the path that made the
   recorded runs: the synthesised netlist keeps the absolute path of
   `flow/top/flop_map.v` in source attributes, which OpenROAD stores, and a
   clone at another path placed one flop in another orientation (Release
   Build Record, Section 2).
-- Release 1.0's margins were thin at both rates: the media ready inputs
-  (hold at FF, +0.9 ps at 962 MHz, +1.6 ps at 1.0 GHz) and the readout's
-  reservation registers at 1.0 GHz (+3.2 ps setup).
 - Flat timing counts the port budgets from the mean clock arrival over both
   levels' registers, the sign-off over the top's alone (4.3 ps apart at SS
   on T16). The specification's wording does not settle which is meant.
-- The 1.0 GHz top's ECO database of release 1.0 could not be sized by the
-  resizer (RSZ-0074 with the incremental global route started first, a
-  crash in the global router's callback without it); its round 2 sizes by
-  the project's own swap loop instead.
-- R1, release 1.0's build, was started six times on the same build folder
-  (Release Build Record, Section 2).
 - `NUM_TAGS` is 48, the smallest count that keeps the payload target.
