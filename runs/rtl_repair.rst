@@ -575,7 +575,7 @@ the cells), with the four memories placed as in Section 5.
 
 .. image:: slice_s15_routed.png
 
- S15-1G's round 1 took the base from
+S15-1G's round 1 took the base from
 -9.4 ps (TNS -38.4 ps) to +10.4 ps at 1.0 ns with 14 SLVT swaps on the
 return data outputs, round 2 made 191 swaps behind the media inputs, round
 3 167 at the ready inputs and round 4 added 2 delay buffers. S15-1G gives
