@@ -25,9 +25,10 @@ Repair Record.
   0.47%, utilization 54.66%, 17,564 placed cells.
 - 1.0 GHz slice (S15-1G, ECO rounds 1 to 4 on S15): setup +10.6 ps, hold
   +12.8 ps, IR drop 0.49%.
-- 962 MHz top (T22): built from placement with the tree stage's new
-  judgement of its clock lifts, which estimates 91.0 ps of skew over both
-  levels; not yet routed and signed off.
+- 962 MHz top (T22): placed, given its clock tree with the tree stage's
+  new judgement of its clock lifts (91.0 ps of skew over both levels
+  estimated there), and routed with 0 violations; its repair round on the
+  extracted top, closing round and sign-off run are not yet made.
 - 1.0 GHz top: not laid out.
 
 `signoff/pending` lists every item that is not built or not met. The
@@ -63,19 +64,19 @@ figure follows with its run, and it is not a figure of the present design.
 | Slice clock latency / skew | 250 ps / 100 ps | 209.1 ps / 64.4 ps at SS, SRAM clocks included (S15's timing view) | unchanged tree |
 | Slice utilization | 54% (check allows 2 points) | 54.66%, passes (S15; release 1.0: 55.05%) | 54.66% (S15-1G) |
 | SLVT share, slice / top | at most 25% | 18.1% (S15) / not yet built (T22) | 18.6% (S15-1G) / not built |
-| Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | +8.7 ps (SS) / +1.2 ps (FF), SIGNOFF PASS (T21; -10.2 / -9.3 ps in T20) | not built: -31.0 ps of setup after round 1 on T21, flow's reading (release 1.0: +3.2 / +1.6 ps, T17-1G) |
-| Top slew, max transition 320 ps | no violation | none, worst 283.1 ps (T21) | not built |
-| Top clock pin slew at TT | at most 60 ps | 49.5 ps (T21; release 1.0: 58.7 ps, T17) | not built |
-| Top final netlist against synthesis / RTL | equal | equal (T21, equiv and rtl checks) | not built |
-| Top gate-level bench on the final netlist | all pass | 20 of 20 items (T21, gatesim check) | not built |
-| Top global-route overflow | 0 | 0 (T20, whose routing T21 keeps) | not built |
-| Top detailed-route violations, DRC, LVS | 0, pass | 0, 0 markers, pass (T21) | not built |
-| Top logic cells | 74,000 planned (limit 148,000) | 74,499 at synthesis (81,195 cells counted by the sign-off tool, T21) | same netlist |
-| Placed cells, whole design | about 193,000 (first estimate) | 8 x 20,572 + 95,515 = 260,091, taps aside (S14, T21; release 1.0: 238,609) | not built |
-| Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um, 190,814 um2 (T21, as in release 1.0) | same |
-| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | 2.19% / 1.93% (T21; release 1.0: 2.15% / 1.89%, T17) | not built |
-| Flat timing, both levels, all corners and modes | at least 0 | +8.7 ps setup (SS) / +6.2 ps hold (FF) (T21 with S14; release 1.0: +9.3 / +2.7 ps) | not built (release 1.0: +2.6 / +2.6 ps) |
-| Clock insertion / skew across both levels | 600 ps / 100 ps | 586.4 ps / 120.8 ps at SS, skew fails (T21 with S14; release 1.0: 574.3 ps / 87.9 ps) | not built (release 1.0: 574.5 ps / 87.8 ps) |
+| Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | not yet signed off on S15 (T22; release 1.0: +12.8 / +0.9 ps, T17) | not built (release 1.0: +3.2 / +1.6 ps, T17-1G) |
+| Top slew, max transition 320 ps | no violation | not yet signed off (T22) | not built |
+| Top clock pin slew at TT | at most 60 ps | not yet signed off (T22; release 1.0: 58.7 ps, T17) | not built |
+| Top final netlist against synthesis / RTL | equal | not yet signed off (T22) | not built |
+| Top gate-level bench on the final netlist | all pass | not yet signed off (T22) | not built |
+| Top global-route overflow | 0 | 0 (T22) | not built |
+| Top detailed-route violations, DRC, LVS | 0, pass | 0 router violations (T22, 5,353 s); DRC and LVS not yet run | not built |
+| Top logic cells | 74,000 planned (limit 148,000) | 74,499 at synthesis (T22) | same netlist |
+| Placed cells, whole design | about 193,000 (first estimate); at most release 1.0's 238,609 | 8 x 17,564 in the slices (S15); the top not yet final (97,859 at T22's global route) | not built |
+| Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um, 190,814 um2 (as in release 1.0) | same |
+| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | not yet signed off (T22; release 1.0: 2.15% / 1.89%, T17) | not built |
+| Flat timing, both levels, all corners and modes | at least 0 | not yet run on T22 (release 1.0: +9.3 / +2.7 ps) | not built (release 1.0: +2.6 / +2.6 ps) |
+| Clock insertion / skew across both levels | 600 ps / 100 ps | not yet run on T22; the tree stage estimates 91.0 ps (release 1.0: 574.3 ps / 87.9 ps) | not built (release 1.0: 574.5 ps / 87.8 ps) |
 
 ![Top level after the clock tree, release 1.0 RTL (run T8)](runs/top_clock_tree.png)
 
