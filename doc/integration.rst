@@ -317,20 +317,18 @@ analysed again. The measured drops are listed below.
 ===========================  =====  ==========================  ==========
 Level and feed               Limit  Drop                        Run
 ===========================  =====  ==========================  ==========
-Slice, under the M7 straps   0.5%   0.47% on VDD, 0.45% on VSS  S14
-Top of the repaired RTL      2.5%   2.19% on VDD, 1.93% on VSS  T21
+Slice, under the M7 straps   0.5%   0.47% on VDD, 0.45% on VSS  S15
 Top, at the bumps            2.5%   2.15% on VDD, 1.89% on VSS  T15
 Both levels                  3%     2.62% on VDD, 2.36% on VSS  T15 and S9
-1.0 GHz slice                0.5%   passes (0.486% in S9-1G)    S10-1G
+1.0 GHz slice                0.5%   0.49% on VDD, 0.46% on VSS  S15-1G
 1.0 GHz top                  2.5%   2.19% on VDD, 1.93% on VSS  T17-1G
 ===========================  =====  ==========================  ==========
 
 T16, whose swaps keep every cell's footprint, reads 2.15% as T15 did. The
 top's sign-off run measured 365.2 mW on the workload (run T16) and 373.0 mW
 at 1.0 GHz (runs T16-1G and T17-1G); the slice's measured 41.3 mW (runs S9
-and S11) and 42.1 mW at 1.0 GHz (run S10-1G), and the repaired slice 42.1 mW
-(runs S13 and S14, 43.0 mW in S14-1G). The repaired top measured 372.0 mW
-(run T21).
+and S11) and 42.1 mW at 1.0 GHz (run S10-1G). The present slice measures
+41.2 mW (run S15) and 42.0 mW at 1.0 GHz (run S15-1G).
 
 8. Revisions
 ============
@@ -344,9 +342,10 @@ shift period are those of the base. The revisions are listed below.
 ========  ========  ======  ==================================  ======================
 Revision  clk_core  Folder  Sign-off configurations             State
 ========  ========  ======  ==================================  ======================
-962 MHz   1,039.5   962mhz  ``signoff/crowfoot_slice.toml``     Slice (S14) and top
-(base)    ps                ``signoff/crowfoot.toml``           (T21) SIGNOFF PASS
-1.0 GHz   1,000 ps  1ghz    ``signoff/crowfoot_slice_1g.toml``  Slice (S14-1G)
+962 MHz   1,039.5   962mhz  ``signoff/crowfoot_slice.toml``     Slice (S15) SIGNOFF
+(base)    ps                ``signoff/crowfoot.toml``           PASS; top (T22) not
+                                                                yet signed off
+1.0 GHz   1,000 ps  1ghz    ``signoff/crowfoot_slice_1g.toml``  Slice (S15-1G)
                             ``signoff/crowfoot_1g.toml``        SIGNOFF PASS; top
                                                                 not laid out
 ========  ========  ======  ==================================  ======================
@@ -419,37 +418,31 @@ slice's derated set does (Section 9.1): in the top's view of run T16 at SS
 3,568 check values were raised, at most by 43.7 ps (``fab_rsp_ready``).
 Both levels' views are written from the routed databases of each revision.
 In release 1.0 they came at 962 MHz from T17's database with the closed
-slice S11, at 1.0 GHz from T17-1G's database with S10-1G. For the repaired
-RTL, the slice's views of both revisions are built (S14 and S14-1G), and the
+slice S11, at 1.0 GHz from T17-1G's database with S10-1G. For the present
+RTL, the slice's views of both revisions are built (S15 and S15-1G), and the
 tops' are not (Section 10). In the 1.0 GHz top's view at SS 3,568 check
 values were raised, at most by 43.7 ps (``fab_rsp_ready``).
 
 10. Open Items
 ==============
 
-The repaired design is not signed off as a whole. Its base revision passes
-the sign-off tool at both levels (runs S14 and T21), as does its 1.0 GHz
-slice (run S14-1G); its 1.0 GHz top is not laid out. The 1.0 GHz top's
-figures and views in this document are therefore those of release 1.0, and
-the base top's hand-off views are not built for the repaired RTL. The items
-below are open or narrow, each with the run that showed it.
+The design is not signed off as a whole. Its slices pass the sign-off tool
+at both revisions (runs S15 and S15-1G). The base top is laid out on S15
+(run T22) and not yet signed off, and the 1.0 GHz top is not laid out, so
+the tops' figures in this document are those of release 1.0 and the tops'
+hand-off views are not built. The items below are open or narrow, each with
+the run that showed it.
 
 ==============================  ==============================================  ==========
 Item                            Figure                                          Run
 ==============================  ==============================================  ==========
-Read data hold, base            Hold +1.2 ps at FF on ``mc6_rdata`` into        T21
-                                slice 6 (sign-off)
-Clock skew, base                120.8 ps at SS across both levels, against      T21, S14
-                                100 ps (own clock insertion check)
-Media ready window, 1.0 GHz     Hold +1.6 ps at FF on ``mc7_wdata_ready``       T17-1G
-                                (release 1.0; the repaired top is not laid
-                                out)
-Readout reservation, 1.0 GHz    Setup +3.2 ps at SS from return stage 3         T17-1G
-                                (release 1.0)
+Clock skew, base                91.0 ps across both levels, estimated at the    T22
+                                tree stage against 100 ps; not yet measured
+                                on the routed top
 Flat timing definition          Flat timing counts port budgets from the mean   T16
                                 over both levels' registers, the sign-off
                                 over the top's (4.3 ps apart at SS)
-Slice utilization               57.92% against 54%, outside the check's 2       S14
-                                points (55.05% in S11)
-Slice IR drop                   0.47% on VDD against 0.5%                       S14
+Slice utilization               54.66% against 54%, inside the check's 2        S15
+                                points
+Slice IR drop                   0.47% on VDD against 0.5%                       S15
 ==============================  ==============================================  ==========
