@@ -623,3 +623,33 @@ their latest flops, where T21 measured 120.8 ps routed.
 The tree stage's hold repair added 4,610 hold buffers and left
 ``u_slice4/mc_cmd_ready`` at -9.0 ps for the repair round on the routed
 top (run T22).
+
+Run T22 is the top laid out again on S15's views from placement, with the
+tree stage above and the clock trim of the repair round bringing the
+slices' SRAM clocks into its 85 ps window (``flow/top/trim.tcl``). Its
+stages took 219 s (placement), 618 s (tree), 1,833 s (global route, 0
+overflow), 5,353 s (detailed route, 0 violations), 4,854 s (repair round,
+303 cells new, resized or moved, 80 of them hold buffers, 0 violations
+after its route), 579 s (closing round, 20 SLVT swaps) and the final stage.
+The trim read the top's flops at 502.9 to 604.6 ps on the extracted wires
+and delayed six slice clock pins by one buffer (36.5 ps each) and one clock
+gate. The flow's final reading on the window slice's derated views is:
+
+.. code-block:: text
+
+   setup WNS     12.2 ps  TNS        0.0 ps  hold WNS    -37.0 ps
+   -37.0   slack (VIOLATED)   mc7_cmd_ready -> u_slice7 (FF)
+   -31.1   slack (VIOLATED)   mc4_cmd_ready -> u_slice4 (FF)
+
+The window slice's hold arc on ``mc_cmd_ready`` is 58.9 ps at FF in its
+derated view. S15's second window round found one endpoint for each ready
+pin under its target of 45 ps of hold from the pin (``mc_cmd_valid`` of the
+request unit at 36.4 ps, raised to 47.4 ps by one delay buffer), against 12
+buffers in S14, so the target that served S14 leaves this top short. The
+top's repair round did not take these two pins either. The top is
+therefore not closed: the window at ``mc_cmd_ready`` must be widened in the
+slice or the slices' clocks moved for slices 4 and 7 before T22 can be
+signed off. The top has 97,955 placed cells without taps, so the design
+has 8 x 17,564 + 97,955 = 238,467 against release 1.0's 238,609.
+
+.. image:: top_t22_routed.png

@@ -119,6 +119,10 @@ S15     slice   F3's RTL from synthesis, closing round      sign-off      +4.6  
 S15-1G  slice   1.0 GHz, rounds 1 to 4 on S15: 14, 191      sign-off      +10.6       0             12.8      0         2,704.5     rtl_repair
                 and 167 SLVT swaps, 2 delay buffers;
                 SIGNOFF PASS
+T22     top     F3's RTL on S15's views from placement;     final         +12.2       0             -37.0     0         n/a         rtl_repair
+                clock lifts judged again at the tree,
+                slice SRAM clocks in the trim window;
+                hold misses at mc4 and mc7_cmd_ready
 ======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 R1, the clean-checkout build of the release, and the release runs of the

@@ -11,7 +11,7 @@ copies of the hardened slice `crowfoot_slice`, each with four SRAM macros. The
 base revision targets 962 MHz (1039.5 ps); a 1.0 GHz revision follows by timing
 ECO.
 
-![Final layout of the repaired RTL's top, run T21 (T20's wires; its closing round swapped thresholds only)](runs/top_t20_routed.png)
+![Routed top on slice S15, run T22](runs/top_t22_routed.png)
 
 **Status.** The slices of both revisions are signed off (runs S15 and
 S15-1G, SIGNOFF PASS). The base top is laid out again on S15 (run T22), and
@@ -25,10 +25,11 @@ Repair Record.
   0.47%, utilization 54.66%, 17,564 placed cells.
 - 1.0 GHz slice (S15-1G, ECO rounds 1 to 4 on S15): setup +10.6 ps, hold
   +12.8 ps, IR drop 0.49%.
-- 962 MHz top (T22): placed, given its clock tree with the tree stage's
-  new judgement of its clock lifts (91.0 ps of skew over both levels
-  estimated there), and routed with 0 violations; its repair round on the
-  extracted top, closing round and sign-off run are not yet made.
+- 962 MHz top (T22): laid out to its final stage on S15, with 0 routing
+  violations and setup +12.2 ps at SS in the flow's reading, but hold
+  -37.0 ps at FF on `mc7_cmd_ready` and -31.1 ps on `mc4_cmd_ready` into
+  the slices, whose window round gives those pins 45 ps of hold where this
+  top needs more. Not signed off.
 - 1.0 GHz top: not laid out.
 
 `signoff/pending` lists every item that is not built or not met. The
@@ -64,7 +65,7 @@ figure follows with its run, and it is not a figure of the present design.
 | Slice clock latency / skew | 250 ps / 100 ps | 209.1 ps / 64.4 ps at SS, SRAM clocks included (S15's timing view) | unchanged tree |
 | Slice utilization | 54% (check allows 2 points) | 54.66%, passes (S15; release 1.0: 55.05%) | 54.66% (S15-1G) |
 | SLVT share, slice / top | at most 25% | 18.1% (S15) / not yet built (T22) | 18.6% (S15-1G) / not built |
-| Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | not yet signed off on S15 (T22; release 1.0: +12.8 / +0.9 ps, T17) | not built (release 1.0: +3.2 / +1.6 ps, T17-1G) |
+| Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | +12.2 ps (SS) / -37.0 ps (FF, `mc7_cmd_ready`), flow's reading, not signed off (T22; release 1.0: +12.8 / +0.9 ps, T17) | not built (release 1.0: +3.2 / +1.6 ps, T17-1G) |
 | Top slew, max transition 320 ps | no violation | not yet signed off (T22) | not built |
 | Top clock pin slew at TT | at most 60 ps | not yet signed off (T22; release 1.0: 58.7 ps, T17) | not built |
 | Top final netlist against synthesis / RTL | equal | not yet signed off (T22) | not built |
@@ -72,7 +73,7 @@ figure follows with its run, and it is not a figure of the present design.
 | Top global-route overflow | 0 | 0 (T22) | not built |
 | Top detailed-route violations, DRC, LVS | 0, pass | 0 router violations (T22, 5,353 s); DRC and LVS not yet run | not built |
 | Top logic cells | 74,000 planned (limit 148,000) | 74,499 at synthesis (T22) | same netlist |
-| Placed cells, whole design | about 193,000 (first estimate); at most release 1.0's 238,609 | 8 x 17,564 in the slices (S15); the top not yet final (97,859 at T22's global route) | not built |
+| Placed cells, whole design | about 193,000 (first estimate); at most release 1.0's 238,609 | 8 x 17,564 + 97,955 = 238,467, taps aside (S15, T22) | not built |
 | Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um, 190,814 um2 (as in release 1.0) | same |
 | Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | not yet signed off (T22; release 1.0: 2.15% / 1.89%, T17) | not built |
 | Flat timing, both levels, all corners and modes | at least 0 | not yet run on T22 (release 1.0: +9.3 / +2.7 ps) | not built (release 1.0: +2.6 / +2.6 ps) |
@@ -175,8 +176,14 @@ supply for chip integration.
 Crowfoot-RSP Specification, Section 13, and the closure findings C-1 to C-9
 of the design review.
 
-- The base top is laid out on S15 (run T22); its sign-off run, flat timing
-  and clock insertion check are not yet made on it.
+- The base top is laid out on S15 (run T22) and misses hold at FF by
+  37.0 ps on `mc7_cmd_ready` and 31.1 ps on `mc4_cmd_ready` in the flow's
+  reading: the slice's second window round (`eco/slice_window2.tcl`) asks
+  45 ps of hold from each ready pin, which left these inputs short on this
+  layout, and the top's repair round did not take them. The window must be
+  widened in the slice, or those slices' clocks moved, and the top closed
+  again. Its sign-off run, flat timing and clock insertion check are not
+  yet made on it.
 - The 1.0 GHz top is not laid out. Its rounds (`eco/top_round1.tcl` to
   `eco/top_round3.tcl`) start from the routed base top. A round's detailed
   route (26 GB at its peak on the earlier layout) and a top sign-off run
