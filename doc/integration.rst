@@ -436,9 +436,12 @@ the run that showed it.
 ==============================  ==============================================  ==========
 Item                            Figure                                          Run
 ==============================  ==============================================  ==========
-Clock skew, base                91.0 ps across both levels, estimated at the    T22
-                                tree stage against 100 ps; not yet measured
-                                on the routed top
+Media ready hold, base          Hold -20.3 ps at FF from ``mc7_cmd_ready``      T22, S15
+                                into slice 7 (sign-off's slack check); the
+                                top is not closed
+Clock skew, base                94.5 ps at SS across both levels, against       T22, S15
+                                100 ps (own clock insertion check, mode
+                                ``func``)
 Flat timing definition          Flat timing counts port budgets from the mean   T16
                                 over both levels' registers, the sign-off
                                 over the top's (4.3 ps apart at SS)

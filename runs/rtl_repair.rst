@@ -653,3 +653,28 @@ signed off. The top has 97,955 placed cells without taps, so the design
 has 8 x 17,564 + 97,955 = 238,467 against release 1.0's 238,609.
 
 .. image:: top_t22_routed.png
+
+A sign-off run of T22 with only its parasitics, slack and clocks checks
+(``signoff run signoff/crowfoot.toml --only parasitics,slack,clocks``, 26
+min on 12 threads) confirms the miss and passes the rest of slack and the
+clock checks:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.020282 ns (at least 0), mc7_cmd_ready to u_slice7/mc_cmd_ready; 4 of 44045 endpoints miss, by 0.04501 ns in all
+   figures: period_ns=1.0395 setup_slack_ns=0.012217 hold_slack_ns=-0.020282
+
+The clock insertion check, run by hand in mode ``func`` on that run's
+netlist and parasitics with S15's, passes at every corner, against 120.8 ps
+of skew at SS on T21 with S14:
+
+.. code-block:: text
+
+   mode   corner  sinks  insert_ps  earliest_ps  skew_ps  top_ps  slices_ps  result
+   func   SS      50183      566.0        471.5     94.5   566.0      565.1  PASS
+   func   TT      50183      435.9        343.0     92.9   426.5      435.9  PASS
+   func   FF      50183      364.1        271.0     93.0   348.3      364.1  PASS
+
+Mode ``shift`` has the same tree and was not run. The full sign-off run,
+flat timing, the other own checks on the top, the tops' views and the
+1.0 GHz top were not run on this layout.

@@ -26,10 +26,11 @@ Repair Record.
 - 1.0 GHz slice (S15-1G, ECO rounds 1 to 4 on S15): setup +10.6 ps, hold
   +12.8 ps, IR drop 0.49%.
 - 962 MHz top (T22): laid out to its final stage on S15, with 0 routing
-  violations and setup +12.2 ps at SS in the flow's reading, but hold
-  -37.0 ps at FF on `mc7_cmd_ready` and -31.1 ps on `mc4_cmd_ready` into
-  the slices, whose window round gives those pins 45 ps of hold where this
-  top needs more. Not signed off.
+  violations. The sign-off tool's slack check gives setup +12.2 ps and hold
+  -20.3 ps at FF from `mc7_cmd_ready` into slice 7 (4 endpoints), whose
+  window round gives the ready pins 45 ps of hold where this top needs
+  more. Clock skew across both levels is 94.5 ps at SS (limit 100).
+  Not signed off.
 - 1.0 GHz top: not laid out.
 
 `signoff/pending` lists every item that is not built or not met. The
@@ -65,9 +66,9 @@ figure follows with its run, and it is not a figure of the present design.
 | Slice clock latency / skew | 250 ps / 100 ps | 209.1 ps / 64.4 ps at SS, SRAM clocks included (S15's timing view) | unchanged tree |
 | Slice utilization | 54% (check allows 2 points) | 54.66%, passes (S15; release 1.0: 55.05%) | 54.66% (S15-1G) |
 | SLVT share, slice / top | at most 25% | 18.1% (S15) / not yet built (T22) | 18.6% (S15-1G) / not built |
-| Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | +12.2 ps (SS) / -37.0 ps (FF, `mc7_cmd_ready`), flow's reading, not signed off (T22; release 1.0: +12.8 / +0.9 ps, T17) | not built (release 1.0: +3.2 / +1.6 ps, T17-1G) |
+| Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | +12.2 ps (SS) / -20.3 ps (FF, `mc7_cmd_ready` into slice 7, 4 endpoints), sign-off's slack check alone (T22; release 1.0: +12.8 / +0.9 ps, T17) | not built (release 1.0: +3.2 / +1.6 ps, T17-1G) |
 | Top slew, max transition 320 ps | no violation | not yet signed off (T22) | not built |
-| Top clock pin slew at TT | at most 60 ps | not yet signed off (T22; release 1.0: 58.7 ps, T17) | not built |
+| Top clock pin slew at TT | at most 60 ps | clocks check passes (T22; release 1.0: 58.7 ps, T17) | not built |
 | Top final netlist against synthesis / RTL | equal | not yet signed off (T22) | not built |
 | Top gate-level bench on the final netlist | all pass | not yet signed off (T22) | not built |
 | Top global-route overflow | 0 | 0 (T22) | not built |
@@ -77,7 +78,7 @@ figure follows with its run, and it is not a figure of the present design.
 | Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um, 190,814 um2 (as in release 1.0) | same |
 | Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | not yet signed off (T22; release 1.0: 2.15% / 1.89%, T17) | not built |
 | Flat timing, both levels, all corners and modes | at least 0 | not yet run on T22 (release 1.0: +9.3 / +2.7 ps) | not built (release 1.0: +2.6 / +2.6 ps) |
-| Clock insertion / skew across both levels | 600 ps / 100 ps | not yet run on T22; the tree stage estimates 91.0 ps (release 1.0: 574.3 ps / 87.9 ps) | not built (release 1.0: 574.5 ps / 87.8 ps) |
+| Clock insertion / skew across both levels | 600 ps / 100 ps | 566.0 ps / 94.5 ps at SS, 92.9 at TT, 93.0 at FF, passes (T22 with S15, mode func, on a sign-off run of parasitics, slack and clocks; release 1.0: 574.3 ps / 87.9 ps) | not built (release 1.0: 574.5 ps / 87.8 ps) |
 
 ![Top level after the clock tree, release 1.0 RTL (run T8)](runs/top_clock_tree.png)
 
@@ -177,13 +178,15 @@ Crowfoot-RSP Specification, Section 13, and the closure findings C-1 to C-9
 of the design review.
 
 - The base top is laid out on S15 (run T22) and misses hold at FF by
-  37.0 ps on `mc7_cmd_ready` and 31.1 ps on `mc4_cmd_ready` in the flow's
-  reading: the slice's second window round (`eco/slice_window2.tcl`) asks
+  20.3 ps from `mc7_cmd_ready` into slice 7 in the sign-off tool's slack
+  check (37.0 and 31.1 ps on `mc7_cmd_ready` and `mc4_cmd_ready` in the
+  flow's reading): the slice's second window round (`eco/slice_window2.tcl`) asks
   45 ps of hold from each ready pin, which left these inputs short on this
   layout, and the top's repair round did not take them. The window must be
   widened in the slice, or those slices' clocks moved, and the top closed
-  again. Its sign-off run, flat timing and clock insertion check are not
-  yet made on it.
+  again. Its full sign-off run and flat timing are not made on it; the
+  clock insertion check passes (94.5 ps at SS) on a sign-off run of
+  parasitics, slack and clocks alone.
 - The 1.0 GHz top is not laid out. Its rounds (`eco/top_round1.tcl` to
   `eco/top_round3.tcl`) start from the routed base top. A round's detailed
   route (26 GB at its peak on the earlier layout) and a top sign-off run
