@@ -194,7 +194,7 @@ slice-window: slice-close
 # The top reads the 1.0 GHz slice's derated views and its GDS.
 ECO_TOP_BASE      = build/crowfoot
 ECO_TOP_BUILD    ?= build/crowfoot_1g
-ECO_TOP_ROUNDS   ?= eco/top_round1.tcl eco/top_round2.tcl eco/top_round3.tcl
+ECO_TOP_ROUNDS   ?= eco/top_round1.tcl eco/top_round2.tcl eco/top_round3.tcl eco/top_round4.tcl
 ECO_TOP_FUNC      = constraints/crowfoot.func_1g.sdc
 ECO_TOP_SDC       = $(ECO_TOP_FUNC) $(TOP_SDC_SHIFT) constraints/crowfoot.common.sdc
 ECO_TOP_VIEWS     = $(ECO_SLICE_BUILD)/abstract/derated
@@ -217,8 +217,10 @@ ECO_TOP_ENV       = FLOW_HOME=$(FLOW_HOME) \
 # guides. A round of threshold swaps must not, since the incremental global
 # route drops the wires of every net whose cells it sees change, and such a
 # round then routes nothing. The rounds that add cells are listed here.
-ECO_GRT_ROUNDS   ?= eco/slice_window2.tcl eco/slice_round4.tcl
-ECO_TOP_ROUND_ENV = $(ECO_TOP_ENV) ECO_EARLY_GRT=$$grt
+# A top round routes again, with the nets it changed, only the scan enable
+# nets within 10 um of a changed cell, as the slice's rounds do.
+ECO_GRT_ROUNDS   ?= eco/slice_window2.tcl eco/slice_round4.tcl eco/top_round4.tcl
+ECO_TOP_ROUND_ENV = $(ECO_TOP_ENV) ECO_EARLY_GRT=$$grt ECO_ENABLE_REROUTE=10
 
 ECO_TOP_LEFS      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                     $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -233,7 +235,7 @@ top-1g-start:
 	    cp $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_BUILD)/6_0_start.odb'
 
 top-1g-eco: top-1g-start slice-1g-abstract
-	$(call eco_rounds,$(ECO_TOP_BUILD),$(ECO_TOP_ROUNDS),$(ECO_TOP_ROUND_ENV),$(ECO_TOP_SDC) $(TOP_COMMON) $(ECO_TOP_SLICE),$(ECO_TOP_OPENROAD))
+	$(call eco_rounds,$(ECO_TOP_BUILD),$(ECO_TOP_ROUNDS),$(ECO_TOP_ROUND_ENV),$(ECO_TOP_SDC) $(TOP_COMMON) $(ECO_TOP_SLICE) eco/hold_buffers.tcl,$(ECO_TOP_OPENROAD))
 
 top-1g-final: top-1g-eco
 	@$(RUN_STAGE) final $(ECO_TOP_BUILD)/6_final.odb $(ECO_TOP_BUILD)/logs/6_final.log \

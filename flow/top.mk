@@ -173,7 +173,12 @@ top-route: top-grt
 # setup, slew and hold are repaired (flow/top/repair.tcl); only the changed
 # nets and the scan enable nets are routed again. A second round on that
 # round's extraction repairs the setup that is left by threshold swaps
-# alone (flow/top/setup_vt.tcl), which route nothing.
+# alone (flow/top/setup_vt.tcl), which route nothing, and a third, on the
+# second's extraction, gives delay buffers to the endpoints still short of
+# hold (flow/top/hold.tcl). The second and third rounds read the slice's
+# derated views; a round that adds cells starts its incremental global
+# route before its edits (eco/round.tcl), and one that swaps thresholds
+# must not, so the two are apart.
 top-repair: top-route
 	@$(TOP_SLICE_VIEWS); \
 	$(RUN_STAGE) extract $(TOP_BUILD)/5_route.spef $(TOP_BUILD)/logs/5_extract.log \
@@ -192,6 +197,13 @@ top-repair: top-route
 	  eco/round.sh eco/round.tcl eco/route.tcl eco/vt_swap.tcl flow/top/setup_vt.tcl -- \
 	  env $(TOP_ENV) TOP_ROUTING_LAYER=M7 ECO_IN=$(TOP_BUILD)/5_repair.odb ECO_SPEF=$(TOP_BUILD)/5_repair.spef \
 	    ECO_EDITS=flow/top/setup_vt.tcl ECO_OUT=$(TOP_BUILD)/5_setup_vt.odb eco/round.sh $(OPENROAD)
+	@$(TOP_CLOSING_VIEWS); \
+	$(RUN_STAGE) hold $(TOP_BUILD)/5_hold.odb $(TOP_BUILD)/logs/5_hold.log \
+	  $(TOP_BUILD)/5_setup_vt.odb $(TOP_BUILD)/5_setup_vt.spef $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) \
+	  eco/round.sh eco/round.tcl eco/route.tcl eco/hold_buffers.tcl flow/top/hold.tcl -- \
+	  env $(TOP_ENV) TOP_ROUTING_LAYER=M7 ECO_EARLY_GRT=1 ECO_ENABLE_REROUTE=10 \
+	    ECO_IN=$(TOP_BUILD)/5_setup_vt.odb ECO_SPEF=$(TOP_BUILD)/5_setup_vt.spef \
+	    ECO_EDITS=flow/top/hold.tcl ECO_OUT=$(TOP_BUILD)/5_hold.odb eco/round.sh $(OPENROAD_TOP_ROUTE)
 
 # ============================================================================
 # Fill, extraction, final views and GDS
@@ -209,8 +221,8 @@ TOP_GDS          = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7
 top-final: top-repair
 	@$(TOP_CLOSING_VIEWS); \
 	$(RUN_STAGE) final $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/logs/6_final.log \
-	  $(TOP_BUILD)/5_setup_vt.odb $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) flow/common/final.tcl -- \
-	  env $(TOP_ENV) ROUTED_DB=$(TOP_BUILD)/5_setup_vt.odb $(OPENROAD) flow/common/final.tcl
+	  $(TOP_BUILD)/5_hold.odb $$slice_lib $$slice_lib_ff $(TOP_SDC) $(TOP_COMMON) flow/common/final.tcl -- \
+	  env $(TOP_ENV) ROUTED_DB=$(TOP_BUILD)/5_hold.odb $(OPENROAD) flow/common/final.tcl
 	@$(TOP_SLICE_VIEWS); \
 	$(RUN_STAGE) gds $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/logs/6_gds.log \
 	  $(TOP_BUILD)/6_final.odb $(TOP_SLICE_GDS) flow/common/stream_gds.sh -- \

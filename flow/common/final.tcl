@@ -45,5 +45,17 @@ write_spef $build/6_final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build/6_final.spef
 }
+# The SDC's port budgets are taken from the mean clock arrival at the
+# registers (the sign-off tool's sdc.tcl) when it is read, so it is read
+# again on the extracted wires, and the SPEF once more after it, since the
+# SDC's output load would otherwise stay in the net model beside the
+# SPEF's (flow/common/views.tcl reads them in the same order). Read only
+# before the extraction, the base top's input delays at FF came 18.4 ps
+# early against the sign-off's, and its media ready inputs read 18.4 ps
+# more hold miss here than there (run T22).
+read_sdc $::env(FUNC_SDC)
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_final.spef
+}
 report_stage 6_final
 report_clock_skew -digits 1 > [report_path 6_final skew]
