@@ -174,17 +174,18 @@ C-4    Setup -19.5 ps at SS on 53 hub endpoints      The worst path launched fro
                                                      22 cells. Fixed with C-3, setup repair    ps; 15 SLVT swaps on the packer to return
                                                      after the route, and SLVT swaps on the    buffer select paths closed it (T13 -33.0
                                                      repair's own extraction.                  ps, T14 -42.0 ps). Fixed.
-C-5    Hold -8.5 ps at FF on mc0_wdata_ready into    The slice's 445 ps path behind the pin    T13 on S9 views: top to slice +180.2 ps
-       slice 0; flat setup -27.5 ps at SS into       (148 flops) and the reference register    setup at SS and +38.6 ps hold at FF flat;
-       slice 7 (T11).                                off the mean. Slice repair with the       mc_wdata_ready no longer misses. T15: top
-                                                     input 80 ps late (S9), and C-3; hold      hold +3.5 ps at FF, flat hold +2.7 ps at
-                                                     repair after the route.                   FF; mc0_rdata[51] passes. T16 on the
-                                                                                               derated views: +1.7 ps setup and +0.9
-                                                                                               ps hold at slice 7's media ready pins.
-                                                                                               The slice's closing round (S11, 5 SLVT
-                                                                                               swaps) widens the window: T17 setup
-                                                                                               +12.8 ps (worst now in the tracker),
-                                                                                               hold +0.9 ps. Fixed; hold narrow.
+C-5    Hold -8.5 ps at FF on mc0_wdata_ready into    The media ready inputs run from the die   T23 with S16: top setup +12.2 ps at SS, hold
+       slice 0; flat setup -27.5 ps at SS into       pin through one input buffer to the       +3.7 ps at FF (sign-off; worst
+       slice 7 (T11).                                slice pin, so the window lives in the     mc7_rdata[11]), five hold buffers at the
+                                                     slice: its closing and first window       top. Fixed; hold narrow.
+                                                     rounds take setup behind the pins by
+                                                     SLVT swaps, its second window round
+                                                     brings the short branches to 62 ps
+                                                     (mc_cmd_ready) and 75 ps
+                                                     (mc_wdata_ready) of hold with delay
+                                                     buffers, and the top's hold stage
+                                                     buffers an input still under 5 ps of
+                                                     hold.
 C-6    Flat hold -8.7 ps at FF from slice 6's        Views read the SPEF again after the SDC   T15 with S9: slice to top hold +2.7 ps at
        replay_write_data into the top, which the     (the 5 fF load was counted twice, 6.2     FF flat. Flat setup -7.0 ps at SS on
        top passes on the slice views (T11).          ps) and take 16 ps of clock slew; the     mc6_cmd_ready where the views read +29.4
@@ -197,7 +198,7 @@ C-6    Flat hold -8.7 ps at FF from slice 6's        Views read the SPEF again a
                                                      The slice's closing round takes the       T17 with S11: flat setup +9.3 ps at SS,
                                                      setup the top needs on the media ready    hold +2.7 ps at FF, every corner and
                                                      inputs from the slice (S11), LEF kept.    mode. Fixed.
-C-7    Slice utilization 56.07% against 54% (S7).    The 2,943 hold buffers sat on inputs and  S15: 54.66%, within the check's 2-point
+C-7    Slice utilization 56.07% against 54% (S7).    The 2,943 hold buffers sat on inputs and  S16: 54.67%, within the check's 2-point
                                                      scan paths, not at the SRAMs: HB delay    tolerance (passes); 54% itself not met.
                                                      cells for hold, chains stitched again by
                                                      clock leaf after the tree.

@@ -19,10 +19,10 @@ base revision runs ``clk_core`` at 1039.5 ps (962 MHz), and the 1.0 GHz
 revision runs it at 1000 ps (Section 8). Each measured figure below names the
 run that made it. A channel controller must hold up to ``NUM_TAGS`` write
 commands ahead of their data (Crowfoot-RSP Interface, Section 5.3). The
-slices of both revisions pass the sign-off tool (runs S15 and S15-1G); the
-base top is laid out on S15 (run T22), and the 1.0 GHz top is not laid out
-(Section 10). Figures of the tops from runs before T22 are of release 1.0,
-whose RTL differs (Crowfoot-RSP Specification, Section 12).
+slices of both revisions and the base top pass the sign-off tool (runs S16,
+S16-1G and T23); the 1.0 GHz top is not yet signed off (Section 10). Figures
+of the tops from runs before T22 are of release 1.0, whose RTL differs
+(Crowfoot-RSP Specification, Section 12).
 
 2. Ports and Timing Budgets
 ===========================
@@ -317,10 +317,10 @@ analysed again. The measured drops are listed below.
 ===========================  =====  ==========================  ==========
 Level and feed               Limit  Drop                        Run
 ===========================  =====  ==========================  ==========
-Slice, under the M7 straps   0.5%   0.47% on VDD, 0.45% on VSS  S15
-Top, at the bumps            2.5%   2.15% on VDD, 1.89% on VSS  T15
+Slice, under the M7 straps   0.5%   0.47% on VDD, 0.45% on VSS  S16
+Top, at the bumps            2.5%   2.14% on VDD, 1.89% on VSS  T23
 Both levels                  3%     2.62% on VDD, 2.36% on VSS  T15 and S9
-1.0 GHz slice                0.5%   0.49% on VDD, 0.46% on VSS  S15-1G
+1.0 GHz slice                0.5%   0.49% on VDD, 0.46% on VSS  S16-1G
 1.0 GHz top                  2.5%   2.19% on VDD, 1.93% on VSS  T17-1G
 ===========================  =====  ==========================  ==========
 
@@ -328,7 +328,8 @@ T16, whose swaps keep every cell's footprint, reads 2.15% as T15 did. The
 top's sign-off run measured 365.2 mW on the workload (run T16) and 373.0 mW
 at 1.0 GHz (runs T16-1G and T17-1G); the slice's measured 41.3 mW (runs S9
 and S11) and 42.1 mW at 1.0 GHz (run S10-1G). The present slice measures
-41.2 mW (run S15) and 42.0 mW at 1.0 GHz (run S15-1G).
+41.2 mW (run S16) and 42.0 mW at 1.0 GHz (run S16-1G), and the present base
+top 366.8 mW (run T23).
 
 8. Revisions
 ============
@@ -342,12 +343,11 @@ shift period are those of the base. The revisions are listed below.
 ========  ========  ======  ==================================  ======================
 Revision  clk_core  Folder  Sign-off configurations             State
 ========  ========  ======  ==================================  ======================
-962 MHz   1,039.5   962mhz  ``signoff/crowfoot_slice.toml``     Slice (S15) SIGNOFF
-(base)    ps                ``signoff/crowfoot.toml``           PASS; top (T22) not
-                                                                yet signed off
-1.0 GHz   1,000 ps  1ghz    ``signoff/crowfoot_slice_1g.toml``  Slice (S15-1G)
+962 MHz   1,039.5   962mhz  ``signoff/crowfoot_slice.toml``     Slice (S16) and top
+(base)    ps                ``signoff/crowfoot.toml``           (T23) SIGNOFF PASS
+1.0 GHz   1,000 ps  1ghz    ``signoff/crowfoot_slice_1g.toml``  Slice (S16-1G)
                             ``signoff/crowfoot_1g.toml``        SIGNOFF PASS; top
-                                                                not laid out
+                                                                not yet signed off
 ========  ========  ======  ==================================  ======================
 
 A revision is selected by its sign-off configurations and its views folder
@@ -389,9 +389,14 @@ SLVT swaps on the setup paths from those pins, then delay buffers in front of
 the registers at the end of their shortest paths. The rounds keep every pin
 and the outline, so the slice's LEF is the routed slice's. The top's
 placement, clock tree, routing and repair round are made on the routed
-slice's plain views (before these rounds); its closing round, final stage,
-GDS, sign-off and hand-off views read the window slice's. The 1.0 GHz slice
-has the same two rounds as its rounds 3 and 4 (``eco/slice_round3.tcl``,
+slice's plain views (before these rounds); its closing round, hold stage,
+final stage, GDS, sign-off and hand-off views read the window slice's. The
+second window round brings the short branches from ``mc_cmd_ready`` to 62 ps
+of hold and from ``mc_wdata_ready`` to 75 ps, where the context memory's
+read enable (62.3 ps) and the next register (81.5 ps) stand. The top's hold
+stage (``flow/top/hold.tcl``) then buffers the ready and read data inputs
+still under 5 ps of hold (run T23: five buffers). The 1.0 GHz slice has the
+same two rounds as its rounds 3 and 4 (``eco/slice_round3.tcl``,
 ``eco/slice_round4.tcl``).
 
 9.2 Hand-off Views
@@ -419,7 +424,7 @@ slice's derated set does (Section 9.1): in the top's view of run T16 at SS
 Both levels' views are written from the routed databases of each revision.
 In release 1.0 they came at 962 MHz from T17's database with the closed
 slice S11, at 1.0 GHz from T17-1G's database with S10-1G. For the present
-RTL, the slice's views of both revisions are built (S15 and S15-1G), and the
+RTL, the slice's views of both revisions are built (S16 and S16-1G), and the
 tops' are not (Section 10). In the 1.0 GHz top's view at SS 3,568 check
 values were raised, at most by 43.7 ps (``fab_rsp_ready``).
 
@@ -427,25 +432,24 @@ values were raised, at most by 43.7 ps (``fab_rsp_ready``).
 ==============
 
 The design is not signed off as a whole. Its slices pass the sign-off tool
-at both revisions (runs S15 and S15-1G). The base top is laid out on S15
-(run T22) and not yet signed off, and the 1.0 GHz top is not laid out, so
-the tops' figures in this document are those of release 1.0 and the tops'
-hand-off views are not built. The items below are open or narrow, each with
-the run that showed it.
+at both revisions (runs S16 and S16-1G), and the base top passes it (run
+T23). The 1.0 GHz top is not yet signed off, so its figures in this document
+are those of release 1.0, and the tops' hand-off views are not built. The
+items below are open or narrow, each with the run that showed it.
 
 ==============================  ==============================================  ==========
 Item                            Figure                                          Run
 ==============================  ==============================================  ==========
-Media ready hold, base          Hold -20.3 ps at FF from ``mc7_cmd_ready``      T22, S15
-                                into slice 7 (sign-off's slack check); the
-                                top is not closed
-Clock skew, base                94.5 ps at SS across both levels, against       T22, S15
-                                100 ps (own clock insertion check, mode
-                                ``func``)
+Media input hold, base          Hold +3.7 ps at FF from ``mc7_rdata[11]``       T23, S16
+                                into slice 7 (sign-off)
+Port skew, base                 ``clk_core`` port registers spread 51.2 ps at   T23
+                                SS against 52.0 ps
+Clock skew, base                94.5 ps at SS across both levels, against       T23, S16
+                                100 ps (own clock insertion check)
 Flat timing definition          Flat timing counts port budgets from the mean   T16
                                 over both levels' registers, the sign-off
                                 over the top's (4.3 ps apart at SS)
-Slice utilization               54.66% against 54%, inside the check's 2        S15
+Slice utilization               54.67% against 54%, inside the check's 2        S16
                                 points
-Slice IR drop                   0.47% on VDD against 0.5%                       S15
+Slice IR drop                   0.47% on VDD against 0.5%                       S16
 ==============================  ==============================================  ==========

@@ -1255,11 +1255,9 @@ The items below are not yet decided or measured.
 
 * The hub area reduction described below, a possible area recovery outside
   the base revision.
-* The skew across both levels of the base top laid out on slice S15, whose
-  tree stage estimates 91.0 ps against the 100 ps limit (run T22).
-* The 1.0 GHz top on the present RTL, which is not laid out.
-* The slice's utilization, 54.66% against 54%, within the outline check's
-  2-point band (run S15).
+* The 1.0 GHz top on the present RTL, which is not yet signed off.
+* The slice's utilization, 54.67% against 54%, within the outline check's
+  2-point band (run S16).
 * Any figure that rests on the typical-only SRAM views remains an estimate.
 
 The hub area reduction would read the completion memories at a fixed time

@@ -678,3 +678,151 @@ of skew at SS on T21 with S14:
 Mode ``shift`` has the same tree and was not run. The full sign-off run,
 flat timing, the other own checks on the top, the tops' views and the
 1.0 GHz top were not run on this layout.
+
+9. Hold at the Media Ready Inputs
+---------------------------------
+
+The top's media ready inputs run from the die pin through one RVT input
+buffer to the slice pin. Their budgets count from the mean clock arrival
+at the top's registers (284.3 ps at FF on T22), while the slices' clock
+pins see the clock up to 35 ps earlier (249.1 ps at slice 7), and the slice
+view's hold arc at ``mc_cmd_ready`` was 58.9 ps. A threshold swap cannot
+slow such a path: the input buffer is RVT already. The repair round, made
+against the routed slice's plain views, did not see the derated arc.
+
+T22's own final reading gave 18.4 ps more miss than the sign-off: the final
+stage read the SDC before its extraction, so the input delays came from the
+clock arrivals without wires (265.9 against 284.3 ps at FF). It now reads
+the SDC again after the SPEF, then the SPEF once more (as the views are
+made), and its figures below are on the extracted wires. The rounds'
+"extracted" lines in the logs (``eco/route.tcl``) still read the SDC before
+extraction and show that offset; the repair round and the closing and hold
+stages judge on the SPEF read before the SDC and do not.
+
+Two changes close the window from both sides, each wherever its cause
+occurs:
+
+* The slice's second window round (``eco/slice_window2.tcl``, and round 4
+  of the 1.0 GHz slice) now brings every short branch from
+  ``mc_cmd_ready`` to 62 ps of hold and from ``mc_wdata_ready`` to 75 ps,
+  up from 45 ps. The endpoint that caps ``mc_cmd_ready`` is the context
+  memory's read enable (``u_context.u_macro/ren_in``, 62.3 ps): its setup
+  from the pin, 114.2 ps at SS, is the pin's setup arc, so it takes no
+  buffer. On ``mc_wdata_ready`` the next endpoint lies at 81.5 ps.
+* A hold stage after the top's closing round (``flow/top/hold.tcl``, and
+  round 4 of the 1.0 GHz top, ``eco/top_round4.tcl``) gives BUFx2 delay
+  buffers to each endpoint still under 5 ps of hold, at its own pin, while
+  its setup slack stays at least 30 ps before each buffer
+  (``eco/hold_buffers.tcl``). Its incremental global route starts before
+  the edits, so it is a round of its own after the threshold swaps.
+
+Trial on T22 in a session of its own, before the window change: each such
+buffer gave 9.6 to 10.7 ps of hold at FF and took 25.5 to 27.9 ps of setup
+at SS; with an 8 ps margin, 31 buffers on 28 endpoints, and
+``u_slice4/mc_cmd_ready`` still -2.9 ps at 34.9 ps of setup. The slice
+change was therefore made first.
+
+Runs S16 and S16-1G are S15 and S15-1G with the new window targets (the
+closing round and 1.0 GHz rounds 1 to 3 ran again on the new scripts'
+comments and gave the same databases, byte for byte):
+
+.. code-block:: text
+
+   slice window mc_cmd_ready: slice_window_mc_cmd_ready_buffer_3 before u_request.mc_cmd_valid$_SDFFE_PN0P_/D    hold   58.6 ->   69.7 ps, setup from the pin  196.6 ->  168.8 ps
+   slice window mc_cmd_ready: slice_window_mc_cmd_ready_buffer_4 before u_request.fetched$_SDFF_PN0_/D           hold   58.6 ->   69.6 ps, setup from the pin  284.0 ->  255.9 ps
+   slice window mc_wdata_ready: slice_window_mc_wdata_ready_buffer_3 before u_write_stage.mc_wdata_valid$_SDFFE_PN0P_/D hold   66.4 ->   77.5 ps, setup from the pin  233.4 ->  209.2 ps
+   slice round 4 mc_cmd_ready: u_request.mc_cmd_valid$_SDFFE_PN0P_/D left at 58.6 ps of hold, its setup from the pin is 174.9 ps
+
+S16 has 7 window buffers (S15: 2) and S16-1G 6 (S15-1G: 2): at 1.0 GHz
+``mc_cmd_valid`` keeps 58.6 ps, since a third buffer would take its setup
+from the pin under the 180 ps that the round keeps.
+
+===========================  ==================  ==================
+Figure                       S16                 S16-1G
+===========================  ==================  ==================
+Sign-off                     SIGNOFF PASS (28)   SIGNOFF PASS (29)
+Setup / hold                 +4.6 / +12.8 ps     +10.5 / +12.8 ps
+IR drop VDD / VSS            0.47% / 0.45%       0.49% / 0.46%
+Power                        41.2 mW             42.0 mW
+Cell area                    2,704.9 um2         2,704.8 um2
+Placed cells, taps aside     17,569              17,568
+Utilization (outline check)  54.67%, PASS        54.67%, PASS
+SLVT share                   18.06%              18.64%
+===========================  ==================  ==================
+
+X after reset and scan shift pass on S16's netlist. S16-1G's utilization and
+SLVT share were read by the outline and SLVT checks run by hand on its
+database beside the base top's.
+
+Run T23 is T22's routed and repaired top (Section 8) with the closing
+round, the new hold stage and the final stage run again on S16's derated
+views, and S16 in its GDS. The closing round made 20 SLVT swaps and three
+input buffers RVT, which left ``u_slice7/mc_cmd_ready`` at -3.8 ps. The
+hold stage (2,267 s, its route stopped once on a pin without access,
+DRT-1231, and routed again: 0 violations) gave:
+
+.. code-block:: text
+
+   top hold: top_hold_buffer_1      before u_slice7/mc_cmd_ready                    hold   -3.8 ->    6.0 ps, setup   75.0 ->   48.7 ps
+   top hold: top_hold_buffer_2      before u_slice4/mc_cmd_ready                    hold    2.1 ->   11.9 ps, setup   61.0 ->   34.7 ps
+   top hold: top_hold_buffer_3      before u_slice7/mc_rdata[33]                    hold    3.9 ->   13.5 ps, setup  189.0 ->  163.6 ps
+   top hold: top_hold_buffer_4      before u_slice7/mc_rdata[55]                    hold    4.0 ->   14.6 ps, setup  199.3 ->  172.6 ps
+   top hold: top_hold_buffer_5      before u_slice7/mc_rdata[59]                    hold    4.4 ->   14.0 ps, setup  186.2 ->  160.4 ps
+   top hold: 5 buffers, 0 endpoints left under the margin, setup WNS 12.2 ps, hold WNS 5.4 ps
+
+The final stage reads setup +12.2 ps and hold +5.4 ps. The sign-off run
+(``signoff run signoff/crowfoot.toml -j 8 --record``, 68 min) gives
+SIGNOFF PASS (29 passed):
+
+.. code-block:: text
+
+   slack setup/func/SS   0.012217 ns (at least 0), u_hub_egress/u_replay/walk_mask[6]$_DFFE_PP_/QN to u_hub_egress/u_replay/walk_ptr[3][1]$_DFFE_PP_/D
+   slack hold/func/FF    0.003684 ns (at least 0), mc7_rdata[11] to u_slice7/mc_rdata[11]
+   clocks slew/func/TT   57.577 ps (at most 60), u_request_stage_west/q[227]$_DFF_P_/CLK; 0 of 20222 pins over
+   clocks port_skew/func/SS/clk_core 0.051209 ns (at most 0.051975), u_hub_egress/u_packer/fab_rsp_data[172]$_DFFE_PP_/CLK at 0.5661, mean 0.5149; 0 of 808 port registers over
+   ir drop/VDD           2.1424 % (at most 2.5), 15 mV at u_slice2 (380.052, 56.247)
+   ir drop/VSS           1.8877 % (at most 2.5), 13.2 mV at u_slice3 (522.18, 55.863)
+   power total           366.8 mW on the run test=workload, mode func, corner TT
+   SIGNOFF PASS crowfoot: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst hold endpoint is now a read data input of slice 7 at +3.7 ps,
+under the hold stage's 5 ps margin in the sign-off's reading though not in
+the stage's own (the stage reads its endpoints on the closing round's
+extraction). The port skew of ``clk_core`` at SS is 0.8 ps inside its
+limit.
+
+The top has 97,960 placed cells without taps (the SLVT check's count), so
+the design has 8 x 17,569 + 97,960 = 238,512 against release 1.0's
+238,609. The own checks on T23 and S16: outline and utilization pass
+(54.67%), SLVT share 20.72% on the top and 18.06% on the slice, X after
+reset and scan shift pass on the top's final netlist with S16's.
+
+.. image:: top_t23_routed.png
+
+The clock insertion check (``flow/common/clock_insertion.tcl``, on the
+sign-off run's netlists and parasitics of T23 and S16) passes in both
+modes, against 120.8 ps of skew at SS on T21 with S14:
+
+.. code-block:: text
+
+   mode   corner  sinks  insert_ps  earliest_ps  skew_ps  top_ps  slices_ps  result
+   func   SS      50183      566.0        471.5     94.5   566.0      565.1  PASS
+   func   TT      50183      435.9        343.0     92.9   426.5      435.9  PASS
+   func   FF      50183      364.1        271.0     93.0   348.3      364.1  PASS
+   shift  SS      50183      566.0        471.5     94.5   566.0      565.1  PASS
+   shift  TT      50183      435.9        343.0     92.9   426.5      435.9  PASS
+   shift  FF      50183      364.1        271.0     93.0   348.3      364.1  PASS
+
+Flat timing (``flow/common/flat_timing.tcl``, the top and eight slices read
+flat from the same runs) passes every corner and mode:
+
+.. code-block:: text
+
+   mode   corner     setup_ps      hold_ps  top>slice_s  top>slice_h  slice>top_s  slice>top_h      slice_s      slice_h  result
+   func   SS           12.2         13.1        151.8        104.9        321.3         13.1        154.0         36.8  PASS
+   func   TT          123.9         14.0        372.6         50.0        507.3         14.0        393.0         23.1  PASS
+   func   FF          178.2          4.3        504.5         19.8        601.0          4.3        517.2         12.8  PASS
+
+Mode ``shift`` passes with the same hold figures and at least 808.9 ps of
+setup. The tops' hand-off views, the 1.0 GHz top and its sign-off were not
+run when this was written; they follow below if run.

@@ -123,6 +123,14 @@ T22     top     F3's RTL on S15's views from placement;     final         +12.2 
                 clock lifts judged again at the tree,
                 slice SRAM clocks in the trim window;
                 hold misses at mc4 and mc7_cmd_ready
+S16     slice   S15 with window round 2 to 62 / 75 ps of    sign-off      +4.6        0             12.8      0         2,704.9     rtl_repair
+                hold at the ready pins (7 delay buffers);
+                utilization 54.67%; SIGNOFF PASS
+S16-1G  slice   S15-1G with round 4 to the same targets     sign-off      +10.5       0             12.8      0         2,704.8     rtl_repair
+                (6 delay buffers); SIGNOFF PASS
+T23     top     T22's repaired top: closing round, hold     sign-off      +12.2       0             3.7       0         16,553.0    rtl_repair
+                stage (5 delay buffers) and final on
+                S16's views; SIGNOFF PASS
 ======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 R1, the clean-checkout build of the release, and the release runs of the

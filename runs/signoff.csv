@@ -2,19 +2,19 @@ name,figure,value
 crowfoot,bench_egress_payload_aligned64_pct,85.87
 crowfoot,bench_egress_payload_pct,85.85
 crowfoot,bench_read_to_cmd_cycles,9
-crowfoot,cell_area_um2,16357.7
+crowfoot,cell_area_um2,16552.9
 crowfoot,core_area_um2,189881
 crowfoot,die_area_um2,190814
 crowfoot,excepted_endpoints,328
 crowfoot,exceptions,8
-crowfoot,hold_slack_ns,0.001188
+crowfoot,hold_slack_ns,0.003684
 crowfoot,max_delays_ns,1
 crowfoot,period_ns,1.0395
-crowfoot,power_mw,371.969
-crowfoot,setup_slack_ns,0.008653
+crowfoot,power_mw,366.774
+crowfoot,setup_slack_ns,0.012217
 crowfoot,synth_cells,81195
 crowfoot,timed_endpoints,90464
-crowfoot,wire_length_um,1.40874e+06
+crowfoot,wire_length_um,1.42121e+06
 crowfoot_1g,bench_egress_payload_aligned64_pct,85.87
 crowfoot_1g,bench_egress_payload_pct,85.85
 crowfoot_1g,bench_read_to_cmd_cycles,9
@@ -34,7 +34,7 @@ crowfoot_1g,wire_length_um,1.4072e+06
 crowfoot_slice,bench_egress_payload_aligned64_pct,85.87
 crowfoot_slice,bench_egress_payload_pct,85.85
 crowfoot_slice,bench_read_to_cmd_cycles,9
-crowfoot_slice,cell_area_um2,2704.52
+crowfoot_slice,cell_area_um2,2704.88
 crowfoot_slice,core_area_um2,13182.9
 crowfoot_slice,die_area_um2,13437.3
 crowfoot_slice,excepted_endpoints,0
@@ -42,22 +42,22 @@ crowfoot_slice,exceptions,1
 crowfoot_slice,hold_slack_ns,0.012834
 crowfoot_slice,period_ns,1.0395
 crowfoot_slice,power_mw,41.1878
-crowfoot_slice,setup_slack_ns,0.004568
+crowfoot_slice,setup_slack_ns,0.004566
 crowfoot_slice,synth_cells,16354
 crowfoot_slice,timed_endpoints,16488
-crowfoot_slice,wire_length_um,126450
+crowfoot_slice,wire_length_um,126458
 crowfoot_slice_1g,bench_egress_payload_aligned64_pct,85.87
 crowfoot_slice_1g,bench_egress_payload_pct,85.85
 crowfoot_slice_1g,bench_read_to_cmd_cycles,9
-crowfoot_slice_1g,cell_area_um2,2704.52
+crowfoot_slice_1g,cell_area_um2,2704.81
 crowfoot_slice_1g,core_area_um2,13182.9
 crowfoot_slice_1g,die_area_um2,13437.3
 crowfoot_slice_1g,excepted_endpoints,0
 crowfoot_slice_1g,exceptions,1
 crowfoot_slice_1g,hold_slack_ns,0.012834
 crowfoot_slice_1g,period_ns,1
-crowfoot_slice_1g,power_mw,41.9834
-crowfoot_slice_1g,setup_slack_ns,0.010551
+crowfoot_slice_1g,power_mw,41.9833
+crowfoot_slice_1g,setup_slack_ns,0.010549
 crowfoot_slice_1g,synth_cells,16354
 crowfoot_slice_1g,timed_endpoints,16488
-crowfoot_slice_1g,wire_length_um,126450
+crowfoot_slice_1g,wire_length_um,126455

@@ -11,27 +11,22 @@ copies of the hardened slice `crowfoot_slice`, each with four SRAM macros. The
 base revision targets 962 MHz (1039.5 ps); a 1.0 GHz revision follows by timing
 ECO.
 
-![Routed top on slice S15, run T22](runs/top_t22_routed.png)
+![Routed top on slice S16, run T23](runs/top_t23_routed.png)
 
-**Status.** The slices of both revisions are signed off (runs S15 and
-S15-1G, SIGNOFF PASS). The base top is laid out again on S15 (run T22), and
-the 1.0 GHz top, which its rounds make from the base top, is not laid out,
-so the design as a whole is not signed off. The RTL has changed since
-release 1.0 (commit `1bf4dad`); the changes and their reasons are listed in
-the Crowfoot-RSP Specification, Section 12, and their runs in the RTL
-Repair Record.
+**Status.** The slices of both revisions and the base top are signed off
+(runs S16, S16-1G and T23, SIGNOFF PASS). The 1.0 GHz top, which its rounds
+make from the base top, is not yet signed off, so the design as a whole is
+not. The RTL has changed since release 1.0 (commit `1bf4dad`); the changes
+and their reasons are listed in the Crowfoot-RSP Specification, Section 12,
+and their runs in the RTL Repair Record.
 
-- 962 MHz slice (S15): setup +4.6 ps at SS, hold +12.8 ps at FF, IR drop
-  0.47%, utilization 54.66%, 17,564 placed cells.
-- 1.0 GHz slice (S15-1G, ECO rounds 1 to 4 on S15): setup +10.6 ps, hold
-  +12.8 ps, IR drop 0.49%.
-- 962 MHz top (T22): laid out to its final stage on S15, with 0 routing
-  violations. The sign-off tool's slack check gives setup +12.2 ps and hold
-  -20.3 ps at FF from `mc7_cmd_ready` into slice 7 (4 endpoints), whose
-  window round gives the ready pins 45 ps of hold where this top needs
-  more. Clock skew across both levels is 94.5 ps at SS (limit 100).
-  Not signed off.
-- 1.0 GHz top: not laid out.
+- 962 MHz slice (S16): setup +4.6 ps at SS, hold +12.8 ps at FF, IR drop
+  0.47%, utilization 54.67%, 17,569 placed cells.
+- 1.0 GHz slice (S16-1G, ECO rounds 1 to 4 on the routed slice): setup
+  +10.5 ps, hold +12.8 ps, IR drop 0.49%.
+- 962 MHz top (T23): setup +12.2 ps at SS, hold +3.7 ps at FF, IR drop
+  2.14% VDD, 97,960 placed cells, so 238,512 in the design.
+- 1.0 GHz top: not yet signed off.
 
 `signoff/pending` lists every item that is not built or not met. The
 figures below name their runs; runs are listed in `runs/runs.rst`, and the
@@ -52,33 +47,33 @@ figure follows with its run, and it is not a figure of the present design.
 |---|---|---|---|
 | Egress payload share, 256-byte reads, random 16-byte alignment | at least 85% | 85.85% (bench test=workload, NUM_TAGS 48, F3) | same RTL |
 | Same, 64-byte alignment | (recorded) | 85.87% (bench test=aligned64, F3) | same RTL |
-| Read request to first media command | at most 10 cycles | 9, also behind 4, 12 and 40 back-to-back 64-byte writes to the read's channel and behind 12 writes whose data is held off (bench test=latency, F3, S15) | same RTL |
+| Read request to first media command | at most 10 cycles | 9, also behind 4, 12 and 40 back-to-back 64-byte writes to the read's channel and behind 12 writes whose data is held off (bench test=latency, F3, S16) | same RTL |
 | Write commands of a channel waiting for their data | at most `NUM_TAGS` (Interface, Section 5.3) | 28 at most (bench test=latency, F3) | same RTL |
-| Bench runs | all pass | 14 of 14 top items (F3), 13 of 13 slice items (S15) | same RTL |
+| Bench runs | all pass | 14 of 14 top items (F3, T23), 13 of 13 slice items (S16) | same RTL |
 | Mutants, top draw: all / control | 26 of 30 / 14 of 20 | 28 / 20 (F3) | same RTL |
-| Mutants, slice draw: all / control | 26 of 30 / 14 of 20 | 27 / 19 (S15) | 27 / 19 (S15-1G) |
+| Mutants, slice draw: all / control | 26 of 30 / 14 of 20 | 27 / 19 (S16) | 27 / 19 (S16-1G) |
 | Survivors proved unobservable at the ports | (own check) | top 5 and 8, slice 14 and 20, with three edits that earlier draws left alive: 9 of 9 proofs, the readout's under the hub's return word limit, assumed (`tests/formal/run_proofs.sh`, F3) | same RTL |
 | Cross-domain reset synchronizers read by one register | (own check) | 2 of 2 (`tests/reset_crossing` on the repaired RTL; release 1.0: 30 and 3 flop bits) | same RTL |
-| Line and branch coverage, both levels | 90% | 100% / 100% (F3, S15) | same RTL |
-| Slice setup / hold slack, extracted, all corners | at least 0 | +4.6 ps (SS) / +12.8 ps (FF), SIGNOFF PASS (S15) | +10.6 ps / +12.8 ps, SIGNOFF PASS (S15-1G, 372 cells swapped, 2 buffers added) |
-| Slice IR drop, fed under the top's M7 straps | at most 0.5% | 0.47% VDD, 0.45% VSS (S15) | 0.49% VDD, 0.46% VSS (S15-1G) |
-| Slice DRC and router violations | 0 | 0 / 0 (S15) | 0 / 0 (S15-1G) |
-| Slice clock latency / skew | 250 ps / 100 ps | 209.1 ps / 64.4 ps at SS, SRAM clocks included (S15's timing view) | unchanged tree |
-| Slice utilization | 54% (check allows 2 points) | 54.66%, passes (S15; release 1.0: 55.05%) | 54.66% (S15-1G) |
-| SLVT share, slice / top | at most 25% | 18.1% (S15) / not yet built (T22) | 18.6% (S15-1G) / not built |
-| Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | +12.2 ps (SS) / -20.3 ps (FF, `mc7_cmd_ready` into slice 7, 4 endpoints), sign-off's slack check alone (T22; release 1.0: +12.8 / +0.9 ps, T17) | not built (release 1.0: +3.2 / +1.6 ps, T17-1G) |
-| Top slew, max transition 320 ps | no violation | not yet signed off (T22) | not built |
-| Top clock pin slew at TT | at most 60 ps | clocks check passes (T22; release 1.0: 58.7 ps, T17) | not built |
-| Top final netlist against synthesis / RTL | equal | not yet signed off (T22) | not built |
-| Top gate-level bench on the final netlist | all pass | not yet signed off (T22) | not built |
-| Top global-route overflow | 0 | 0 (T22) | not built |
-| Top detailed-route violations, DRC, LVS | 0, pass | 0 router violations (T22, 5,353 s); DRC and LVS not yet run | not built |
-| Top logic cells | 74,000 planned (limit 148,000) | 74,499 at synthesis (T22) | same netlist |
-| Placed cells, whole design | about 193,000 (first estimate); at most release 1.0's 238,609 | 8 x 17,564 + 97,955 = 238,467, taps aside (S15, T22) | not built |
+| Line and branch coverage, both levels | 90% | 100% / 100% (F3, S16) | same RTL |
+| Slice setup / hold slack, extracted, all corners | at least 0 | +4.6 ps (SS) / +12.8 ps (FF), SIGNOFF PASS (S16) | +10.5 ps / +12.8 ps, SIGNOFF PASS (S16-1G, 372 cells swapped, 6 buffers added) |
+| Slice IR drop, fed under the top's M7 straps | at most 0.5% | 0.47% VDD, 0.45% VSS (S16) | 0.49% VDD, 0.46% VSS (S16-1G) |
+| Slice DRC and router violations | 0 | 0 / 0 (S16) | 0 / 0 (S16-1G) |
+| Slice clock latency / skew | 250 ps / 100 ps | 209.1 ps / 64.4 ps at SS, SRAM clocks included (S15's timing view; S16 has the same tree) | unchanged tree |
+| Slice utilization | 54% (check allows 2 points) | 54.67%, passes (S16; release 1.0: 55.05%) | 54.67% (S16-1G) |
+| SLVT share, slice / top | at most 25% | 18.06% (S16) / 20.72% (T23) | 18.64% (S16-1G) / not built |
+| Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | +12.2 ps (SS) / +3.7 ps (FF, `mc7_rdata[11]` into slice 7), SIGNOFF PASS (T23; release 1.0: +12.8 / +0.9 ps, T17) | not built (release 1.0: +3.2 / +1.6 ps, T17-1G) |
+| Top slew, max transition 320 ps | no violation | 0 pins over, worst 311 ps at FF (T23) | not built |
+| Top clock pin slew at TT | at most 60 ps | 57.6 ps (T23; release 1.0: 58.7 ps, T17) | not built |
+| Top final netlist against synthesis / RTL | equal | equal (T23) | not built |
+| Top gate-level bench on the final netlist | all pass | 20 of 20 (T23) | not built |
+| Top global-route overflow | 0 | 0 (T22's route, which T23 keeps) | not built |
+| Top detailed-route violations, DRC, LVS | 0, pass | 0 router violations, DRC and LVS pass (T23) | not built |
+| Top logic cells | 74,000 planned (limit 148,000) | 74,499 at synthesis (T22, T23) | same netlist |
+| Placed cells, whole design | about 193,000 (first estimate); at most release 1.0's 238,609 | 8 x 17,569 + 97,960 = 238,512, taps aside (S16, T23) | not built |
 | Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um, 190,814 um2 (as in release 1.0) | same |
-| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | not yet signed off (T22; release 1.0: 2.15% / 1.89%, T17) | not built |
-| Flat timing, both levels, all corners and modes | at least 0 | not yet run on T22 (release 1.0: +9.3 / +2.7 ps) | not built (release 1.0: +2.6 / +2.6 ps) |
-| Clock insertion / skew across both levels | 600 ps / 100 ps | 566.0 ps / 94.5 ps at SS, 92.9 at TT, 93.0 at FF, passes (T22 with S15, mode func, on a sign-off run of parasitics, slack and clocks; release 1.0: 574.3 ps / 87.9 ps) | not built (release 1.0: 574.5 ps / 87.8 ps) |
+| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | 2.14% / 1.89% (T23; release 1.0: 2.15% / 1.89%, T17) | not built |
+| Flat timing, both levels, all corners and modes | at least 0 | +12.2 ps setup at SS / +4.3 ps hold at FF, every corner and mode (T23 with S16; release 1.0: +9.3 / +2.7 ps) | not built (release 1.0: +2.6 / +2.6 ps) |
+| Clock insertion / skew across both levels | 600 ps / 100 ps | 566.0 ps / 94.5 ps at SS, 92.9 at TT, 93.0 at FF, modes func and shift, passes (T23 with S16; release 1.0: 574.3 ps / 87.9 ps) | not built (release 1.0: 574.5 ps / 87.8 ps) |
 
 ![Top level after the clock tree, release 1.0 RTL (run T8)](runs/top_clock_tree.png)
 
@@ -116,9 +111,9 @@ protocol models (`apt-get install rumur`, outside CI).
 | `make slice-abstract` | slice from synthesis to GDS and its LEF and Liberty views for the top, plain and derated (`abstract/derated`, whose input checks carry the slice's derates) |
 | `make slice-close` | the slice's closing round (`eco/slice_close.tcl`) on a copy of the routed slice, then fill, extraction and GDS in `build/crowfoot_slice_closed` |
 | `make slice-window` | the slice's window rounds at the media ready inputs (`eco/slice_window1.tcl`, `eco/slice_window2.tcl`) on a copy of the closed slice, then fill, extraction, GDS and views in `build/crowfoot_slice_window`: the slice that the base signs off and the top's GDS holds |
-| `make top-final` | top from synthesis to GDS on the routed slice's views, with the repair on the extracted routed top (`make top-repair`) ahead of fill; its closing round and final stage read the window slice's derated views |
+| `make top-final` | top from synthesis to GDS on the routed slice's views, with the repair on the extracted routed top (`make top-repair`) ahead of fill; its closing round (`flow/top/setup_vt.tcl`), hold stage (`flow/top/hold.tcl`) and final stage read the window slice's derated views |
 | `make slice-1g-abstract` | 1.0 GHz slice: a copy of the routed base slice, the ECO rounds 1 to 4 with their counts, fill, extraction, GDS and views |
-| `make top-1g-final` | 1.0 GHz top: ECO rounds 1 to 3 on a copy of the routed base top, on the 1.0 GHz slice's derated views, then fill, extraction and GDS (a round's route needs the memory that a top sign-off run takes, so the two do not run side by side) |
+| `make top-1g-final` | 1.0 GHz top: ECO rounds 1 to 4 on a copy of the routed base top, on the 1.0 GHz slice's derated views, then fill, extraction and GDS (a round's route needs the memory that a top sign-off run takes, so the two do not run side by side) |
 | `make eco-count-test` | a bad round that moves a flop, which the ECO count must fail (about 40 min on three threads) |
 | `make views` | hand-off views of both revisions and levels (below) |
 | `make model` | protocol models |
@@ -177,28 +172,27 @@ supply for chip integration.
 Crowfoot-RSP Specification, Section 13, and the closure findings C-1 to C-9
 of the design review.
 
-- The base top is laid out on S15 (run T22) and misses hold at FF by
-  20.3 ps from `mc7_cmd_ready` into slice 7 in the sign-off tool's slack
-  check (37.0 and 31.1 ps on `mc7_cmd_ready` and `mc4_cmd_ready` in the
-  flow's reading): the slice's second window round (`eco/slice_window2.tcl`) asks
-  45 ps of hold from each ready pin, which left these inputs short on this
-  layout, and the top's repair round did not take them. The window must be
-  widened in the slice, or those slices' clocks moved, and the top closed
-  again. Its full sign-off run and flat timing are not made on it; the
-  clock insertion check passes (94.5 ps at SS) on a sign-off run of
-  parasitics, slack and clocks alone.
-- The 1.0 GHz top is not laid out. Its rounds (`eco/top_round1.tcl` to
-  `eco/top_round3.tcl`) start from the routed base top. A round's detailed
-  route (26 GB at its peak on the earlier layout) and a top sign-off run
-  (about 20 GB) do not fit in 47 GB side by side.
+- The 1.0 GHz top (rounds `eco/top_round1.tcl` to `eco/top_round4.tcl` on
+  the routed base top) is not yet signed off. A round's detailed route on
+  the top takes up to 27 GB on eight threads, so it does not run beside a
+  top sign-off run (about 22 GB) in 47 GB: the kernel stopped one that did.
 - The tops' hand-off views (`make views`) are not built; the slice's views
-  of both revisions are (S15, S15-1G).
+  of both revisions are (S16, S16-1G).
+- The base top's hold margin is +3.7 ps at FF on `mc7_rdata[11]` into
+  slice 7, and its `clk_core` port skew at SS 51.2 ps against 52.0 ps
+  (T23). The hold stage judges its 5 ps margin on the closing round's
+  extraction, where that endpoint read more than 5 ps.
+- The rounds' "extracted" figures in their logs (`eco/route.tcl`) read the
+  SDC before the extraction, so their port budgets come from clock
+  arrivals without wires (18.4 ps early at FF on the base top); the final
+  stage and the rounds' own judgements read the SDC on the extracted wires.
 - The top's placement, tree, routing and repair round are made on the
   routed slice's plain views, before the slice's closing and window rounds;
   only its closing round, final stage and sign-off read the window slice.
   The two differ only in the timing of the media inputs' arcs.
-- Slice utilization is 54.66% against 54%, inside the check's 2-point band
-  (S15), and slice IR drop 0.47% against 0.5%.
+- Slice utilization is 54.67% against 54%, inside the check's 2-point band
+  (S16), and slice IR drop 0.47% against 0.5%. The design's placed cells
+  are 97 under release 1.0's count.
 - The top's layout repeats only from a checkout at the path that made the
   recorded runs: the synthesised netlist keeps the absolute path of
   `flow/top/flop_map.v` in source attributes, which OpenROAD stores, and a
