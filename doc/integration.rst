@@ -425,7 +425,7 @@ Both levels' views are written from the routed databases of each revision.
 In release 1.0 they came at 962 MHz from T17's database with the closed
 slice S11, at 1.0 GHz from T17-1G's database with S10-1G. For the present
 RTL, the slice's views of both revisions are built (S16 and S16-1G), and the
-tops' are not (Section 10). In the 1.0 GHz top's view at SS 3,568 check
+base top's (T23); the 1.0 GHz top's are not (Section 10). In the 1.0 GHz top's view at SS 3,568 check
 values were raised, at most by 43.7 ps (``fab_rsp_ready``).
 
 10. Open Items
@@ -433,8 +433,9 @@ values were raised, at most by 43.7 ps (``fab_rsp_ready``).
 
 The design is not signed off as a whole. Its slices pass the sign-off tool
 at both revisions (runs S16 and S16-1G), and the base top passes it (run
-T23). The 1.0 GHz top is not yet signed off, so its figures in this document
-are those of release 1.0, and the tops' hand-off views are not built. The
+T23). The 1.0 GHz top is laid out (run T23-1G) and not yet signed off, so
+its figures in this document are those of release 1.0, and its hand-off
+views are not built; the base top's are (T23). The
 items below are open or narrow, each with the run that showed it.
 
 ==============================  ==============================================  ==========

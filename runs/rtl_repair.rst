@@ -824,5 +824,32 @@ flat from the same runs) passes every corner and mode:
    func   FF          178.2          4.3        504.5         19.8        601.0          4.3        517.2         12.8  PASS
 
 Mode ``shift`` passes with the same hold figures and at least 808.9 ps of
-setup. The tops' hand-off views, the 1.0 GHz top and its sign-off were not
-run when this was written; they follow below if run.
+setup.
+
+The base top's hand-off views (``make views-962mhz-crowfoot``, one corner a
+run, the three side by side) took 1,674 s (SS), 1,593 s (TT) and about 40
+min (FF) for the Liberty view on two threads each. In the SS view 3,568
+check values were raised, the largest by 46.1 ps (``fab_rsp_ready``).
+
+Run T23-1G is the 1.0 GHz top made from T23 by its rounds, on S16-1G's
+derated views:
+
+=====  ===============================================  =======  ==================
+Round  Edits                                            Time     Setup / hold after
+=====  ===============================================  =======  ==================
+1      69 SLVT swaps, 1 slower flavour for hold         716 s    -15.6 / +3.6 ps
+2      6 cells one drive up on the packer paths         4,158 s  +4.9 / +3.5 ps
+3      none                                             395 s    +4.9 / +3.5 ps
+4      1 delay buffer before ``u_slice3/mc_cmd_ready``  1,657 s  +4.9 / +3.5 ps
+=====  ===============================================  =======  ==================
+
+Before round 1 the base top read -27.3 ps (TNS -1,371.4 ps) at 1.0 ns.
+Round 2's route (0 violations after two repair passes) ran a second time:
+its first start, beside T23's sign-off run, was stopped by the kernel's
+out-of-memory killer at 27.9 GB. Round 4 left ``u_slice7/mc_cmd_ready`` at
++3.5 ps of hold, since its setup slack, 25.1 ps, is under the 30 ps that a
+buffer needs. Each round's count passes (70, 6, 0 and 1 cells changed, no
+flop touched). The final stage reads setup +4.9 ps and hold +3.5 ps. The
+top has 97,961 placed cells without taps, so the 1.0 GHz design has
+8 x 17,568 + 97,961 = 238,505. The outline check passes, and the SLVT
+share is 20.79% on the top and 18.64% on the slice.
