@@ -321,15 +321,15 @@ Slice, under the M7 straps   0.5%   0.47% on VDD, 0.45% on VSS  S16
 Top, at the bumps            2.5%   2.14% on VDD, 1.89% on VSS  T23
 Both levels                  3%     2.62% on VDD, 2.36% on VSS  T15 and S9
 1.0 GHz slice                0.5%   0.49% on VDD, 0.46% on VSS  S16-1G
-1.0 GHz top                  2.5%   2.19% on VDD, 1.93% on VSS  T17-1G
+1.0 GHz top                  2.5%   2.18% on VDD, 1.92% on VSS  T23-1G
 ===========================  =====  ==========================  ==========
 
 T16, whose swaps keep every cell's footprint, reads 2.15% as T15 did. The
 top's sign-off run measured 365.2 mW on the workload (run T16) and 373.0 mW
 at 1.0 GHz (runs T16-1G and T17-1G); the slice's measured 41.3 mW (runs S9
 and S11) and 42.1 mW at 1.0 GHz (run S10-1G). The present slice measures
-41.2 mW (run S16) and 42.0 mW at 1.0 GHz (run S16-1G), and the present base
-top 366.8 mW (run T23).
+41.2 mW (run S16) and 42.0 mW at 1.0 GHz (run S16-1G), and the present tops
+366.8 mW (run T23) and 374.6 mW at 1.0 GHz (run T23-1G).
 
 8. Revisions
 ============
@@ -347,7 +347,8 @@ Revision  clk_core  Folder  Sign-off configurations             State
 (base)    ps                ``signoff/crowfoot.toml``           (T23) SIGNOFF PASS
 1.0 GHz   1,000 ps  1ghz    ``signoff/crowfoot_slice_1g.toml``  Slice (S16-1G)
                             ``signoff/crowfoot_1g.toml``        SIGNOFF PASS; top
-                                                                not yet signed off
+                                                                (T23-1G) SIGNOFF
+                                                                FAIL on port skew
 ========  ========  ======  ==================================  ======================
 
 A revision is selected by its sign-off configurations and its views folder
@@ -424,8 +425,9 @@ slice's derated set does (Section 9.1): in the top's view of run T16 at SS
 Both levels' views are written from the routed databases of each revision.
 In release 1.0 they came at 962 MHz from T17's database with the closed
 slice S11, at 1.0 GHz from T17-1G's database with S10-1G. For the present
-RTL, the slice's views of both revisions are built (S16 and S16-1G), and the
-base top's (T23); the 1.0 GHz top's are not (Section 10). In the 1.0 GHz top's view at SS 3,568 check
+RTL, the views of both levels and revisions are built (S16, S16-1G, T23 and
+T23-1G); the 1.0 GHz top's come from a layout that fails the sign-off's port
+skew item (Section 10). In the 1.0 GHz top's view at SS 3,568 check
 values were raised, at most by 43.7 ps (``fab_rsp_ready``).
 
 10. Open Items
@@ -433,14 +435,20 @@ values were raised, at most by 43.7 ps (``fab_rsp_ready``).
 
 The design is not signed off as a whole. Its slices pass the sign-off tool
 at both revisions (runs S16 and S16-1G), and the base top passes it (run
-T23). The 1.0 GHz top is laid out (run T23-1G) and not yet signed off, so
-its figures in this document are those of release 1.0, and its hand-off
-views are not built; the base top's are (T23). The
+T23). The 1.0 GHz top (run T23-1G) fails one sign-off item, the port skew
+of ``clk_core`` (Section 10); its other figures are listed where measured,
+and those of earlier runs are of release 1.0. The
 items below are open or narrow, each with the run that showed it.
 
 ==============================  ==============================================  ==========
 Item                            Figure                                          Run
 ==============================  ==============================================  ==========
+Port skew, 1.0 GHz              ``clk_core`` port registers spread 51.2 ps at   T23-1G
+                                SS against 50.0 ps (5% of the period); 7 of
+                                808 over; SIGNOFF FAIL
+Flat timing, 1.0 GHz            -4.5 ps at SS on ``fab_rsp_ready`` into the     T23-1G,
+                                packer, -4.3 ps on ``mc4_cmd_ready`` into       S16-1G
+                                slice 4 (port paths; sign-off +3.8 ps)
 Media input hold, base          Hold +3.7 ps at FF from ``mc7_rdata[11]``       T23, S16
                                 into slice 7 (sign-off)
 Port skew, base                 ``clk_core`` port registers spread 51.2 ps at   T23

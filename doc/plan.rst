@@ -1255,7 +1255,9 @@ The items below are not yet decided or measured.
 
 * The hub area reduction described below, a possible area recovery outside
   the base revision.
-* The 1.0 GHz top on the present RTL, which is not yet signed off.
+* The 1.0 GHz top on the present RTL (run T23-1G), whose ``clk_core`` port
+  registers spread 51.2 ps at SS against 5% of its 1.0 ns period, and whose
+  flat timing reads -4.5 ps at SS on port paths.
 * The slice's utilization, 54.67% against 54%, within the outline check's
   2-point band (run S16).
 * Any figure that rests on the typical-only SRAM views remains an estimate.

@@ -131,8 +131,10 @@ S16-1G  slice   S15-1G with round 4 to the same targets     sign-off      +10.5 
 T23     top     T22's repaired top: closing round, hold     sign-off      +12.2       0             3.7       0         16,553.0    rtl_repair
                 stage (5 delay buffers) and final on
                 S16's views; SIGNOFF PASS
-T23-1G  top     1.0 GHz rounds 1 to 4 on T23: 69 SLVT       final         +4.9        0             3.5       0         n/a         rtl_repair
-                swaps, 6 cells sized, 1 delay buffer
+T23-1G  top     1.0 GHz rounds 1 to 4 on T23: 69 SLVT       sign-off      +3.8        0             3.4       0         16,553.0    rtl_repair
+                swaps, 6 cells sized, 1 delay buffer;
+                SIGNOFF FAIL: clk_core port skew 51.2
+                ps at SS against 50 ps
 ======  ======  ==========================================  ============  ==========  ============  ========  ========  ==========  ==========================
 
 R1, the clean-checkout build of the release, and the release runs of the

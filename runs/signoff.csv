@@ -18,19 +18,19 @@ crowfoot,wire_length_um,1.42121e+06
 crowfoot_1g,bench_egress_payload_aligned64_pct,85.87
 crowfoot_1g,bench_egress_payload_pct,85.85
 crowfoot_1g,bench_read_to_cmd_cycles,9
-crowfoot_1g,cell_area_um2,16306.9
+crowfoot_1g,cell_area_um2,16553.1
 crowfoot_1g,core_area_um2,189881
 crowfoot_1g,die_area_um2,190814
 crowfoot_1g,excepted_endpoints,328
 crowfoot_1g,exceptions,8
-crowfoot_1g,hold_slack_ns,0.001625
+crowfoot_1g,hold_slack_ns,0.00339
 crowfoot_1g,max_delays_ns,1
 crowfoot_1g,period_ns,1
-crowfoot_1g,power_mw,372.967
-crowfoot_1g,setup_slack_ns,0.003196
-crowfoot_1g,synth_cells,81191
-crowfoot_1g,timed_endpoints,90456
-crowfoot_1g,wire_length_um,1.4072e+06
+crowfoot_1g,power_mw,374.616
+crowfoot_1g,setup_slack_ns,0.003794
+crowfoot_1g,synth_cells,81195
+crowfoot_1g,timed_endpoints,90464
+crowfoot_1g,wire_length_um,1.42124e+06
 crowfoot_slice,bench_egress_payload_aligned64_pct,85.87
 crowfoot_slice,bench_egress_payload_pct,85.85
 crowfoot_slice,bench_read_to_cmd_cycles,9

@@ -15,8 +15,9 @@ ECO.
 
 **Status.** The slices of both revisions and the base top are signed off
 (runs S16, S16-1G and T23, SIGNOFF PASS). The 1.0 GHz top, which its rounds
-make from the base top, is laid out (run T23-1G) and not yet signed off, so
-the design as a whole is not. The RTL has changed since release 1.0 (commit `1bf4dad`); the changes
+make from the base top, is laid out (run T23-1G) and fails one item of the
+sign-off: the port skew of `clk_core` at SS, 51.2 ps against 50.0 ps. So
+the design as a whole is not signed off. The RTL has changed since release 1.0 (commit `1bf4dad`); the changes
 and their reasons are listed in the Crowfoot-RSP Specification, Section 12,
 and their runs in the RTL Repair Record.
 
@@ -26,9 +27,9 @@ and their runs in the RTL Repair Record.
   +10.5 ps, hold +12.8 ps, IR drop 0.49%.
 - 962 MHz top (T23): setup +12.2 ps at SS, hold +3.7 ps at FF, IR drop
   2.14% VDD, 97,960 placed cells, so 238,512 in the design.
-- 1.0 GHz top (T23-1G, ECO rounds 1 to 4 on T23): setup +4.9 ps and hold
-  +3.5 ps in the flow's final reading, 97,961 placed cells; not yet signed
-  off.
+- 1.0 GHz top (T23-1G, ECO rounds 1 to 4 on T23): setup +3.8 ps, hold
+  +3.4 ps, IR drop 2.18% VDD, 97,961 placed cells; SIGNOFF FAIL on the
+  `clk_core` port skew (above), and flat timing -4.5 ps at SS on port paths.
 
 `signoff/pending` lists every item that is not built or not met. The
 figures below name their runs; runs are listed in `runs/runs.rst`, and the
@@ -63,19 +64,19 @@ figure follows with its run, and it is not a figure of the present design.
 | Slice clock latency / skew | 250 ps / 100 ps | 209.1 ps / 64.4 ps at SS, SRAM clocks included (S15's timing view; S16 has the same tree) | unchanged tree |
 | Slice utilization | 54% (check allows 2 points) | 54.67%, passes (S16; release 1.0: 55.05%) | 54.67% (S16-1G) |
 | SLVT share, slice / top | at most 25% | 18.06% (S16) / 20.72% (T23) | 18.64% (S16-1G) / 20.79% (T23-1G) |
-| Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | +12.2 ps (SS) / +3.7 ps (FF, `mc7_rdata[11]` into slice 7), SIGNOFF PASS (T23; release 1.0: +12.8 / +0.9 ps, T17) | not built (release 1.0: +3.2 / +1.6 ps, T17-1G) |
-| Top slew, max transition 320 ps | no violation | 0 pins over, worst 311 ps at FF (T23) | not built |
-| Top clock pin slew at TT | at most 60 ps | 57.6 ps (T23; release 1.0: 58.7 ps, T17) | not built |
-| Top final netlist against synthesis / RTL | equal | equal (T23) | not built |
-| Top gate-level bench on the final netlist | all pass | 20 of 20 (T23) | not built |
-| Top global-route overflow | 0 | 0 (T22's route, which T23 keeps) | not built |
-| Top detailed-route violations, DRC, LVS | 0, pass | 0 router violations, DRC and LVS pass (T23) | not built |
+| Top setup / hold slack, extracted, all corners, on the derated slice views | at least 0 | +12.2 ps (SS) / +3.7 ps (FF, `mc7_rdata[11]` into slice 7), SIGNOFF PASS (T23; release 1.0: +12.8 / +0.9 ps, T17) | +3.8 ps (SS, `fab_rsp_ready` into the packer) / +3.4 ps (FF), sign-off slack check passes; SIGNOFF FAIL on port skew (T23-1G) |
+| Top slew, max transition 320 ps | no violation | 0 pins over, worst 311 ps at FF (T23) | 0 pins over (T23-1G) |
+| Top clock pin slew at TT | at most 60 ps | 57.6 ps (T23; release 1.0: 58.7 ps, T17) | 57.6 ps (T23-1G) |
+| Top final netlist against synthesis / RTL | equal | equal (T23) | equal (T23-1G) |
+| Top gate-level bench on the final netlist | all pass | 20 of 20 (T23) | 20 of 20 (T23-1G) |
+| Top global-route overflow | 0 | 0 (T22's route, which T23 keeps) | 0 (T22's route) |
+| Top detailed-route violations, DRC, LVS | 0, pass | 0 router violations, DRC and LVS pass (T23) | 0 router violations, DRC and LVS pass (T23-1G) |
 | Top logic cells | 74,000 planned (limit 148,000) | 74,499 at synthesis (T22, T23) | same netlist |
 | Placed cells, whole design | about 193,000 (first estimate); at most release 1.0's 238,609 | 8 x 17,569 + 97,960 = 238,512, taps aside (S16, T23) | 8 x 17,568 + 97,961 = 238,505 (S16-1G, T23-1G) |
 | Top die | at most 190,900 um2, 2:1 | 617.8 x 308.9 um, 190,814 um2 (as in release 1.0) | same |
-| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | 2.14% / 1.89% (T23; release 1.0: 2.15% / 1.89%, T17) | not built |
-| Flat timing, both levels, all corners and modes | at least 0 | +12.2 ps setup at SS / +4.3 ps hold at FF, every corner and mode (T23 with S16; release 1.0: +9.3 / +2.7 ps) | not built (release 1.0: +2.6 / +2.6 ps) |
-| Clock insertion / skew across both levels | 600 ps / 100 ps | 566.0 ps / 94.5 ps at SS, 92.9 at TT, 93.0 at FF, modes func and shift, passes (T23 with S16; release 1.0: 574.3 ps / 87.9 ps) | not built (release 1.0: 574.5 ps / 87.8 ps) |
+| Top IR drop, VDD / VSS | at most 2.5% (3% with the slice) | 2.14% / 1.89% (T23; release 1.0: 2.15% / 1.89%, T17) | 2.18% / 1.92% (T23-1G) |
+| Flat timing, both levels, all corners and modes | at least 0 | +12.2 ps setup at SS / +4.3 ps hold at FF, every corner and mode (T23 with S16; release 1.0: +9.3 / +2.7 ps) | -4.5 ps setup at SS on `fab_rsp_ready`, fails; +4.3 ps hold at FF; TT, FF and mode shift pass (T23-1G with S16-1G) |
+| Clock insertion / skew across both levels | 600 ps / 100 ps | 566.0 ps / 94.5 ps at SS, 92.9 at TT, 93.0 at FF, modes func and shift, passes (T23 with S16; release 1.0: 574.3 ps / 87.9 ps) | 566.0 ps / 94.5 ps at SS, both modes, passes (T23-1G with S16-1G) |
 
 ![Top level after the clock tree, release 1.0 RTL (run T8)](runs/top_clock_tree.png)
 
@@ -148,8 +149,9 @@ below. Each was seen to fail on a bad input, kept as a self-test or under
 `make views` builds the views of both levels from the routed databases into
 `build/views/<revision>/<level>/`, with the revision `962mhz` or `1ghz`
 (`make views-1ghz-crowfoot_slice` builds one part). They are built, not
-committed. The slice's views of both revisions and the base top's are built
-for the repaired RTL (S16, S16-1G, T23); the 1.0 GHz top's are not yet. For release 1.0 a top's Liberty view took 33 to 67
+committed. The views of both levels and revisions are built for the
+repaired RTL (S16, S16-1G, T23, T23-1G); the 1.0 GHz top's come from a
+layout that fails the sign-off's port skew item. For release 1.0 a top's Liberty view took 33 to 67
 min a corner on two threads beside other runs, since its derating searches
 the worst path of each input eight times (rise and fall, setup and hold,
 with and without the derates).
@@ -175,12 +177,19 @@ Crowfoot-RSP Specification, Section 13, and the closure findings C-1 to C-9
 of the design review.
 
 - The 1.0 GHz top (rounds `eco/top_round1.tcl` to `eco/top_round4.tcl` on
-  the routed base top, run T23-1G) is not yet signed off, and its own
-  flat timing and clock insertion checks are not yet run. A round's detailed route on
+  the routed base top, run T23-1G) fails the sign-off's port skew item:
+  the `clk_core` port registers spread 51.2 ps at SS against 5% of 1.0 ns,
+  with the packer's response data registers latest. The rounds change no
+  clock cell; the base top's tree stage bounds that spread only to the
+  base's 52.0 ps. Its flat timing fails at SS by 4.5 ps on `fab_rsp_ready`
+  into the packer and 4.3 ps on `mc4_cmd_ready` into slice 4, port paths
+  whose budgets flat timing counts from the mean over both levels (the
+  sign-off reads +3.8 ps); the second passes through the base top's hold
+  buffer on that input. Its clock insertion check passes (94.5 ps). A round's detailed route on
   the top takes up to 27 GB on eight threads, so it does not run beside a
   top sign-off run (about 22 GB) in 47 GB: the kernel stopped one that did.
-- The 1.0 GHz top's hand-off views are not yet built; the base top's (T23)
-  and the slice's of both revisions (S16, S16-1G) are.
+- The 1.0 GHz top's hand-off views are built from T23-1G, which is not
+  signed off.
 - The base top's hold margin is +3.7 ps at FF on `mc7_rdata[11]` into
   slice 7, and its `clk_core` port skew at SS 51.2 ps against 52.0 ps
   (T23). The hold stage judges its 5 ps margin on the closing round's
